@@ -58,3 +58,8 @@ fakeram7_64x256 = 6.0
 [[goal]]
 figure = "bench_eq_samples_per_cycle"
 min = 2.0
+
+# Outline fixed at RTL freeze: 353.970 x 198.180 um, about 1.8 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 70150

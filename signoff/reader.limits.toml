@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeregfile_32x46 = 2.0
 fakeregfile_64x64 = 3.0
+
+# Outline fixed at RTL freeze: 80.082 x 99.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 7957
