@@ -144,6 +144,10 @@ export PARTITION_CLOCK_LATENCY = 219.6
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
+# The grade's clock transition at SS, in ps; the hooks size clock drivers to
+# it after the tree and on the routed database
+export CLOCK_TRANSITION_LIMIT = 50
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -153,6 +157,13 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M6
 export PRE_GLOBAL_ROUTE_TCL   = $(SCRIPT_DIR)/top_global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# Repairs on the routed database what the extracted layout misses
+export PRE_FILLCELL_TCL       = $(SCRIPT_DIR)/route_eco.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -126,6 +126,10 @@ export POST_CTS_TCL           = $(SCRIPT_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# The grade's clock transition at SS, in ps; the hooks size clock drivers to
+# it after the tree and on the routed database
+export CLOCK_TRANSITION_LIMIT = 50
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -136,6 +140,13 @@ export MAX_ROUTING_LAYER      = M6
 # Clock trunk on M5-M6, leaves on the signal layers
 export MIN_CLK_ROUTING_LAYER  = M5
 export PRE_GLOBAL_ROUTE_TCL   = $(SCRIPT_DIR)/reader_clock_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# Repairs on the routed database what the extracted layout misses
+export PRE_FILLCELL_TCL       = $(SCRIPT_DIR)/route_eco.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

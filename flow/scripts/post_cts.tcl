@@ -30,6 +30,9 @@ proc clock_cell_input {inst} {
     }
 }
 
+# A macro pin gets a leaf alone; the clock gates of one net share one, since
+# a leaf for each gate put up to a dozen buffer inputs on the parent net and
+# took its far end to 89 ps at SS, against the 50 ps clock limit
 set moves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} { continue }
@@ -38,33 +41,50 @@ foreach net [$block getNets] {
         if {[$iterm isInputSignal]} { lappend kinds [clock_sink_kind $iterm] $iterm }
     }
     set loads [expr {[llength $kinds] / 2}]
+    set gates {}
     foreach {kind iterm} $kinds {
-        if {($kind eq "macro" && $loads > 1) || ($kind eq "gate" && "cell" in $kinds)} {
-            lappend moves $iterm
+        if {$kind eq "macro" && $loads > 1} {
+            lappend moves [list $iterm]
+        }
+        if {$kind eq "gate" && "cell" in $kinds} {
+            lappend gates $iterm
         }
     }
+    if {[llength $gates] > 0} { lappend moves $gates }
+}
+
+proc clock_pin_of {iterm} {
+    return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
 
 set moved 0
-foreach iterm $moves {
-    set driver [[$iterm getNet] getFirstOutput]
+set leaves 0
+foreach group $moves {
+    set driver [[[lindex $group 0] getNet] getFirstOutput]
     if {$driver eq "NULL"} { continue }
     set driver_inst [$driver getInst]
     set master      [$driver_inst getMaster]
     if {![regexp {^(BUF|INV|HB)} [$master getName]]} { continue }
     set parent_net  [[clock_cell_input $driver_inst] getNet]
 
-    set name   "clock_leaf_$moved"
+    set name   "clock_leaf_$leaves"
     set buffer [insert_buffer -buffer_cell [$master getName] \
-                    -load_pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
+                    -load_pins [lmap iterm $group { clock_pin_of $iterm }] \
                     -buffer_name $name -net_name $name]
-    set input  [clock_cell_input [$block findInst [get_full_name $buffer]]]
+    set leaf   [$block findInst [get_full_name $buffer]]
+    set input  [clock_cell_input $leaf]
     $input disconnect
     $input connect $parent_net
+
+    # Beside the cell that it copies, so that the parent net stays as short
+    # as before: placed at the macro, the partition's copy stretched the root
+    # net to 51 ps at SS even behind the strongest buffer
+    $leaf setLocation {*}[$driver_inst getLocation]
     set_dont_touch $buffer
-    incr moved
+    incr moved [llength $group]
+    incr leaves
 }
-puts "Macro and clock gate pins moved to leaves of their own: $moved"
+puts "Macro and clock gate pins moved to leaves of their own: $moved pins on $leaves leaves"
 
 # ----------------------------------------------------------------------------
 # Constraints and repair
@@ -75,8 +95,15 @@ puts "Macro and clock gate pins moved to leaves of their own: $moved"
 # that reason and runs here instead.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-
 estimate_parasitics -placement
+
+# The tree builder sizes its buffers for its own slew target, and the moved
+# leaves add load after it: drivers are sized up to the grade's clock limit
+source [file join [file dirname [info script]] clock_slew.tcl]
+set sized [size_clock_drivers $::env(CLOCK_TRANSITION_LIMIT) {estimate_parasitics -placement}]
+lassign [worst_clock_slew] clock_slew clock_pin
+puts [format "Clock drivers sized up: %d, worst clock slew %.1f ps at %s" $sized $clock_slew $clock_pin]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
