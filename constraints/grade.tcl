@@ -85,5 +85,7 @@ foreach macro $grade_typical_macros {
 # ----------------------------------------------------------------------------
 
 # Needs the clocks, so the SDC sources this file after create_clock
-set_max_transition 90 [current_design]
-set_max_transition -clock_path 50 [all_clocks]
+set grade_data_transition  90
+set grade_clock_transition 50
+set_max_transition $grade_data_transition [current_design]
+set_max_transition -clock_path $grade_clock_transition [all_clocks]

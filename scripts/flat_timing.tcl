@@ -228,6 +228,38 @@ verdict [expr {$setup_wns >= 0}] "setup WNS" "[slack_text $setup_wns], TNS [slac
 verdict [expr {$hold_wns >= 0}]  "hold WNS"  "[slack_text $hold_wns], TNS [slack_text $hold_tns]"
 
 # ----------------------------------------------------------------------------
+# Clock transition at SS
+# ----------------------------------------------------------------------------
+
+# The grade bars clock transitions over its clock limit at SS on every clock
+# pin, buffer inputs inside the tree included. The sign-off command's
+# electrical check holds clock pins to the data limit alone, so this item
+# stands in for it.
+if {$corner eq "slow"} {
+    if {![info exists grade_clock_transition]} {
+        report FAIL "clock transition" "the constraints set no grade_clock_transition"
+    } else {
+        set clock_pins 0
+        set over {}
+        set worst 0.0
+        set worst_pin none
+        foreach pin [get_pins -hierarchical *] {
+            if {![sta::is_clock $pin]} { continue }
+            incr clock_pins
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+            if {$slew > $grade_clock_transition} { lappend over [get_full_name $pin] }
+        }
+        verdict [expr {$clock_pins > 0 && [llength $over] == 0}] "clock transition" \
+            [format "%d of %d clock pins over %.0f ps, worst %.1f ps at %s %s" [llength $over] $clock_pins \
+                 $grade_clock_transition $worst $worst_pin [lrange $over 0 4]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Paths across a partition boundary
 # ----------------------------------------------------------------------------
 
