@@ -13,7 +13,7 @@
 #   FLAT_PARTITION_SPEF     its parasitics, read once for each instance
 #   FLAT_INSTANCES          partition instances ("none" for a level alone)
 #   FLAT_SDC                the mode's constraints
-#   FLAT_WORK               folder for the library copies and the path report
+#   FLAT_WORK               folder for the library copies and the path reports
 #   FLOW_HOME               platform libraries
 # Each item prints PASS or FAIL. A missing input, an error in the session or
 # an item that cannot be judged is a failure, and any failure exits with 1.
@@ -90,25 +90,8 @@ puts "Flat timing of $design, mode $mode, corner $corner ($::env(SIGNOFF_CORNER)
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The kit's clock gates carry a "when" on their clock arc that OpenSTA takes
-# as a condition, so a gate with SE or ENA held at 1 passes no edge and its
-# registers go untimed in shift mode. Run-time copies drop that condition.
-proc gate_arc_copy {source} {
-    global work
-    set copy [file join $work liberty [file tail $source]]
-    if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
-        file mkdir [file dirname $copy]
-        set in [open $source]
-        set text [read $in]
-        close $in
-        regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text
-        set out [open $copy.part w]
-        puts -nonewline $out $text
-        close $out
-        file rename -force $copy.part $copy
-    }
-    return $copy
-}
+# Copies of the clock-gate libraries for shift mode, and the path reports
+source [file join [file dirname [info script]] timing_reports.tcl]
 
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set kit_corner [dict get {slow SS fast FF} $corner]
@@ -226,6 +209,14 @@ if {[catch {
 }
 verdict [expr {$setup_wns >= 0}] "setup WNS" "[slack_text $setup_wns], TNS [slack_text $setup_tns]"
 verdict [expr {$hold_wns >= 0}]  "hold WNS"  "[slack_text $hold_wns], TNS [slack_text $hold_tns]"
+
+# Worst paths of each group, for the hand-off
+set group_file [file join $work $mode.$corner.groups.rpt]
+if {[catch {write_group_reports $group_file "Flat timing of $design, mode $mode, corner $corner" {max min}} message]} {
+    report FAIL "path groups report" $message
+} else {
+    report PASS "path groups report" [file tail $group_file]
+}
 
 # ----------------------------------------------------------------------------
 # Paths across a partition boundary
