@@ -11,8 +11,8 @@ SIGNOFF     ?= signoff
 SO_DIR      := $(BUILD)/so
 
 .PHONY: all ci ci-steps test vectors check-vectors function function-top function-reader \
-        early early-reader early-top placed-checks layout handoff signoff signoff-reader \
-        signoff-top clean
+        early early-reader early-top placed-checks layout handoff handoff-views handoff-flat-timing \
+        handoff-excerpts liberty-arcs-bad signoff signoff-reader signoff-top clean
 
 all: ci
 
@@ -100,7 +100,43 @@ layout:
 	$(MAKE) bourgeon_eq-finish
 	$(MAKE) bourgeon_eq-handoff
 
-handoff: layout
+# The views that chip integration receives, written after the layout
+handoff:
+	$(MAKE) layout
+	$(MAKE) handoff-views
+
+HANDOFF_VIEWS := reader-handoff-views bourgeon_eq-handoff-views handoff-flat-timing
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Flat reports from the flat-timing check of the top. Failing items are the
+# check's to report; a session that did not run to its end fails here.
+FLAT_REPORT_DIR = $(BUILD)/handoff/bourgeon_eq/timing
+handoff-flat-timing:
+	mkdir -p $(FLAT_REPORT_DIR)
+	rm -f $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat_timing/top/$(session).groups.rpt \
+	      $(CHECKS_DIR)/flat_timing/top/$(session).log)
+	-$(MAKE) flat-timing
+	for session in $(FLAT_SESSIONS); do \
+	    grep -qE "^Flat timing (passed|failed)" $(CHECKS_DIR)/flat_timing/top/$$session.log \
+	        || { echo "flat timing $$session did not run to its end"; exit 1; }; \
+	    cp $(CHECKS_DIR)/flat_timing/top/$$session.groups.rpt $(FLAT_REPORT_DIR)/flat.$$session.rpt; \
+	    cp $(CHECKS_DIR)/flat_timing/top/$$session.paths.rpt $(FLAT_REPORT_DIR)/flat.$$session.boundary.rpt; \
+	    cp $(CHECKS_DIR)/flat_timing/top/$$session.log $(FLAT_REPORT_DIR)/flat.$$session.log; \
+	done
+	@$(call require_views,$(foreach session,$(FLAT_SESSIONS),$(FLAT_REPORT_DIR)/flat.$(session).rpt))
+
+# Short excerpts of the hand-off reports for the run records; the run's
+# number names the files
+HANDOFF_RUN ?= 010
+handoff-excerpts:
+	python3 scripts/handoff_excerpts.py --handoff $(BUILD)/handoff --run $(HANDOFF_RUN) --out runs/handoff_excerpts
+
+# Bad input for the view check: the partition's slow view written without
+# the grade, as the top's layout reads it, against the graded routed arcs
+liberty-arcs-bad:
+	@$(call expect_failure,$(LIBERTY_CHECK) --liberty $(BUILD)/handoff/reader/reader_slow.lib \
+	    --arcs $(BUILD)/handoff/reader/reader_slow_graded.arcs,$(HANDOFF_WORK)/liberty_arcs_bad.log)
 
 signoff-reader:
 	$(SIGNOFF) run signoff/reader.toml --out $(SO_DIR)/reader

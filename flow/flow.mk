@@ -241,3 +241,170 @@ bourgeon_eq-images: $(call results_of,bourgeon_eq)/2_floorplan.def $(call result
 	    QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$$def LEVEL=bourgeon_eq PARTITION_LEF=$(PARTITION_LEF) \
 	        openroad -exit -no_splash flow/scripts/layout_image.tcl; \
 	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+# Everything that chip integration receives, written into each level's
+# hand-off folder from its routed database; `make handoff` runs these rules
+# after the layout. Every rule fails when one of its views is missing or
+# empty. The clock-layer and flat-timing reports come from the project's
+# checks, so these rules run from the Makefile:
+#   make LEVEL-handoff-views   every view of one level
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_MODES   := func shift
+SPEF_CORNERS    := SS TT FF
+LIBERTY_CHECK    = python3 scripts/liberty_arcs.py
+
+# Libraries of a corner, by the names of the layout settings that hold them.
+# The top's include the partition's ungraded view of the same corner, to
+# which the grade is applied as to any cell.
+CORNER_LIBS_reader_slow          := VIEW_LIBS_slow
+CORNER_LIBS_reader_typical       := VIEW_LIBS_typical
+CORNER_LIBS_reader_fast          := VIEW_LIBS_fast
+CORNER_LIBS_bourgeon_eq_slow     := SLOW_LIB_FILES
+CORNER_LIBS_bourgeon_eq_typical  := TC_NLDM_LIB_FILES ADDITIONAL_LIBS
+CORNER_LIBS_bourgeon_eq_fast     := FAST_LIB_FILES
+EXTRA_LIBS_bourgeon_eq_typical    = $(abspath $(HANDOFF_reader))/reader_typical.lib
+
+# Port arcs of each level's timing views that are held against the routed
+# level, and the top's abstract details
+ARC_INPUT_reader         := adc_valid
+ARC_OUTPUT_reader        := branch_valid
+ARC_INPUT_bourgeon_eq    := dec_valid
+ARC_OUTPUT_bourgeon_eq   := eq_valid
+ABSTRACT_ENV_reader      :=
+ABSTRACT_ENV_bourgeon_eq := KEEPOUT_LAYERS="M1 M2 M3 M4 M5 M6 M7" SUPPLY_LAYER=M9 \
+                            LEF_OUT=$(abspath $(HANDOFF_bourgeon_eq))/bourgeon_eq.lef
+
+# Fails naming each listed file that is missing or empty
+require_views = for required in $(1); do \
+	    [ -s $$required ] || { echo "hand-off view missing or empty: $$required"; exit 1; }; \
+	done
+
+# Sets the shell variable libs to the libraries of level $(1) at the corner
+# that the shell variable corner names
+define corner_libs
+case $$$$corner in \
+	    slow)    names="$(CORNER_LIBS_$(1)_slow)";    libs="$(EXTRA_LIBS_$(1)_slow)";; \
+	    typical) names="$(CORNER_LIBS_$(1)_typical)"; libs="$(EXTRA_LIBS_$(1)_typical)";; \
+	    fast)    names="$(CORNER_LIBS_$(1)_fast)";    libs="$(EXTRA_LIBS_$(1)_fast)";; \
+	esac; \
+	for name in $$$$names; do \
+	    libs="$$$$libs $$$$($(ORFS_$(1)) -s print-$$$$name | sed -n "s/^$$$$name: //p")"; \
+	done; \
+	[ -n "$$$$(echo $$$$libs)" ] || { echo "no libraries for $(1) at $$$$corner"; exit 1; }
+endef
+
+define handoff_rules
+HANDOFF_FOLDER_$(1) := $(BUILD)/handoff/$(1)
+FINAL_$(1)           = $(call results_of,$(1))/6_final
+
+.PHONY: $(1)-handoff-views $(1)-handoff-abstract $(1)-handoff-netlists $(1)-handoff-spef \
+        $(1)-handoff-liberty $(1)-handoff-sdc $(1)-handoff-timing $(1)-handoff-clock-layers
+
+# Abstract (the partition's comes from its views rule), pin map by edge and
+# the netlist with physical cells and supplies for LVS
+$(1)-handoff-abstract: $$(FINAL_$(1)).odb
+	mkdir -p $$(HANDOFF_FOLDER_$(1))
+	rm -f $$(HANDOFF_FOLDER_$(1))/$(1)_pins.txt $$(HANDOFF_FOLDER_$(1))/$(1)_lvs.v
+	STAGE_DB=$$< $(ABSTRACT_ENV_$(1)) PINS_OUT=$$(HANDOFF_FOLDER_$(1))/$(1)_pins.txt \
+	LVS_OUT=$$(HANDOFF_FOLDER_$(1))/$(1)_lvs.v \
+	    $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/block_abstract.tcl \
+	    > $$(HANDOFF_FOLDER_$(1))/abstract.log 2>&1 || { tail -n 5 $$(HANDOFF_FOLDER_$(1))/abstract.log; exit 1; }
+	grep -E "^keep-out" $$(HANDOFF_FOLDER_$(1))/abstract.log || true
+	@$$(call require_views,$$(addprefix $$(HANDOFF_FOLDER_$(1))/$(1),.lef _pins.txt _lvs.v))
+
+# Routed netlist for simulation and equivalence, the one that sign-off and
+# flat timing read
+$(1)-handoff-netlists: $$(FINAL_$(1)).v $(1)-handoff-abstract
+	cp $$(FINAL_$(1)).v $$(HANDOFF_FOLDER_$(1))/$(1).v
+	@$$(call require_views,$$(addprefix $$(HANDOFF_FOLDER_$(1))/$(1),.v _lvs.v))
+
+# The kit's extraction rules hold one corner, which sign-off reads as SS, TT
+# and FF alike, so each corner's file is a link to the one extraction. It is
+# the layout tool's, which flat timing and the level reports read.
+$(1)-handoff-spef: $$(FINAL_$(1)).spef
+	mkdir -p $$(HANDOFF_FOLDER_$(1))
+	rm -f $$(foreach corner,$(SPEF_CORNERS),$$(HANDOFF_FOLDER_$(1))/$(1)_$$(corner).spef)
+	cp $$< $$(HANDOFF_FOLDER_$(1))/$(1)_$(firstword $(SPEF_CORNERS)).spef
+	for corner in $(wordlist 2,9,$(SPEF_CORNERS)); do \
+	    ln $$(HANDOFF_FOLDER_$(1))/$(1)_$(firstword $(SPEF_CORNERS)).spef $$(HANDOFF_FOLDER_$(1))/$(1)_$$$$corner.spef; \
+	done
+	@$$(call require_views,$$(foreach corner,$(SPEF_CORNERS),$$(HANDOFF_FOLDER_$(1))/$(1)_$$(corner).spef))
+
+# Graded timing view of each corner, each in a session of its own, then the
+# two port arcs of each view against the routed level at that corner
+$(1)-handoff-liberty: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
+	mkdir -p $$(HANDOFF_FOLDER_$(1)) $(HANDOFF_WORK)/$(1)
+	for corner in $(VIEW_CORNERS); do \
+	    view=$$(HANDOFF_FOLDER_$(1))/$(1)_$$$${corner}_graded; \
+	    rm -f $$$$view.lib $$$$view.txt $$$$view.arcs; \
+	    $(call corner_libs,$(1)); \
+	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" LEVEL=$(1) CORNER_NAME=$$$$corner \
+	    SDC=$(SDC_$(1)) CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints VIEW_DIR=$$(HANDOFF_FOLDER_$(1)) \
+	    VIEW_WORK=$(HANDOFF_WORK)/$(1) SCALE_LIBERTY=$(PROJECT_DIR)/scripts/scale_liberty.py \
+	        $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/block_liberty.tcl \
+	        > $(HANDOFF_WORK)/$(1)/$$$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/$(1)/$$$$corner.log; exit 1; }; \
+	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" LEVEL=$(1) CORNER_NAME=$$$$corner \
+	    SDC=$(SDC_$(1)) CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints ARCS_OUT=$$$$view.arcs \
+	    ARC_INPUT=$(ARC_INPUT_$(1)) ARC_OUTPUT=$(ARC_OUTPUT_$(1)) \
+	        $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/block_arcs.tcl \
+	        > $(HANDOFF_WORK)/$(1)/$$$$corner.arcs.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/$(1)/$$$$corner.arcs.log; exit 1; }; \
+	    $$(call require_views,$$$$view.lib $$$$view.txt $$$$view.arcs); \
+	done
+	failed=0; for corner in $(VIEW_CORNERS); do \
+	    view=$$(HANDOFF_FOLDER_$(1))/$(1)_$$$${corner}_graded; \
+	    $(LIBERTY_CHECK) --liberty $$$$view.lib --arcs $$$$view.arcs || failed=1; \
+	done > $$(HANDOFF_FOLDER_$(1))/$(1)_liberty_check.txt; \
+	cat $$(HANDOFF_FOLDER_$(1))/$(1)_liberty_check.txt; exit $$$$failed
+
+# Constraints by mode as the chip team reads them, beside the grade script
+$(1)-handoff-sdc: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
+	mkdir -p $$(HANDOFF_FOLDER_$(1)) $(HANDOFF_WORK)/$(1)
+	cp constraints/grade.tcl $$(HANDOFF_FOLDER_$(1))/grade.tcl
+	corner=slow; $(call corner_libs,$(1)); \
+	for mode in $(HANDOFF_MODES); do \
+	    rm -f $$(HANDOFF_FOLDER_$(1))/$(1).$$$$mode.sdc; \
+	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" SDC=constraints/$(1).$$$$mode.sdc \
+	    CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints SDC_OUT=$$(HANDOFF_FOLDER_$(1))/$(1).$$$$mode.sdc \
+	        $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/block_sdc.tcl \
+	        > $(HANDOFF_WORK)/$(1)/$$$$mode.sdc.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/$(1)/$$$$mode.sdc.log; exit 1; }; \
+	done
+	@$$(call require_views,$$(HANDOFF_FOLDER_$(1))/grade.tcl $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_FOLDER_$(1))/$(1).$$(mode).sdc))
+
+# Setup at SS, hold at SS and FF, in each mode, at this level alone
+$(1)-handoff-timing: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
+	mkdir -p $$(HANDOFF_FOLDER_$(1))/timing $(HANDOFF_WORK)/$(1)
+	for session in func.slow func.fast shift.slow shift.fast; do \
+	    mode=$$$${session%.*}; corner=$$$${session#*.}; \
+	    sides=$$$$([ $$$$corner = slow ] && echo "max min" || echo min); \
+	    report=$$(HANDOFF_FOLDER_$(1))/timing/$(1).$$$$session.rpt; rm -f $$$$report; \
+	    $(call corner_libs,$(1)); \
+	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" LEVEL=$(1) MODE=$$$$mode \
+	    CORNER_NAME=$$$$corner SDC=constraints/$(1).$$$$mode.sdc SIDES="$$$$sides" REPORT=$$$$report \
+	    REPORT_WORK=$(HANDOFF_WORK)/$(1) CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints \
+	        $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/block_timing.tcl \
+	        > $(HANDOFF_WORK)/$(1)/$$$$session.timing.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/$(1)/$$$$session.timing.log; exit 1; }; \
+	    $$(call require_views,$$$$report); \
+	done
+
+# The clock-layer report in full. A failing report is a pending item of
+# sign-off and still delivered; a report that did not run to its end fails.
+$(1)-handoff-clock-layers:
+	mkdir -p $$(HANDOFF_FOLDER_$(1))
+	rm -f $$(CHECKS_DIR)/clock_layers/$(1).txt $$(CHECKS_DIR)/clock_layers/$(1).log
+	-$$(MAKE) clock-layers-$(if $(filter reader,$(1)),reader,top)
+	grep -qE "^(PASS|FAIL)  no clock wire above its layers" $$(CHECKS_DIR)/clock_layers/$(1).log \
+	    || { echo "clock-layer report of $(1) did not run to its end"; exit 1; }
+	cp $$(CHECKS_DIR)/clock_layers/$(1).txt $$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.txt
+	cp $$(CHECKS_DIR)/clock_layers/$(1).log $$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.log
+	@$$(call require_views,$$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.txt $$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.log)
+
+$(1)-handoff-views: $(1)-handoff-abstract $(1)-handoff-netlists $(1)-handoff-spef $(1)-handoff-liberty \
+                    $(1)-handoff-sdc $(1)-handoff-timing $(1)-handoff-clock-layers
+	@$$(call require_views,$$(addprefix $$(HANDOFF_FOLDER_$(1))/$(1),.gds .def .lef))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
