@@ -338,7 +338,8 @@ $(1)-handoff-spef: $$(FINAL_$(1)).spef
 # two port arcs of each view against the routed level at that corner
 $(1)-handoff-liberty: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 	mkdir -p $$(HANDOFF_FOLDER_$(1)) $(HANDOFF_WORK)/$(1)
-	for corner in $(VIEW_CORNERS); do \
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "Graded timing view of $(1) at $$$$corner"; \
 	    view=$$(HANDOFF_FOLDER_$(1))/$(1)_$$$${corner}_graded; \
 	    rm -f $$$$view.lib $$$$view.txt $$$$view.arcs; \
 	    $(call corner_libs,$(1)); \
@@ -354,7 +355,7 @@ $(1)-handoff-liberty: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 	        > $(HANDOFF_WORK)/$(1)/$$$$corner.arcs.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/$(1)/$$$$corner.arcs.log; exit 1; }; \
 	    $$(call require_views,$$$$view.lib $$$$view.txt $$$$view.arcs); \
 	done
-	failed=0; for corner in $(VIEW_CORNERS); do \
+	@failed=0; for corner in $(VIEW_CORNERS); do \
 	    view=$$(HANDOFF_FOLDER_$(1))/$(1)_$$$${corner}_graded; \
 	    $(LIBERTY_CHECK) --liberty $$$$view.lib --arcs $$$$view.arcs || failed=1; \
 	done > $$(HANDOFF_FOLDER_$(1))/$(1)_liberty_check.txt; \
@@ -364,8 +365,9 @@ $(1)-handoff-liberty: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 $(1)-handoff-sdc: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 	mkdir -p $$(HANDOFF_FOLDER_$(1)) $(HANDOFF_WORK)/$(1)
 	cp constraints/grade.tcl $$(HANDOFF_FOLDER_$(1))/grade.tcl
-	corner=slow; $(call corner_libs,$(1)); \
+	@corner=slow; $(call corner_libs,$(1)); \
 	for mode in $(HANDOFF_MODES); do \
+	    echo "Constraints of $(1), mode $$$$mode"; \
 	    rm -f $$(HANDOFF_FOLDER_$(1))/$(1).$$$$mode.sdc; \
 	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" SDC=constraints/$(1).$$$$mode.sdc \
 	    CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints SDC_OUT=$$(HANDOFF_FOLDER_$(1))/$(1).$$$$mode.sdc \
@@ -377,8 +379,9 @@ $(1)-handoff-sdc: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 # Setup at SS, hold at SS and FF, in each mode, at this level alone
 $(1)-handoff-timing: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 	mkdir -p $$(HANDOFF_FOLDER_$(1))/timing $(HANDOFF_WORK)/$(1)
-	for session in func.slow func.fast shift.slow shift.fast; do \
+	@for session in func.slow func.fast shift.slow shift.fast; do \
 	    mode=$$$${session%.*}; corner=$$$${session#*.}; \
+	    echo "Timing report of $(1), mode $$$$mode at $$$$corner"; \
 	    sides=$$$$([ $$$$corner = slow ] && echo "max min" || echo min); \
 	    report=$$(HANDOFF_FOLDER_$(1))/timing/$(1).$$$$session.rpt; rm -f $$$$report; \
 	    $(call corner_libs,$(1)); \
