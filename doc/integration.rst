@@ -11,246 +11,495 @@ Bourgeon-EQ integration notes
 ==============
 
 Bourgeon-EQ is the four-reader timing and gain aligner with joint equalizer
-of the read channel, on ASAP7 at 900 MHz. It is delivered as a hard block of
-two levels. The reader partition ``reader`` is hardened once and placed four
-times in a row along the south edge of the top ``bourgeon_eq``, which holds
-the branch summer, the error former, the sequencer, the zone table and the
-sequencer link. What is seen at the ports and registers is specified in the
-interface datasheet, and the function in the specification.
+of the read channel, on ASAP7 at 900 MHz and the long-life grade. It is
+delivered as a hard block of two levels. The reader partition ``reader`` is
+hardened once and placed four times in a row along the south edge of the top
+``bourgeon_eq``, which holds the branch summer, the error former, the
+sequencer, the zone table and the sequencer link. The ports and registers
+are specified in the interface datasheet, and the function in the
+specification.
 
-The memory macros are the kit's abstract models with typical timing only.
-Every timing figure that passes through a macro arc is therefore an
-estimate, and the macros carry no layout of their own in the GDS.
+Every figure below names the run that made it. The figures of run 010 come
+from the hand-off views and reports of that run's routed databases and from
+its sign-off reports. They will change with each layout run, and the tables
+are kept so that the figures can be refreshed in place.
+
+The memory macros (eight 32x46 and four 64x64 in the partitions, two 64x256
+in the top) are the kit's abstract models with typical timing only, and they
+have no layout of their own in the GDS. Every figure that rests on them is an
+estimate, as section 12 lists.
 
 2. Delivered views
 ==================
 
-``make handoff`` builds the views of each level into
-``build/handoff/LEVEL/``, where ``LEVEL`` is ``reader`` or ``bourgeon_eq``.
-The views are listed in the table below.
+``make handoff`` builds both levels from the committed files to GDS and then
+writes the views below into ``build/handoff/reader`` and
+``build/handoff/bourgeon_eq``. ``make handoff-views`` writes the views alone
+from the routed databases in the build tree. Each rule fails when one of its
+views is missing or empty. The views of each level are listed in the table
+below, with the rule that writes them (``L`` stands for the level's name).
 
-================== ============ ========================================
-View               Levels       Content
-================== ============ ========================================
-GDS                both         Layout of the routed level
-LEF                both         Abstract with pins, supply pins and
-                                obstructions
-Liberty            both         One view a corner, slow (SS) and fast
-                                (FF), written without port drivers and
-                                without derates
-Netlist            both         Gate-level Verilog of the routed level,
-                                with scan stitched
-SPEF               both         Parasitics extracted from the routed
-                                level
-SDC                both         One file a mode, ``func`` and ``shift``.
-                                The top's files include its crossing
-                                constraints.
-Grade script       both         ``grade.tcl``, the long-life derates and
-                                transition limits, sourced by every SDC
-================== ============ ========================================
+======================== ================================ =========================== ====================================
+View                     Files                            Rule                        Content
+======================== ================================ =========================== ====================================
+Layout                   ``L.gds``, ``L.def``             ``L-handoff``               Routed level. The top's GDS holds
+                                                                                      the partition's GDS merged.
+Abstract                 ``L.lef``, ``L_pins.txt``        ``reader-views``,           Outline, pins, supply pins and
+                                                          ``L-handoff-abstract``      obstructions; pin map by edge
+Timing views             ``L_CORNER_graded.lib``,         ``L-handoff-liberty``       Slow, typical and fast, with the
+                         ``L_CORNER_graded.txt``                                      grade; note of corner and derates
+View check               ``L_CORNER_graded.arcs``,        ``L-handoff-liberty``       Two port arcs of each view against
+                         ``L_liberty_check.txt``                                      the routed level (section 2.2)
+Netlists                 ``L.v``, ``L_lvs.v``             ``L-handoff-netlists``,     Routed netlist for simulation and
+                                                          ``L-handoff-abstract``      equivalence; netlist with physical
+                                                                                      cells and supplies for LVS
+Parasitics               ``L_SS.spef``, ``L_TT.spef``,    ``L-handoff-spef``          One extraction with the kit's rules
+                         ``L_FF.spef``                                                (section 2.3)
+Constraints              ``L.func.sdc``, ``L.shift.sdc``, ``L-handoff-sdc``           One file a mode, with the port
+                         ``grade.tcl``                                                budgets and the grade script
+Timing reports           ``timing/L.MODE.CORNER.rpt``     ``L-handoff-timing``        Setup at SS, hold at SS and FF, in
+                                                                                      each mode, at the level alone
+Flat timing reports      ``timing/flat.MODE.CORNER.rpt``  ``handoff-flat-timing``     The same across the hierarchy, top
+                                                                                      only, from the flat-timing check
+Clock-layer report       ``L_clock_layers.txt``,          ``L-handoff-clock-layers``  Every clock net with its layers,
+                         ``L_clock_layers.log``                                       and the verdict lines
+======================== ================================ =========================== ====================================
 
-Every SDC sources the grade script from its own folder, or from the folder
-that ``CONSTRAINTS_DIR`` names. It also sources the port-reference
-procedures of the installed sign-off command (``/opt/signoff/sdc.tcl``),
-which must therefore be present where the SDC is read. Because the Liberty
-views carry no derates, the grade is applied to the block at the next level
-by the same script, as to any other cell.
+The partition's folder also holds ``reader_slow.lib``, ``reader_typical.lib``
+and ``reader_fast.lib``, written without derates by ``reader-views``. The top
+is laid out and signed off with these, and its own grade is applied to them
+as to any cell. The chip team needs them only to repeat the top's timing.
 
-3. Outline and layers
-=====================
+2.1 Timing views
+----------------
 
-The top is a rectangle of about 1.8:1, fixed at RTL freeze. The four
-partitions stand in reader order from west to east along the south edge,
-with plain channels between them. Above them lies the top's logic band,
-which holds the two zone-table macros against the north edge (macro A at
-the east end of reader 1, macro B over the channel between readers 2 and 3)
-and the monitor keep-out of section 9. The outline targets are listed in
-the table below. The die size and the measured figures are in the run
-records (``runs/``).
+Each timing view is written from the routed database and its parasitics, in
+a session of its own with one corner's libraries, because with several
+corners loaded the fast view takes the slow clock-to-output. The constraints
+are the functional ones without port drivers, because the view would
+otherwise count the driver into every arc, and with a clock source latency
+of zero. The insertion delay stays in the arcs, so the view must be timed
+with a propagated clock: with an ideal clock the tool takes the
+clock-tree-path arcs off the clock-to-output arcs.
 
-============================ ========================================
-Item                         Target
-============================ ========================================
-Top aspect ratio             About 1.8:1
-Partition utilization        52%
-Channels between partitions  At most 10 um, no logic
-Signal layers                M1 to M6 in the partition, M1 to M7 in
-                             the top
-Supply layers above signals  M8 and M9, top only
-============================ ========================================
+The view writer leaves set_timing_derate out of its arcs. The grade is
+therefore carried by run-time copies of the libraries whose cell delays are
+scaled by the grade's factors of the corner, the late copies for max timing
+and the early copies for min timing. The derates that each view carries are
+listed in the table below. Each view's note (``L_CORNER_graded.txt``) gives
+the same.
 
-4. Ports
+========= ========= ========== ============== ============== ====================
+View      Cells     Cell late  Cell early     Macros         Nets and checks
+========= ========= ========== ============== ============== ====================
+slow      SS        1.1235     0.95           1.177 / 0.90   Not derated
+typical   TT        1.05       0.95           1.10 / 0.90    Not derated
+fast      FF        1.05       0.91           1.10 / 0.86    Not derated
+========= ========= ========== ============== ============== ====================
+
+The grade's net derate (1.05 late, 0.95 early) is not in the views, which
+makes them optimistic by 5% of the wire delay on a path. At FF the clock
+cells take the data cells' early factor of 0.91 in place of 0.95, which
+shortens the early clock-to-output and lengthens the setup requirement, so
+the fast view is pessimistic there. The chip must not apply its own cell
+derate to the block's cell again.
+
+2.2 Check of the views
+----------------------
+
+Each view is held against its level once per run. The arcs of one input
+(register behind it) and one output (register ahead of it) are read from the
+view at a clock slew of 20 ps, a data slew of 20 ps and a load of 2 fF, and
+the same paths are timed on the routed level at that corner, with the grade
+applied by the grade script and without uncertainty
+(``scripts/liberty_arcs.py``). A difference of more than 3 ps on the
+optimistic side or 10 ps on the pessimistic side fails. The partition's
+ungraded slow view, checked against the graded figures, fails on all eight
+arcs (``make liberty-arcs-bad``), as it must. The largest differences of
+run 010 are listed in the table below (view minus routed, the larger of
+the rising and falling arcs).
+
+=========== ======= ================= ========================= ==================== =====
+Level       Corner  Arcs              Input (setup, hold)       Output (late, early) Run
+=========== ======= ================= ========================= ==================== =====
+reader      slow    adc_valid,        -0.53, +0.76 ps           +1.19, +0.66 ps      010
+                    branch_valid
+reader      typical                   -0.66, -0.66 ps           -0.62, +0.81 ps      010
+reader      fast                      +3.32, -0.83 ps           -0.89, -3.36 ps      010
+bourgeon_eq slow    dec_valid,        -0.83, -0.33 ps           +0.96, +0.40 ps      010
+                    eq_valid
+bourgeon_eq typical                   -1.49, -1.43 ps           -1.46, +1.11 ps      010
+bourgeon_eq fast                      +5.39, -1.57 ps           -1.40, -5.78 ps      010
+=========== ======= ================= ========================= ==================== =====
+
+The differences of 3.3 to 5.8 ps at FF, on the setup arc and on the early
+output arc, are the early clock factor of section 2.1 and lie on the safe
+side. The rest is within 1.6 ps.
+
+2.3 Parasitics
+--------------
+
+The kit's extraction rules hold one corner, which sign-off reads as SS, TT
+and FF alike, so the three files of a level are links to one extraction.
+It is the layout tool's extraction with the kit's rules, which the level
+and flat reports read. Sign-off extracts the same layout with OpenROAD's
+extractor and finds less wire capacitance, as the table below shows, so the
+delivered parasitics are the more pessimistic. The level reports show the
+effect (section 11).
+
+=========== ======================= ======================== =====
+Level       Delivered SPEF          Sign-off extraction      Run
+=========== ======================= ======================== =====
+reader      13.62 pF in 30,943 nets 12.26 pF in 30,932 nets  010
+bourgeon_eq 49.51 pF in 24,144 nets 45.90 pF                 010
+=========== ======================= ======================== =====
+
+3. Outline and pins
+===================
+
+The outlines were fixed at RTL freeze and are listed in the table below. The
+origin is the lower-left corner of the die. Signal layers are M1 to M6 in the
+partition and M1 to M7 in the top, and M8 and M9 carry the top's supply mesh.
+
+=========== ======================== ============ ================================
+Level       Die                      Area         Supply pins
+=========== ======================== ============ ================================
+reader      80.082 x 99.360 um       7,956.9 um2  ``VDD``, ``VSS`` straps on M6
+bourgeon_eq 353.970 x 198.180 um     70,149.8 um2 ``VDD``, ``VSS`` straps on M9
+=========== ======================== ============ ================================
+
+The top's abstract obstructs every layer from M1 to M9 over the die, except
+the monitor keep-out on M1 to M7 (section 8). Its supply pins are the M9
+straps alone, 1.6 um wide and 10 um apart for each net. The abstract of the
+partition obstructs M1 to M6 over the die.
+
+3.1 Top pin map
+---------------
+
+The top's pins are listed by edge in the table below, in order along the
+edge (west to east on the south and north edges, south to north on the
+east and west edges). The coordinates are those of run 010, read from
+``bourgeon_eq_pins.txt``, which lists every pin.
+
+====== ======================================== ===== ======================= =====
+Edge   Pins                                     Layer Place (um)              Run
+====== ======================================== ===== ======================= =====
+South  ``adc0_*`` (18), under reader 0          M5    x 13.3 to 19.9          010
+South  ``scan_in``, ``scan_out`` bits 0 to 3    M5    x 46.2 to 47.1          010
+South  ``adc1_*`` (18), under reader 1          M5    x 103.2 to 109.8        010
+South  ``scan_in``, ``scan_out`` bits 4 to 7    M5    x 136.1 to 137.0        010
+South  ``adc2_*`` (18), under reader 2          M5    x 193.0 to 199.6        010
+South  ``scan_in``, ``scan_out`` bits 8 to 11   M5    x 225.9 to 226.8        010
+South  ``adc3_*`` (18), under reader 3          M5    x 282.9 to 289.5        010
+South  ``scan_in``, ``scan_out`` bits 12 to 15  M5    x 315.8 to 316.7        010
+West   ``scan_in[18]``, ``scan_in[19]``,        M4    y 104.8 to 107.7        010
+       ``scan_out`` bits 16 to 19
+West   ``scan_en``                              M4    y 132.2                 010
+West   ``scan_in[16]``, ``scan_in[17]``         M4    y 159.5 to 159.6        010
+North  ``rst_core_n``, ``clk_core``             M5    x 176.3, 178.9          010
+North  ``seq_out_*``, ``rst_seq_n``,            M5    x 184.7 to 208.0        010
+       ``seq_in_*``, ``clk_seq``
+East   ``eq_data``, ``eq_valid``, ``eq_ta``     M4    y 110.2 to 116.5        010
+East   ``dec_valid``, ``dec_data``              M4    y 130.0 to 135.1        010
+====== ======================================== ===== ======================= =====
+
+Reader R takes the ADC pins ``adcR_*`` directly below it, so the readers
+stand in reader order from west to east. The scan pins of chains 4R to 4R+3
+stand in the east half of the same partition's span.
+
+3.2 Partition pin map
+---------------------
+
+The partition has its ADC beat and scan pins on the south edge and every
+other pin on the north edge, as the table below lists for run 010
+(``reader_pins.txt``).
+
+====== ============================================== ===== ================== =====
+Edge   Pins                                           Layer Place (um)         Run
+====== ============================================== ===== ================== =====
+South  ``adc_data``, ``adc_valid``, ``adc_ta``        M5    x 11.2 to 17.8     010
+South  ``scan_out``, ``scan_en``, ``scan_in``         M5    x 44.1 to 45.0     010
+North  ``zone_state_in``, ``zone_state_out``          M5    x 0.7 to 79.3      010
+North  ``branch_*``, ``lane_*``, ``status``,          M5    x 5.2 to 44.4      010
+       ``reg_*``, ``loop_state``, ``recentre*``,
+       ``zone_load``, ``rst_n``
+North  ``clk_core``                                   M5    x 40.4             010
+North  ``error_*``, ``reference_*``                   M5    x 43.6 to 60.9     010
+====== ============================================== ===== ================== =====
+
+4. Clocks
+=========
+
+The block has two unrelated clocks, listed in the table below. Every path
+between them is a FIFO pointer, a FIFO entry or a reset carried into the
+other domain. It is bounded by ``set_max_delay`` of 1,111 ps without clock
+latency, and its hold is not timed, as for the paths from the two reset
+pins to their first synchronizer stage. No clock group cuts them, so the chip's constraints
+must keep these bounds.
+
+========== ========== ============= ============== ============================ ==========================
+Clock      func       shift         Uncertainty    Entry                        Sinks
+========== ========== ============= ============== ============================ ==========================
+clk_core   1,111 ps   10 ns         33 ps setup,   North edge, x 178.9 um, then Both levels, all but the
+                                    8 ps hold      an H of buffers on M6, M7    link
+clk_seq    2,500 ps   10 ns         33 ps setup,   North edge, x 208.1 um       Link parser, responder and
+                                    8 ps hold                                   their FIFO sides
+========== ========== ============= ============== ============================ ==========================
+
+The ``clk_core`` trunk runs from the north-centre pin as an H of placed
+buffers to the clock pin at the north edge of each partition (x 40.4 um in
+the partition), around the keep-out. Inside a partition the trunk runs on M5
+and M6, and only leaf nets may use M4 and below. The clock-layer report of
+run 010 fails at both levels (short trunk segments below their layers,
+mostly beside buffer pins and via stacks), and is delivered in full. Its
+summary is in the table below.
+
+=========== ================= ================================================ =====
+Level       Trunk layers      Clock-layer report                               Run
+=========== ================= ================================================ =====
+reader      M5 and M6         Fails: 20 trunk nets with 5.06 um below M5, at   010
+                              most 0.94 um a net
+bourgeon_eq M6 and M7         Fails: 168 nets with 122.75 um below M6, the     010
+                              worst 15.46 um
+=========== ================= ================================================ =====
+
+The insertion delay and skew are listed in the table below. Latency and skew
+are the sign-off command's figures for the level's own registers, and port
+skew is the largest distance of the clock arrival at a register on a port
+path from the mean arrival, against which the port budgets count. The view
+columns are the clock-tree-path arcs of the graded views at a clock slew of
+20 ps, which the chip sees as the block's insertion delay.
+
+=========== ========= ========= ========== ============= ============= ============= =====
+Level       Latency   Skew      Port skew  View slow     View typical  View fast     Run
+                                           min / max     min / max     min / max
+=========== ========= ========= ========== ============= ============= ============= =====
+reader      230 ps    26.4 ps   13.2 ps    157 / 261 ps  118 / 179 ps  92 / 142 ps   010
+bourgeon_eq 366 ps    46.0 ps   17.6 ps    281 / 422 ps  214 / 292 ps  169 / 236 ps  010
+=========== ========= ========= ========== ============= ============= ============= =====
+
+The top's ``clk_seq`` arcs are 81 / 104 ps at slow, 62 / 75 ps at typical and
+49 / 63 ps at fast (run 010). A view's minimum is taken over every clock pin
+of the level, the macros' included.
+
+5. Port budgets and modes
+=========================
+
+A port budget is an input or output delay counted from the mean clock
+arrival at the level's registers, with a minimum delay of zero. Every input
+is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded with 2 fF.
+The top's budgets are listed in the table below. The shift mode keeps them.
+
+==================================== ========= ========== ==========
+Ports                                Clock     Max delay  Direction
+==================================== ========= ========== ==========
+``adcR_data``, ``adcR_valid``,       clk_core  555 ps     in
+``adcR_ta``
+``eq_data``, ``eq_valid``, ``eq_ta`` clk_core  445 ps     out
+``dec_data``, ``dec_valid``          clk_core  445 ps     in
+``seq_in_*``                         clk_seq   1,125 ps   in
+``seq_in_ready``, ``seq_out_*``      clk_seq   1,125 ps   out
+``scan_en``, ``scan_in[18:0]``,      clk_core  300 ps     in, out
+``scan_out[18:0]``
+``scan_in[19]``, ``scan_out[19]``    clk_seq   300 ps     in, out
+==================================== ========= ========== ==========
+
+In the shift mode ``scan_en`` is held at 1 and has no budget.
+
+Every port of the partition takes 611 ps outside, so that about 45% of the
+period is left inside, since each boundary path is register, wire and
+register.
+
+The two modes are listed in the table below. The delivered SDC files hold
+the budgets against a reference register of the routed clock tree, so they
+read without the sign-off command's port-reference procedures, and they source
+``grade.tcl`` from their own folder. They are written in ps and fF, the
+units of the ASAP7 libraries. Read into the routed top, the delivered
+functional file gives the same worst slacks as the project's (+59.2 ps
+setup and +24.7 ps hold at SS, run 010).
+
+====== ======================================== ======================================
+Mode   Clocks                                   Other
+====== ======================================== ======================================
+func   clk_core 1,111 ps, clk_seq 2,500 ps      ``scan_en`` held at 0
+shift  Both 10 ns from their own ports          ``scan_en`` held at 1
+====== ======================================== ======================================
+
+6. Grade
 ========
 
-The top's ports are listed in the table below by edge, with their budget
-outside the block. The budget is the input or output delay, counted from
-the mean arrival of the clock at the level's registers, and the minimum
-delay is zero. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
-output is loaded with 2 fF. The shift mode keeps the functional budgets.
+The long-life grade is applied by the grade script ``grade.tcl``, whose
+values are given in the specification, section 10.3. It picks its corner
+from ``SIGNOFF_ROLE``, then ``CORNERS``, then ``CORNER`` in the environment
+(a name with ss, slow or wc is the slow corner, ff, fast or bc the fast one,
+tt or typ the typical one). A session with several corners, or none named,
+takes the envelope of slow and fast, which is pessimistic on hold at both.
+The script sets the typical-only macros' derates on their library cells,
+which replace the design's, and the transition limits of 90 ps on data and
+50 ps on clock paths. The derates by corner are listed in the table below.
 
-====== ================================== ========= ================= ==============================
-Edge   Ports                              Clock     Budget            Place
-====== ================================== ========= ================= ==============================
-South  ``adcR_data``, ``adcR_valid``,     clk_core  555 ps in         Below reader R, in the west
-       ``adcR_ta``                                                    45% of its width
-South  ``scan_in`` and ``scan_out`` bits  clk_core  300 ps each way   Below reader R, in the east
-       4R to 4R+3                                                     45% of its width
-West   ``scan_en``, ``scan_in`` and       clk_core  300 ps each way   In the band, below the
-       ``scan_out`` bits 16 to 19                                     keep-out
-East   ``eq_data``, ``eq_valid``,         clk_core  445 ps out        In the band
-       ``eq_ta``
-East   ``dec_data``, ``dec_valid``        clk_core  445 ps in         In the band
-North  ``clk_core``, ``rst_core_n``       --        See section 6     At the centre of the edge
-North  ``clk_seq``, ``rst_seq_n``         --        See section 6     East of the keep-out
-North  ``seq_in_*``, ``seq_out_*``        clk_seq   1,125 ps each way East of the keep-out
-====== ================================== ========= ================= ==============================
+========== ========== ============ ============= ========= ============== ==============
+Corner     Cell late  Data early   Clock early   Net       Macros late    Macros early
+========== ========== ============ ============= ========= ============== ==============
+slow       1.1235     0.95         0.95          1.05/0.95 1.177          0.90
+typical    1.05       0.95         0.95          1.05/0.95 1.10           0.90
+fast       1.05       0.91         0.95          1.05/0.95 1.10           0.86
+envelope   1.1235     0.91         0.95          1.05/0.95 1.177          0.86
+========== ========== ============ ============= ========= ============== ==============
 
-The partition has its ADC beat and scan pins on the south edge, the ADC
-beat beside the elastic-buffer macros in the west and scan in the east half,
-and every other pin on the north edge, with ``clk_core`` at its centre.
-Every partition port is a register at each end, so each takes 611 ps of the
-period outside the partition and leaves the rest inside.
+The grade is in force wherever the block's timing is signed off. The graded
+views carry it (section 2.1), the SDC files apply it through the script, and
+the partition's ungraded views take it from the top's SDC.
 
-5. Clocks
-=========
-
-The block has two clocks, which are unrelated. They are listed in the table
-below.
-
-========== ================== ============ ============ ==============================
-Clock      Period func        Period shift Uncertainty  Use
-========== ================== ============ ============ ==============================
-clk_core   1,111 ps (900 MHz) 10 ns        33 ps setup, Both levels, every unit but
-                                           8 ps hold    the link
-clk_seq    2,500 ps (400 MHz) 10 ns        33 ps setup, Link parser, responder and
-                                           8 ps hold    their FIFO sides
-========== ================== ============ ============ ==============================
-
-Every path between the clocks is a FIFO pointer, a FIFO entry or a two-flop
-synchronizer. These paths are bounded by ``set_max_delay`` of 1,111 ps
-without clock latency, and their hold is not timed. No clock group cuts
-them, so the chip's constraints must keep the bounds. In the shift mode both
-clocks run at 10 ns from their own ports.
-
-The ``clk_core`` trunk of the top runs on M6 and M7 from the pin at the
-north centre as an H to the clock pin at the centre of each partition's
-north edge, around the keep-out. Inside a partition the trunk runs on M5
-and M6, and only the leaf nets use M4 and below. The clock-layer report of
-the run records shows that no trunk segment lies below its layers.
-
-6. Resets
-=========
-
-The two reset pins are listed in the table below. Each is asynchronous at
-the pin and is sampled by two registers of its own clock, so assertion and
-release are synchronous inside. The effect of each reset alone is given in
-the specification, section 8.
-
-============== ========== ==================================== ==============================
-Pin            Clock      Minimum length                       Constraint
-============== ========== ==================================== ==============================
-``rst_core_n`` clk_core   16 ``clk_seq`` cycles (40 ns), both  1,111 ps from pin to the first
-                          clocks running                       synchronizer stage, hold not
-                                                               timed
-``rst_seq_n``  clk_seq    16 ``clk_seq`` cycles (40 ns), both  1,111 ps from pin to the first
-                          clocks running                       synchronizer stage, hold not
-                                                               timed
-============== ========== ==================================== ==============================
-
-Both pins are active low and may be asserted alone or together.
-
-7. Scan
-=======
-
-Scan is full. Every register is a scan register, swapped after the
-floorplan, and the chains are stitched by location after global placement,
-so the delivered netlist and not the RTL holds the chains. The chains are
-listed in the table below.
-
-========== ========================== ========================================
-Chains     Through                    Pins
-========== ========================== ========================================
-4R to 4R+3 Reader R (four a           ``scan_in`` and ``scan_out`` below
-           partition)                 reader R on the south edge
-16 to 19   The top's own registers    ``scan_in`` and ``scan_out`` on the west
-                                      edge
-========== ========================== ========================================
-
-Each clock domain has chains of its own, and no chain crosses between
-domains. A synchronizer's two stages stay together on one chain, so no chain
-ends on a first stage. ``scan_en`` is on the test enable of every clock
-gate. The functional mode holds ``scan_en`` low. The shift mode holds it
-high and runs both clocks at 10 ns. The chain lengths are in the run
-records.
-
-8. Power
+7. Power
 ========
 
 The block has one supply pair, ``VDD`` and ``VSS``, in one domain. The grid
 is listed in the table below.
 
-====== ============ ========== ========== ========================================
-Layer  Use          Width      Pitch      Level
-====== ============ ========== ========== ========================================
-M1, M2 Rails        0.018 um   Rows       Both
-M5     Straps       0.120 um   5.40 um    Both
-M6     Straps       0.288 um   5.40 um    Both, and the partition's supply pins
-M7     Straps       0.544 um   10.80 um   Top, across the core and over the
-                                          partitions' M6 pins
-M8, M9 Mesh         1.600 um   20.00 um   Top, over the whole die
-====== ============ ========== ========== ========================================
+====== ============ ========== ================ ========================================
+Layer  Use          Width      Pitch a net      Level
+====== ============ ========== ================ ========================================
+M1, M2 Rails        0.018 um   Rows (0.54 um)   Both
+M5     Straps       0.120 um   2.70 um, 5.40 um Partition, top
+M6     Straps       0.288 um   2.70 um, 5.40 um Partition (its supply pins), top
+M7     Straps       0.544 um   5.40 um          Top, joining the partitions' M6 pins
+M8, M9 Mesh         1.600 um   10.00 um         Top, over the whole die
+====== ============ ========== ================ ========================================
 
-The memory macros have their supply pins on M4, reached from the M5 straps
-that pass over them. The kit gives M8 and M9 no resistance, so the top sets
-it from the extraction rules before the drop analysis.
+The memory macros have their supply pins on M4, reached from M5 straps that
+pass over them. For static IR drop the supply is fed from bumps on a 40 um
+grid on M9, each rail's bumps on every fourth strap of its net, the ``VSS``
+bumps offset from the ``VDD`` bumps by 20 um in x and y. The drop limit of
+2.5% a rail is shared as 0.8% in the partition and 1.7% in the top, because
+the two drops add, so the chip must feed the top through this bump grid or a
+denser one. The measured drops are listed in the table below.
 
-Static IR drop is analysed with the supply fed from bumps on a 40 um grid on
-M9. The drop limit of 2.5% a rail is shared as 0.8% in the partition and
-1.7% in the top, because the two drops add. The macros are taken at 2 mW
-for each 32x46, 3 mW for each 64x64 and 6 mW for each 64x256. The drop
-holds for that bump grid only. The measured drop of each level is in the
-run records.
+=========== ========= ========= ============== =====
+Level       Limit     Drop      Note           Run
+=========== ========= ========= ============== =====
+reader      0.8%      0.38%     Estimate       010
+bourgeon_eq 1.7%      1.55%     Estimate       010
+=========== ========= ========= ============== =====
 
-9. Monitor keep-out
+The drops are estimates, because the macros are taken at the powers of the
+specification (2 mW for each 32x46, 3 mW for each 64x64 and 6 mW for each
+64x256), not at figures of a characterized view.
+
+8. Monitor keep-out
 ===================
 
-The SoC's aging and process monitor needs a square keep-out in the top. Its
-side is one tenth of the die width. It stands in the north-west of the
-logic band, against the north edge of the core and centred over reader 0.
-It holds no cells and no signal routing on M1 to M7. The M8 and M9 mesh
-passes over it. The sequencer link pins stand east of it, and the top's
-scan pins below it on the west edge. Its coordinates are in the run
-records.
+The SoC's aging and process monitor needs a square keep-out in the top, one
+tenth of the die width on a side. It stands in the north-west corner of the
+logic band, above reader 0 and against the north edge of the core. Its place
+is listed in the table below.
 
-10. Grade
-=========
+================ ============================================ =====
+Item             Value                                        Run
+================ ============================================ =====
+Lower left       x 2.160 um, y 160.623 um                     010
+Upper right      x 37.557 um, y 196.020 um                    010
+Side             35.397 um                                    010
+Blocked          Cells and signal routing on M1 to M7
+Passing over     The ``VDD`` and ``VSS`` mesh on M8 and M9
+================ ============================================ =====
 
-The long-life grade is applied by the grade script, whose values are given
-in the specification, section 10.3. The script chooses its derates from the
-corner of the timing session (slow, fast, typical, or the envelope of slow
-and fast when one session holds both). It sets the typical-only macros'
-derates on their library cells, and the transition limits of 90 ps on data
-and 50 ps on clock paths. The grade must be in force wherever the block's
-timing is signed off, at this level and above.
+The layout holds no cell and no supply shape on M1 to M7 inside the
+keep-out, and the floorplan's obstructions keep signal routing out of it.
+The abstract therefore leaves those layers open there, so that the monitor
+and its connections can be placed in it. M8 and M9 stay obstructed
+over it. The top's scan pins of chains 16 to 19 stand below it on the west
+edge, and the link pins east of it on the north edge.
 
-11. Targets
-===========
+9. Scan
+=======
 
-The block's targets are listed in the table below. The measured figure of
-each, and the sign-off state of each level, are in the run records
-(``runs/``).
+Scan is full. Every register is a scan register, swapped after the
+floorplan, and the chains are stitched by location after global placement,
+so the delivered netlists, not the RTL, hold the chains. The chains are
+listed in the table below, with their lengths in the scan-shift check of run
+010, which shifted every chain of the routed netlists.
 
-================================== ==================================================
-Item                               Target
-================================== ==================================================
-Setup, clk_core                    900 MHz at SS 0.63 V 100 C, with OCV and aging
-                                   derate
-Setup, clk_seq                     400 MHz at SS 0.63 V 100 C
-Hold                               At SS and FF
-Port budgets                       As in section 4
-Throughput                         Two equalized samples a clock (1.8 GS/s)
-Maximum transition                 90 ps data, 50 ps clock
-Static IR drop                     0.8% partition, 1.7% top
-SLVT cells                         At most 32% of cells
-Clock trunk layers                 M6 and M7 top, M5 and M6 partition
-================================== ==================================================
+========== ========================= ============ ============== =====
+Chains     Through                   Clock        Registers      Run
+========== ========================= ============ ============== =====
+4R to 4R+3 Reader R                  clk_core     626, 625, 625, 010
+                                                  625
+16 to 18   The top's own registers   clk_core     1,134 each     010
+19         The top's own registers   clk_seq      280            010
+========== ========================= ============ ============== =====
+
+No chain crosses between clock domains, and none ends on a synchronizer's
+first stage. ``scan_en`` is on the test enable of every clock gate. In the
+shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Chains 0,
+4, 8, 12 and 16 to 19 deliver each bit at ``scan_out`` as it entered, and
+the other reader chains deliver it inverted (run 010).
+
+10. Resets
+==========
+
+The two reset pins are listed in the table below. Each is asynchronous at
+the pin and sampled by two registers of its own clock, so assertion and
+release are synchronous inside. The effect of each reset is given in the
+specification, section 8.
+
+============== ========== ===================================== ===================================
+Pin            Clock      Minimum length                        Constraint
+============== ========== ===================================== ===================================
+``rst_core_n`` clk_core   16 ``clk_seq`` cycles (40 ns), both   1,111 ps from the pin to the first
+                          clocks running                        synchronizer stage, hold not timed
+``rst_seq_n``  clk_seq    16 ``clk_seq`` cycles (40 ns), both   1,111 ps from the pin to the first
+                          clocks running                        synchronizer stage, hold not timed
+============== ========== ===================================== ===================================
+
+Both pins are active low and may be asserted alone or together. After
+``rst_core_n`` rises, the top leaves reset two ``clk_core`` cycles later and
+the partitions four cycles later. ``seq_in_ready`` rises once both sides of
+the command FIFO are out of reset, and no port accepts a transfer before.
+
+11. Timing at hand-off
+======================
+
+The worst slacks of the delivered reports of run 010 are listed in the table
+below. The level reports time each level alone on its routed database and
+delivered parasitics, the top with the partition's ungraded views. The flat
+reports time both netlists together. Sign-off reads its own extraction, and
+its figures are given for comparison.
+
+=================== ========= =========== =========== =========== =====
+Report              Mode      Setup SS    Hold SS     Hold FF     Run
+=================== ========= =========== =========== =========== =====
+reader, level       func      +17.0 ps    +29.6 ps    +10.7 ps    010
+reader, level       shift     +8,906 ps   +29.6 ps    +10.7 ps    010
+bourgeon_eq, level  func      +59.2 ps    +24.7 ps    +8.8 ps     010
+bourgeon_eq, level  shift     +315.5 ps   +24.7 ps    +8.8 ps     010
+Flat                func      +22.3 ps    +24.7 ps    +8.8 ps     010
+Flat                shift     +316.8 ps   +24.7 ps    +8.8 ps     010
+reader, sign-off    func      +26.5 ps    +29.4 ps    +10.3 ps    010
+bourgeon_eq,        func      +71.0 ps    +24.6 ps    +8.6 ps     010
+sign-off
+=================== ========= =========== =========== =========== =====
+
+The top's worst setup in shift mode is a bounded crossing path (``path
+delay`` group), 315.5 ps inside its 1,111 ps bound. The top's level timing
+reads the partition's ungraded views, whose setup and hold checks carry no
+derate, so at the partition's pins it is optimistic by the derate of the
+partition's own delay. At ``adc_valid`` that is 23.5 ps on setup and 31.4 ps
+on hold at SS (the ungraded against the graded slow view, run 010). The
+flat reports therefore bound the paths across the boundary.
+
+12. Estimates
+=============
+
+The figures below rest on the SRAM macros' typical-only views and are
+estimates:
+
+- every setup and hold slack whose path starts or ends at a macro pin, at
+  both levels and flat, with the macros derated by 10% each way and by the
+  aging factor at SS;
+- the graded views' arcs that pass through a macro (none of the four
+  checked arcs does);
+- the static IR drops of section 7, taken at the specification's macro
+  powers;
+- the clock-tree-path minimum of each view, which includes the macros'
+  clock pins.
