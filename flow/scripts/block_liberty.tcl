@@ -87,11 +87,17 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $name $view
 
+set kit_corners {}
+foreach library $::env(LIBS) {
+    if {[regexp {_(SS|TT|FF)_} [file tail $library] -> kit_corner]} { lappend kit_corners $kit_corner }
+}
+set kit_corners [lsort -unique $kit_corners]
+
 set note [open [file join $::env(VIEW_DIR) $name.txt] w]
 dict with grade {
     puts $note "view              $name.lib"
     puts $note "level             $level"
-    puts $note "corner            $corner, cells [lsort -unique [regexp -all -inline {_(?:SS|TT|FF)_} $::env(LIBS)]]"
+    puts $note "corner            $corner, cells at [join $kit_corners {, }]"
     puts $note "database          [file tail $::env(STAGE_DB)], parasitics [file tail $::env(SPEF)]"
     puts $note "constraints       [file tail $::env(SDC)] without port drivers, clock source latency 0"
     puts $note "cell delay late   $cell_late"
