@@ -172,6 +172,48 @@ scan-shift-bad:
 	    --work $(SCAN_DIR)/bad --flow-home $(CHECK_FLOW_HOME),$(SCAN_DIR)/bad.log)
 
 # ----------------------------------------------------------------------------
+# Cells by class, stage by stage
+# ----------------------------------------------------------------------------
+
+# Not a pass or fail check: a table a level of the cells that each step of
+# the flow added, from the saved databases. A cell of no known class stops it.
+CLASSES_DIR    = $(CHECKS_DIR)/cell_classes
+CLASS_STAGES  ?= 1_synth 2_floorplan 3_place 4_cts 5_1_grt 6_final
+CLASS_TOP     ?= 10
+
+define class_table
+	@mkdir -p $(CLASSES_DIR)
+	@for stage in $(CLASS_STAGES); do \
+	    [ -f $(2)/$$stage.odb ] || continue; \
+	    CLASS_DB=$(2)/$$stage.odb CLASS_STAGE=$$stage CLASS_OUT=$(CLASSES_DIR)/$(1).$$stage.tsv CLASS_TOP=$(CLASS_TOP) \
+	        $(LAYOUT_TOOL) -exit -no_splash scripts/cell_classes.tcl > $(CLASSES_DIR)/$(1).$$stage.log 2>&1 \
+	        || { tail -n 12 $(CLASSES_DIR)/$(1).$$stage.log; exit 1; }; \
+	done
+	tclsh scripts/cell_table.tcl $(foreach stage,$(CLASS_STAGES),$(wildcard $(CLASSES_DIR)/$(1).$(stage).tsv)) \
+	    | tee $(CLASSES_DIR)/$(1).txt
+endef
+
+.PHONY: cell-classes cell-classes-bad
+cell-classes:
+	$(call class_table,reader,$(CHECK_READER))
+	$(call class_table,bourgeon_eq,$(CHECK_TOP))
+
+# Bad input: the partition's synthesized database with one cell added under
+# a name that no step of the flow gives
+CLASS_BAD_DIR = $(CLASSES_DIR)/bad
+cell-classes-bad:
+	@mkdir -p $(CLASS_BAD_DIR)
+	printf '%s\n' 'read_db $(CHECK_READER)/1_synth.odb' \
+	    'set block [ord::get_db_block]' \
+	    'set inst [odb::dbInst_create $$block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] spare_buffer_1]' \
+	    'write_db $(CLASS_BAD_DIR)/reader.odb' > $(CLASS_BAD_DIR)/make_bad.tcl
+	$(LAYOUT_TOOL) -exit -no_splash $(CLASS_BAD_DIR)/make_bad.tcl > $(CLASS_BAD_DIR)/make_bad.log 2>&1
+	@if CLASS_DB=$(CLASS_BAD_DIR)/reader.odb CLASS_STAGE=bad CLASS_OUT=$(CLASS_BAD_DIR)/reader.tsv \
+	        $(LAYOUT_TOOL) -exit -no_splash scripts/cell_classes.tcl > $(CLASS_BAD_DIR)/reader.log 2>&1; then \
+	    echo "Cell classes passed a bad input: $(CLASS_BAD_DIR)/reader.log"; exit 1; \
+	fi; grep -E 'Unknown class|FLW-0930' $(CLASS_BAD_DIR)/reader.log && echo "Bad input failed as it must"
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
