@@ -50,7 +50,7 @@ STEP_INPUTS_reader := \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/reader_pdn.tcl \
     3_3_place_gp:$(SCRIPTS)/scan_stitch.tcl \
-    4_1_cts:$(SCRIPTS)/post_cts.tcl \
+    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/scan_leaf_order.tcl \
     5_1_grt:$(SCRIPTS)/reader_clock_layers.tcl
 STEP_INPUTS_bourgeon_eq := \
     1_synth:$(CONFIG_bourgeon_eq) \
@@ -59,7 +59,7 @@ STEP_INPUTS_bourgeon_eq := \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/top_pdn.tcl \
     3_3_place_gp:$(SCRIPTS)/scan_stitch.tcl,$(SCRIPTS)/top_scan.tcl,$(SCRIPTS)/top_scan_enable.tcl \
-    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl \
+    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl \
     5_1_grt:$(SCRIPTS)/top_global_route.tcl
 
 # Beside each step's database, STEP.inputs.sha1 holds the hash of its
@@ -165,8 +165,12 @@ reader-abstract: $(call results_of,reader)/3_place.odb
 	STAGE_DB=$< LEF_OUT=$(abspath $(PARTITION_OUTLINE_LEF)) \
 	    $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl
 
-# Global route alone, where the top's floorplan and placement are judged
-.PHONY: bourgeon_eq-grt
+# Global route alone, where floorplan and placement are judged
+.PHONY: reader-grt bourgeon_eq-grt
+reader-grt: $(call results_of,reader)/1_2_yosys.v $(call results_of,reader)/1_2_yosys.sdc
+	$(call stale_steps,reader)
+	$(ORFS_reader) grt
+
 bourgeon_eq-grt: $(call results_of,bourgeon_eq)/1_2_yosys.v $(call results_of,bourgeon_eq)/1_2_yosys.sdc
 	$(call stale_steps,bourgeon_eq)
 	$(ORFS_bourgeon_eq) grt

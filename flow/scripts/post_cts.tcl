@@ -67,6 +67,12 @@ foreach iterm $moves {
 puts "Macro and clock gate pins moved to leaves of their own: $moved"
 
 # ----------------------------------------------------------------------------
+# Scan order by leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_leaf_order.tcl]
+
+# ----------------------------------------------------------------------------
 # Constraints and repair
 # ----------------------------------------------------------------------------
 
