@@ -104,9 +104,15 @@ export PDN_TCL                = $(SCRIPT_DIR)/reader_pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# Timing-driven placement weights nets but keeps none of its own repair.
+# Its passes buffered a placement whose cells still overlapped and left an
+# inverter pair behind two thirds of the full-adder outputs, 8,509 buffers
+# in all, where repair on the finished placement needs about 1,800 for the
+# same slew limit.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW      = 0
 
 # Scan chains by location, and the scan enable tree
 export POST_GLOBAL_PLACE_TCL  = $(SCRIPT_DIR)/scan_stitch.tcl
