@@ -46,6 +46,7 @@ foreach net [$block getNets] {
 }
 
 set moved 0
+set parents {}
 foreach iterm $moves {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} { continue }
@@ -62,9 +63,30 @@ foreach iterm $moves {
     $input disconnect
     $input connect $parent_net
     set_dont_touch $buffer
+    dict set parents [$parent_net getName] [$master getName]
     incr moved
 }
 puts "Macro and clock gate pins moved to leaves of their own: $moved"
+
+# A tree buffer that took new leaves is made at least as strong as they
+# are: on one top layout a BUFx2 took eleven BUFx10 leaves, 143 ps at SS
+# against the 90 ps limit at their inputs.
+proc clock_drive {master_name} {
+    if {[regexp {^BUFx([0-9]+)} $master_name -> drive]} { return $drive }
+    return 0
+}
+set upsized 0
+dict for {net_name leaf_master} $parents {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set driver_inst [$driver getInst]
+    set drive [clock_drive [[$driver_inst getMaster] getName]]
+    if {$drive > 0 && $drive < [clock_drive $leaf_master]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster $leaf_master]
+        incr upsized
+    }
+}
+puts "Tree buffers made as strong as their new leaves: $upsized"
 
 # ----------------------------------------------------------------------------
 # Scan order by leaf
