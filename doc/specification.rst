@@ -805,7 +805,16 @@ each 64x256.
 
 The plan budgets about 27,000 cells for the partition and 17,000 for the
 top's own logic, 125,000 placed cells in all with the 14 macros. The
-estimate rests on the plan's figures for each unit.
+estimate rests on the plan's figures for each unit. Placed cells are
+counted as the sign-off command counts them: every instance of the routed
+layout but taps, end caps, fill and macros (section 11.4).
+
+The setting ``cells`` in ``signoff/reader.limits.toml`` (54,000) and
+``signoff/bourgeon_eq.limits.toml`` (34,000) is not this budget. It is a
+ceiling on the synthesized netlist, set at twice each level's estimate so
+that a netlist far larger than planned is caught early, and the sign-off
+command fails a level whose synthesized cells exceed 1.5 times it (81,000
+and 51,000). The planned sizes remain those given above.
 
 11.2 First synthesis
 --------------------
@@ -847,9 +856,57 @@ FIR_TAPS   All cells    Partition   Top        Cases of the reference model
 ========== ============ =========== ========== ================================
 
 Six taps is the value nearest the planned 125,000 cells whose equalizer
-meets the case limits, so ``FIR_TAPS`` is 6 and ``MAIN_TAP`` 2. The totals
-stay about 10% above the plan. The figures of the signed-off layouts are in
-the run records (``runs/``).
+meets the case limits, so ``FIR_TAPS`` is 6 and ``MAIN_TAP`` 2. These
+totals were taken with the flow of runs 007 to 010. The flow of run 012
+places fewer buffers (section 11.4), which brings six taps below the plan.
+``FIR_TAPS`` stays 6, because the RTL is frozen and the equalizer meets the
+cases with it.
+
+11.4 Placed cells by class
+--------------------------
+
+The flow adds cells to each level's synthesized netlist at every step:
+ties at the floorplan, port buffers and the scan enable tree at placement,
+buffers for slew, capacitance and timing during and after placement, the
+clock tree and hold buffers after the tree. ``scripts/cell_classes.tcl``
+sorts every cell of a layout database into one class by the name that the
+flow gives it, and hold buffers by what they drive: a buffer that ends at
+a scan input is on a shift path, any other on a functional path. It stops
+on a cell that no class takes. ``make cell-classes`` prints the table of
+each level, stage by stage, and its placed count equals the sign-off
+command's figure (28,338 and 22,553 on run 010).
+
+The table below gives the routed layouts of run 010 and of run 012 by
+class. Run 012 orders the scan chains by clock leaf after the tree and, in
+the partition, keeps none of the buffering of timing-driven placement; its
+layouts are routed but not yet signed off.
+
+========================================= ========== ========== ========== ==========
+Class                                     Partition  Partition  Top        Top
+                                          run 010    run 012    run 010    run 012
+========================================= ========== ========== ========== ==========
+Synthesized netlist                       17,632     17,632     11,701     11,701
+Synthesized cells left after repair       17,391     17,301     11,451     11,366
+Ties                                      196        196        0          0
+Port buffers                              410        410        158        158
+Scan enable tree and scan outputs         296        296        296        296
+Timing buffers (placement, setup repair)  8,435      500        6,486      6,692
+Slew, capacitance and length repair       22         1,674      816        789
+Logic rebuilt by setup repair             0          206        197        284
+Clock tree                                114        122        464        464
+Hold buffers, shift paths                 745        88         1,682      371
+Hold buffers, functional paths            729        706        1,003      1,114
+Placed cells                              28,338     21,499     22,553     21,534
+========================================= ========== ========== ========== ==========
+
+Hold buffers that serve both kinds of path (9 and 5 in run 010) are
+counted with the shift paths. With four partitions, run 010 placed 135,905
+cells and run 012 places 107,530 (4 x 21,499 + 21,534), 14% below the
+planned 125,000. The partition lies 20% below its 27,000 and the top 27%
+above its 17,000. Most of the top's excess is timing buffers on nets of
+high fanout (resets and selects of about 100 loads take up to 18 buffers
+each) and hold buffers on the paths from the partitions' outputs to the
+top's capture registers (734 of the 1,114).
 
 12. Floorplan
 =============

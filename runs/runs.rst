@@ -26,12 +26,15 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
 009  bourgeon_eq  six taps, recorded   +71.0 ps  0     +8.6 ps  3         0     70,150     008_009_six_taps
 010  both         make signoff, clean  +26.5 ps  0     +10.3 ps 3         0     7,957      010_clean_make_signoff
                                        +71.0 ps  0     +8.6 ps  3         0     70,150
+012  reader       routed, slack check  +33.5 ps  0     +9.3 ps  3         0     7,957      012_buffer_classes
+012  bourgeon_eq  routed, slack check  +79.6 ps  0     +10.0 ps 5         0     70,150     012_buffer_classes
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 Overflow is the global route's after repair; the one track of runs 004 and
 006 lies on one edge at table A's pin face, and the three tracks of runs 008
 and 009 lie one on each of three gcell edges, which detailed routing completed with no
-violation. Runs 001 to 007 have seven taps, runs 008 to 010 six. The
+violation. Runs 001 to 007 have seven taps, runs 008 to 012 six. Run 012
+ran the sign-off command's slack and electrical groups alone. The
 pictures of the routed levels of runs 008 and 009 are ``reader_routed.png``
 and ``bourgeon_eq_routed.png``, written by the hand-off step;
 ``reader_first_pass.png`` shows the partition of run 001.

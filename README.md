@@ -23,8 +23,10 @@ force. The design is **not yet signed off**: of the own checks, flat
 timing, SLVT share, scan shift, the floorplan checks and the four-state
 reset check pass, but the clock-layer report fails (short trunk segments
 below their layers at both levels, see the table), so `make signoff` ends
-with an error, and the placed cells stay 8.7% above the plan. The open
-items, with their figures, are in `signoff/pending`.
+with an error. Run 012 changed the scan order and the partition's placement
+so that the layouts place 107,530 cells in place of 135,905; those layouts
+are routed but have not been through `make signoff`. The open items, with
+their figures, are in `signoff/pending`.
 
 RTL freeze is declared at commit 6b7b140: the partition is 80.1 by 99.4 um
 (core 75.8 by 95.0 um) and the top outline 354.0 by 198.2 um (1.786 to 1,
@@ -57,7 +59,7 @@ views and are estimates.
 | Channels between partitions | <= 10 um | 9.77 um | floorplan check on 009 |
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 008, 009 |
 | Static IR drop | 0.8% partition, 1.7% top | 0.38% (estimate), 1.55% (estimate) | 008, 009 |
-| Placed cells in all | about 125,000 | **135,905** (4 x 28,338 + 22,553), 8.7% over | 008, 009 |
+| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 (specification, section 11.4) | 135,905 (4 x 28,338 + 22,553) in the signed-off layouts; 107,530 (4 x 21,499 + 21,534), routed, not yet signed off | 010, 012 |
 | SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 009 |
 | Elastic-buffer read data to eq_data | <= 14 cycles | 13 cycles (specification, section 9), compared bit for bit with the model | bench |
 | Throughput | 2 samples a clock (1.8 GS/s) | `FIGURE eq_samples_per_cycle 2.0` | bench, workload run |
