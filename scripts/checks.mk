@@ -176,21 +176,24 @@ scan-shift-bad:
 # ----------------------------------------------------------------------------
 
 # Not a pass or fail check: a table a level of the cells that each step of
-# the flow added, from the saved databases. A cell of no known class stops it.
+# the flow added, from the saved databases. A cell of no known class stops
+# it. Each stage's log lists the largest contributors of every class.
 CLASSES_DIR    = $(CHECKS_DIR)/cell_classes
 CLASS_STAGES  ?= 1_synth 2_floorplan 3_place 4_cts 5_1_grt 6_final
 CLASS_TOP     ?= 10
 
 define class_table
 	@mkdir -p $(CLASSES_DIR)
+	@rm -f $(CLASSES_DIR)/$(1).*.tsv
 	@for stage in $(CLASS_STAGES); do \
 	    [ -f $(2)/$$stage.odb ] || continue; \
 	    CLASS_DB=$(2)/$$stage.odb CLASS_STAGE=$$stage CLASS_OUT=$(CLASSES_DIR)/$(1).$$stage.tsv CLASS_TOP=$(CLASS_TOP) \
 	        $(LAYOUT_TOOL) -exit -no_splash scripts/cell_classes.tcl > $(CLASSES_DIR)/$(1).$$stage.log 2>&1 \
 	        || { tail -n 12 $(CLASSES_DIR)/$(1).$$stage.log; exit 1; }; \
 	done
-	tclsh scripts/cell_table.tcl $(foreach stage,$(CLASS_STAGES),$(wildcard $(CLASSES_DIR)/$(1).$(stage).tsv)) \
-	    | tee $(CLASSES_DIR)/$(1).txt
+	@tclsh scripts/cell_table.tcl $$(for stage in $(CLASS_STAGES); do \
+	    [ ! -f $(CLASSES_DIR)/$(1).$$stage.tsv ] || echo $(CLASSES_DIR)/$(1).$$stage.tsv; done) \
+	    > $(CLASSES_DIR)/$(1).txt && cat $(CLASSES_DIR)/$(1).txt
 endef
 
 .PHONY: cell-classes cell-classes-bad
