@@ -191,8 +191,12 @@ Both levels were rebuilt with all three changes, the partition from its
 synthesized netlist to the routed layout and its timing views, then the top
 against those views. Both passed the sign-off command's slack and
 electrical groups (``signoff run signoff/NAME.toml --only
-slack,electrical``). On the routed partition the scan shift check passed
-(every chain, 0 wrong bits) and flat timing passed.
+slack,electrical``). The project's scan shift check passed on both
+levels (every chain of the partition, and all 20 of the top with its four
+partitions, 0 wrong bits), and flat timing across the hierarchy passed.
+The clock-layer report still fails at both levels, as it did on run 010
+(partition: 24 trunk nets with 9.98 um below M5; top: 170 non-leaf nets
+with 104.2 um below M6).
 
 The partition's layout by stage is given in the table below.
 
@@ -242,7 +246,9 @@ Partition setup, SS (sign-off)      +26.5 ps        +33.5 ps
 Partition hold, FF (sign-off)       +10.3 ps        +9.3 ps
 Top setup, SS (sign-off)            +71.0 ps        +79.6 ps
 Top hold, FF (sign-off)             +8.6 ps         +10.0 ps
-Partition alone, flat timing, SS    not run         +28.7 ps
+Flat timing, func, setup at SS      +22.3 ps        +28.7 ps
+Flat timing, func, hold at FF       +8.8 ps         +10.0 ps
+Flat timing, shift, setup at SS     +316.8 ps       +358.5 ps
 Partition global route overflow     3 tracks        3 tracks
 Top global route overflow           3 tracks        5 tracks
 Router violations                   0, 0            0, 0
@@ -265,10 +271,11 @@ All three changes, rebuilt                     21,499    21,534    +66.0 ps (top
 5. Not checked
 ==============
 
-The layouts were not taken through ``make signoff``: no sign-off run of
-all groups, no hand-off views of the top, no clock-layer report, no scan
-shift at the top, and no flat timing across the hierarchy. The partition's
-figures of run 012 rest on one layout of each level at four threads.
+The layouts were not taken through ``make signoff``: the sign-off command
+ran only its slack and electrical groups, so DRC, LVS, IR drop, the
+bench, equivalence and the record check were not run on them, nor the
+four-state reset check and the floorplan checks. The figures of run 012
+rest on one layout of each level at four threads.
 Both levels must be rebuilt from synthesis and signed off before these
 figures replace those of run 010, and ``runs/signoff.csv`` gets the new
 figures from that run.
