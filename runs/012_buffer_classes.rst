@@ -79,7 +79,7 @@ Timing buffers in the partition
 -------------------------------
 
 Of the partition's 8,509 timing buffers, 6,070 sit behind full-adder
-outputs (3,191 on ``CON``, 2,767 on ``SN`` at the routed stage), almost all
+outputs (3,201 on ``CON``, 2,869 on ``SN``) of 4,538 outputs, almost all
 as pairs of ``INVx1`` with a single load:
 
 .. code-block:: text
