@@ -87,6 +87,12 @@ foreach group $moves {
 puts "Macro and clock gate pins moved to leaves of their own: $moved pins on $leaves leaves"
 
 # ----------------------------------------------------------------------------
+# Scan order by leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_leaf_order.tcl]
+
+# ----------------------------------------------------------------------------
 # Constraints and repair
 # ----------------------------------------------------------------------------
 
