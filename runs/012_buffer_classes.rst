@@ -181,8 +181,10 @@ which gave 143 ps at SS against 90 ps at their inputs.
 
    fail slew/func/SS: 34 pins over; worst clock_leaf_119290/A 0.1434 ns (at most 0.09)
 
-A tree buffer that takes such copies is now sized up to their drive (one
-buffer at each level), and the group passed.
+A tree buffer that takes such copies was sized up to their drive (one
+buffer at each level), and the group passed. That sizing was later
+replaced by the shared clock-gate leaf and the slew sizing of run 013,
+which treat the same cause against the grade's 50 ps clock limit.
 
 4. Results
 ==========
