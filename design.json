@@ -18,6 +18,7 @@
       "+test=case +case=workload",
       "+test=case +case=skew0_ta",
       "+test=case +case=zones",
+      "+test=case +case=saves",
       "+test=case +case=window",
       "+test=case +case=gap",
       "+test=case +case=clamp",

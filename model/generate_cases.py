@@ -294,13 +294,13 @@ def frequency_units(ppm):
     return int(round(2.0 * ppm * 1e-6 * PHASE_ONE))
 
 
-def case_zones():
+def zone_case(name, zones):
     sector_length = 400
     acq_length = 64
-    sectors = 20
-    channel = channel_for(13, 26000, ZONES_PPM,
+    sectors = len(zones)
+    channel = channel_for(13, ZONE_CASE_CYCLES * sectors, ZONES_PPM,
                           (30.0, 94.6, 212.4, 151.2), (0.95, 1.1, 0.88, 1.04))
-    case = new_case('zones', channel)
+    case = new_case(name, channel)
     taps = least_squares_taps(channel)
     placeholder = (config_commands(acq_length, sector_length)
                    + table_commands(ZONE_A, [0] * 4) + table_commands(ZONE_B, [0] * 4)
@@ -320,13 +320,12 @@ def case_zones():
                 + table_commands(ZONE_A, records) + table_commands(ZONE_B, other)
                 + [link.zone_load(ZONE_A), link.sector(True)])
     if case.group(FIRST_CYCLE + 8, commands) != first:
-        raise SystemExit('zones: first sector planned at the wrong cycle')
+        raise SystemExit('%s: first sector planned at the wrong cycle' % name)
 
-    zones = [ZONE_A] * 10 + [ZONE_B] * 2 + [ZONE_A] * 8
     wait = sector_data(case, first, sector_length)
     for index in range(1, sectors):
         commands = []
-        if index == 10 or index == 12:
+        if zones[index] != zones[index - 1]:
             commands.append(link.table_read(zones[index - 1], 0))
         commands += [link.zone_load(zones[index]), link.sector(True)]
         first = case.group(wait, commands)
@@ -337,6 +336,28 @@ def case_zones():
     case.final_group(wait, reads)
     case.notes = dict(records=records, other=other, zones=zones)
     return case
+
+
+# Zone B in sectors 10 and 11 of every zone case, zone A in all others
+ZONE_CASE_CYCLES = 1300
+SAVES_SECTORS    = 40
+LONG_SECTORS     = 244
+
+
+def zone_schedule(sectors):
+    return [ZONE_A] * 10 + [ZONE_B] * 2 + [ZONE_A] * (sectors - 12)
+
+
+def case_zones():
+    return zone_case('zones', zone_schedule(20))
+
+
+def case_saves():
+    return zone_case('saves', zone_schedule(SAVES_SECTORS))
+
+
+def case_saves_long():
+    return zone_case('saves_long', zone_schedule(LONG_SECTORS))
 
 
 # The first loop step of a directed sector is a step of three, which takes
@@ -478,12 +499,18 @@ def case_clamp():
     return case
 
 
-CASES = {'workload': case_workload,
-         'skew0_ta': case_skew0_ta,
-         'zones':    case_zones,
-         'window':   case_window,
-         'gap':      case_gap,
-         'clamp':    case_clamp}
+CASES = {'workload':   case_workload,
+         'skew0_ta':   case_skew0_ta,
+         'zones':      case_zones,
+         'saves':      case_saves,
+         'window':     case_window,
+         'gap':        case_gap,
+         'clamp':      case_clamp,
+         'saves_long': case_saves_long}
+
+# Cases that the model alone runs, with no files for the bench
+MODEL_CASES = ('saves_long',)
+ZONE_CASES  = ('zones', 'saves', 'saves_long')
 
 
 # ----------------------------------------------------------------------------
@@ -549,6 +576,13 @@ def relative_delay(record):
 
 
 def print_sectors(core):
+    if len(core.sectors) > 40:
+        figures = [sector_figures(core, index) for index in range(len(core.sectors))]
+        worst = max(range(len(figures)), key=lambda index: figures[index][0]
+                    if index not in SWITCH_SECTORS else 0.0)
+        print('  sectors: highest error rms %.2f in sector %d, outside sectors %d to %d'
+              % (figures[worst][0], worst, SWITCH_SECTORS[0], SWITCH_SECTORS[-1]))
+        return
     for index, (start, acq, length) in enumerate(core.sectors):
         rms, wrong, count = sector_figures(core, index)
         print('  sector %2d start %6d  error rms %5.2f  slicer errors %d of %d'
@@ -566,26 +600,42 @@ def check_case(name, case, core):
     # no fault outside the forced overflow
     faulted = [r.index for r in core.readers if r.fault()]
     expect_fault = name == 'gap'
-    sectors_expected = {'workload': 2, 'skew0_ta': 1, 'zones': 20, 'window': 3, 'gap': 3,
-                        'clamp': 1}
-    if len(core.sectors) != sectors_expected[name]:
-        failures.append('%d sectors started, %d planned' % (len(core.sectors), sectors_expected[name]))
+    sectors_expected = {'workload': 2, 'skew0_ta': 1, 'window': 3, 'gap': 3, 'clamp': 1}
+    if name in ZONE_CASES:
+        planned = len(case.notes['zones'])
+    else:
+        planned = sectors_expected[name]
+    if len(core.sectors) != planned:
+        failures.append('%d sectors started, %d planned' % (len(core.sectors), planned))
     if faulted and not expect_fault:
         failures.append('fault hold set in readers %s' % faulted)
+    block_rms = []
     for index in range(len(core.sectors)):
         if (name == 'gap' and index == 2) or (name == 'window' and index < 2) or name == 'clamp':
             continue
         rms, wrong, count = sector_figures(core, index)
-        if name == 'zones' and index in SWITCH_SECTORS:
+        if name in ZONE_CASES and index in SWITCH_SECTORS:
             if not rms < SWITCH_LIMIT:
                 failures.append('sector %d after a zone switch: error rms %.2f' % (index, rms))
             continue
-        limit = ZONES_LIMIT if name == 'zones' else RMS_LIMIT
-        if not rms < limit or wrong > count // 200:
+        limit = ZONES_LIMIT if name in ZONE_CASES else RMS_LIMIT
+        if name in SAVE_CASES:
+            block_rms.append(rms)
+            if wrong > count // 200:
+                failures.append('sector %d: %d slicer errors' % (index, wrong))
+        elif not rms < limit or wrong > count // 200:
             failures.append('sector %d error rms %.2f, %d slicer errors' % (index, rms, wrong))
+    for first in range(0, len(block_rms), RMS_BLOCK):
+        block = block_rms[first:first + RMS_BLOCK]
+        mean = float(np.mean(block))
+        print('  mean error rms of sectors %d to %d outside the switch: %.2f (limit %.1f)'
+              % (first, first + len(block) - 1, mean, ZONES_LIMIT))
+        if not mean < ZONES_LIMIT:
+            failures.append('mean error rms %.2f over %d sectors' % (mean, len(block)))
 
-    if name == 'zones':
+    if name in ZONE_CASES:
         failures += zone_bands(case, core)
+        failures += save_trends(case, core)
     if name == 'window':
         failures += window_coverage(core)
     if name == 'gap':
@@ -606,6 +656,13 @@ RMS_LIMIT      = 6.0
 ZONES_LIMIT    = 5.5
 SWITCH_SECTORS = (10, 11, 12, 13)
 SWITCH_LIMIT   = 20.5
+
+# The cases of many saves judge the error rms as the mean over each run of
+# RMS_BLOCK sectors outside the switch. Single sectors of 336 tracking beats
+# scatter from 3.6 to 5.4 in the zones case, so a limit on every one of 240
+# sectors would judge that scatter rather than the loops.
+SAVE_CASES     = ('saves', 'saves_long')
+RMS_BLOCK      = 50
 
 GAIN_BAND  = 0.08
 TAP_BAND   = 6
@@ -650,6 +707,78 @@ def zone_bands(case, core):
     print('  reference delays saved: %s (loaded %d)' % (sorted(reference_delays), loaded))
     if reference_delays != {loaded}:
         failures.append('save did not drop the common drift')
+    return failures
+
+
+# Trend of the zone A saves, judged on every quantity that a save stores
+# and the loops move: the gain, each tap but the main tap, and the delay to
+# the reference. Every save stays within the band of the loaded value. Over
+# the last TREND_WINDOW saves, the slope fitted by least squares is at most
+# a quarter of the band over the window, so a trend at that bound takes
+# four windows to carry a value from its loaded value to the band's edge,
+# and the mean of the window's last quarter lies within a quarter of the
+# band of the mean of its first quarter.
+TREND_WINDOW = 200
+TREND_SHARE  = 0.25
+
+
+def trend_quantities(record, reference):
+    fields = unpack_record(record)
+    values = [('gain', fields['gain'])]
+    values += [('tap %d' % j, fields['taps'][j]) for j in range(FIR_TAPS) if j != MAIN_TAP]
+    values.append(('delay', relative_delay(record) - relative_delay(reference)))
+    return values
+
+
+def trend_band(quantity, loaded):
+    if quantity == 'gain':
+        return GAIN_BAND * loaded
+    if quantity == 'delay':
+        return DELAY_BAND
+    return TAP_BAND
+
+
+def save_trends(case, core):
+    failures = []
+    mask = (1 << 128) - 1
+    saves = [row for cycle, row in core.saves if row is not None]
+    rows = [row for row, zone in zip(saves, case.notes['zones']) if zone == ZONE_A]
+    judged = len(rows) >= TREND_WINDOW
+    loaded_records = case.notes['records']
+    print('  trend: %d saves of zone %d; every save within the band of the loaded value%s'
+          % (len(rows), ZONE_A, '' if not judged else
+             '; over the last %d, |slope| <= %.2f band / %d saves and |drift| <= %.2f band'
+             % (TREND_WINDOW, TREND_SHARE, TREND_WINDOW, TREND_SHARE)))
+    for r in range(4):
+        loaded = trend_quantities(loaded_records[r], loaded_records[0])
+        series = [trend_quantities((row >> (128 * r)) & mask, row & mask) for row in rows]
+        for q, (quantity, start) in enumerate(loaded):
+            if r == 0 and quantity == 'delay':
+                continue
+            values = np.array([s[q][1] for s in series], dtype=float)
+            band = trend_band(quantity, start)
+            worst = float(np.max(np.abs(values - start)))
+            line = ('  reader %d %-6s loaded %8.3f  band %7.3f  largest change %8.3f'
+                    % (r, quantity, start, band, worst))
+            if worst > band:
+                failures.append('reader %d %s left its band: %.3f from the loaded value, band %.3f'
+                                % (r, quantity, worst, band))
+            if judged:
+                window = values[-TREND_WINDOW:]
+                quarter = TREND_WINDOW // 4
+                slope = float(np.polyfit(np.arange(TREND_WINDOW), window, 1)[0])
+                drift = float(np.mean(window[-quarter:]) - np.mean(window[:quarter]))
+                slope_bound = TREND_SHARE * band / TREND_WINDOW
+                drift_bound = TREND_SHARE * band
+                line += ('  slope %+9.4f a save (bound %.4f)  drift %+8.3f (bound %.3f)'
+                         % (slope, slope_bound, drift, drift_bound))
+                if abs(slope) > slope_bound:
+                    failures.append('reader %d %s trend %+.4f a save, bound %.4f'
+                                    % (r, quantity, slope, slope_bound))
+                if abs(drift) > drift_bound:
+                    failures.append('reader %d %s drift %+.3f over the last %d saves, bound %.3f'
+                                    % (r, quantity, drift, TREND_WINDOW, drift_bound))
+            print(line)
     return failures
 
 
@@ -753,6 +882,8 @@ def gap_checks(case, core):
 def build(name):
     case = CASES[name]()
     core = case.run()
+    if name in MODEL_CASES:
+        return case, core, {}
     files = case.files(core)
 
     # the same case with every command landing later must give the same files
@@ -781,7 +912,9 @@ def main():
         directory = os.path.join(CASE_ROOT, name)
         sizes = ' '.join('%s %d kB' % (f, len(t) // 1024) for f, t in sorted(files.items()))
         print('  files: %s  (%.1f s)' % (sizes, time.time() - began))
-        if options.check:
+        if name in MODEL_CASES:
+            print('  no files: the model alone runs this case')
+        elif options.check:
             for file_name, text in files.items():
                 path = os.path.join(directory, file_name)
                 if not os.path.exists(path):
