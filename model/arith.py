@@ -49,6 +49,10 @@ RECORD_BITS   = 128
 TAP_LSB       = 58
 TAP_BITS      = 10
 
+# A delayed sample with |y| below this is at the zero level of the
+# (1, 2, 1) response and gives no sign to the tap votes
+ZERO_LEVEL    = 2048
+
 # ----------------------------------------------------------------------------
 # Two's complement arithmetic
 # ----------------------------------------------------------------------------
@@ -74,6 +78,13 @@ def usat(value, bits):
 
 def sgn(value):
     return 1 if value >= 0 else -1
+
+
+# sign of a delayed sample for the tap votes, 0 at the zero level
+def level_sign(value):
+    if -ZERO_LEVEL <= value < ZERO_LEVEL:
+        return 0
+    return sgn(value)
 
 
 def signed(value, bits):

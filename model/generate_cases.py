@@ -78,8 +78,9 @@ def main_taps():
 
 # Least-squares taps for each reader's own pulse, each branch aiming at a
 # quarter of the target with its amplitude taken as set by the gain loops.
-# The main tap is fixed and the two taps beside it are kept equal, as the
-# tap update leaves their difference alone.
+# The main tap is fixed and the two taps beside it are kept equal, because
+# their difference acts as a fractional delay, which is the timing loop's.
+# The tap update keeps all three at their zone values.
 def least_squares_taps(channel):
     groups = [(j, MAIN_TAP + 1) if j == MAIN_TAP - 1 else (j,)
               for j in range(FIR_TAPS) if j not in (MAIN_TAP, MAIN_TAP + 1)]

@@ -6,7 +6,7 @@
 from arith import (FIR_TAPS, MAIN_TAP, BRANCH_BEATS, D_MIN, D_MAX, D_RESET,
                    EXTENSION, FILL_COMPLETE, PHASE_ONE, HOLD, ACQUIRE, TRACK,
                    TAP_LSB, TAP_BITS, INTERPOLANT, SLOPE,
-                   sat, usat, sgn, signed, unsigned, clamp, round_shift)
+                   sat, usat, sgn, level_sign, signed, unsigned, clamp, round_shift)
 
 # History arrays start this many beats before cycle 0
 OFFSET        = 128
@@ -278,13 +278,10 @@ class Reader:
                 s0 = sgn(e0)
                 s1 = sgn(e1)
                 y = self.y
-                votes = [s0 * sgn(y[n - j]) + s1 * sgn(y[n + 1 - j])
-                         for j in range(FIR_TAPS)]
-                common = (votes[MAIN_TAP - 1] + votes[MAIN_TAP + 1]) >> 1
                 for j in range(FIR_TAPS):
-                    if j == MAIN_TAP:
+                    if abs(j - MAIN_TAP) <= 1:
                         continue
-                    vote = common if abs(j - MAIN_TAP) == 1 else votes[j]
+                    vote = s0 * level_sign(y[n - j]) + s1 * level_sign(y[n + 1 - j])
                     self.acc[j] = sat(self.acc[j] - (vote << self.tap_step), 16)
 
         # phase update and read pointer

@@ -1140,8 +1140,9 @@ module bourgeon_eq_tb;
     // Run: sequencer
     // ========================================================================
 
-    // Constant samples leave every loop at rest, so that only the taps move,
-    // by exactly two a usable error in tracking.
+    // Constant samples leave every loop at rest, so that only the free taps
+    // move, by exactly two a usable error in tracking. The main tap and the
+    // two beside it keep their zone values.
     task automatic configure_still(int latency, int acquire, int sector, int reference = 0);
       int span;
       span = 14 + (latency > DEC_LATENCY_MAX ? DEC_LATENCY_MAX : latency);
@@ -1177,7 +1178,7 @@ module bourgeon_eq_tb;
       moved = fields;
       side  = 16'(-2 * updates);
       for (int j = 0; j < FIR_TAPS; j++)
-        if (j != MAIN_TAP)
+        if (j < MAIN_TAP - 1 || j > MAIN_TAP + 1)
           moved.tap[j] = 10'($signed(side) >>> 6);
       return moved;
     endfunction
@@ -1192,7 +1193,9 @@ module bourgeon_eq_tb;
         expect_reg(partition_address(r, PART_GAIN), {4'd0, fields[r].gain}, 16'h0FFF,
                    $sformatf("%s: reader %0d GAIN", what, r));
         for (int j = 0; j < FIR_TAPS; j++) begin
-          tap = j == MAIN_TAP ? {fields[r].tap[j], 6'd0} : {fields[r].tap[j], 6'd0} - 16'(2 * updates);
+          tap = {fields[r].tap[j], 6'd0};
+          if (j < MAIN_TAP - 1 || j > MAIN_TAP + 1)
+            tap -= 16'(2 * updates);
           expect_reg(partition_address(r, PART_TAP0 + 5'(j)), tap, 16'hFFFF,
                      $sformatf("%s: reader %0d TAP%0d after %0d updates", what, r, j, updates));
         end

@@ -89,6 +89,7 @@ module reader
   logic [15:0]            main_slope0;
   logic [15:0]            main_slope1;
   logic [FIR_TAPS:0]      sample_signs;
+  logic [FIR_TAPS:0]      sample_zero;
   logic                   error_sign0;
   logic                   error_sign1;
   logic                   error_present;
@@ -278,7 +279,8 @@ module reader
     .main_sample1    (main_sample1),
     .main_slope0     (main_slope0),
     .main_slope1     (main_slope1),
-    .sample_signs    (sample_signs)
+    .sample_signs    (sample_signs),
+    .sample_zero     (sample_zero)
   );
 
   reader_loop_error u_loop_error (
@@ -313,6 +315,7 @@ module reader
     .error_sign1   (error_sign1),
     .error_present (error_present),
     .sample_signs  (sample_signs),
+    .sample_zero   (sample_zero),
     .tap_step      (tap_step),
     .loop_track    (loop_track),
     .fault_hold    (fault_hold),

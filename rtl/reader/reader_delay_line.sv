@@ -16,7 +16,8 @@ module reader_delay_line
   output logic [15:0]           main_sample1,
   output logic [15:0]           main_slope0,
   output logic [15:0]           main_slope1,
-  output logic [FIR_TAPS:0]     sample_signs
+  output logic [FIR_TAPS:0]     sample_signs,
+  output logic [FIR_TAPS:0]     sample_zero
 );
 
   // Whole beats cover samples down to 2m - MAIN_TAP, signs alone the rest
@@ -36,6 +37,8 @@ module reader_delay_line
   logic [63:0]          output_beat;
   logic [63:0]          full_history [FULL_BEATS];
   logic [SIGN_BITS-1:0] sign_history;
+  logic [SIGN_BITS-1:0] zero_history;
+  logic [FULL_SAMPLES-1:0] sequence_zero;
   logic [15:0]          sample_sequence [FULL_SAMPLES];
   logic [15:0]          slope_sequence [FULL_SAMPLES];
 
@@ -88,12 +91,14 @@ module reader_delay_line
         full_history[b] <= '0;
       end
       sign_history <= '0;
+      zero_history <= '0;
     end else begin
       full_history[0] <= output_beat;
       for (int b = 1; b < FULL_BEATS; b++) begin
         full_history[b] <= full_history[b-1];
       end
       sign_history <= SIGN_BITS'({sign_history, full_history[FULL_BEATS-1][15], full_history[FULL_BEATS-1][31]});
+      zero_history <= SIGN_BITS'({zero_history, sequence_zero[FULL_SAMPLES-1], sequence_zero[FULL_SAMPLES-2]});
     end
   end
 
@@ -117,13 +122,22 @@ module reader_delay_line
   assign main_slope0  = slope_sequence[MAIN_TAP + 1];
   assign main_slope1  = slope_sequence[MAIN_TAP];
 
-  // Bit i is the sign of y(2m + 1 - i)
+  // Zero level: -2048 <= y < 2048, bits 15 to 11 all equal
+  always_comb begin
+    for (int i = 0; i < FULL_SAMPLES; i++) begin
+      sequence_zero[i] = (&sample_sequence[i][15:11]) | ~(|sample_sequence[i][15:11]);
+    end
+  end
+
+  // Bit i is the sign of y(2m + 1 - i), and whether it is at the zero level
   always_comb begin
     for (int i = 0; i < FULL_SAMPLES; i++) begin
       sample_signs[i] = sample_sequence[i][15];
+      sample_zero[i]  = sequence_zero[i];
     end
     for (int i = 0; i < SIGN_BITS; i++) begin
       sample_signs[FULL_SAMPLES + i] = sign_history[i];
+      sample_zero[FULL_SAMPLES + i]  = zero_history[i];
     end
   end
 

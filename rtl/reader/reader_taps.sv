@@ -12,6 +12,7 @@ module reader_taps
   input  logic                   error_sign1,
   input  logic                   error_present,
   input  logic [FIR_TAPS:0]      sample_signs,
+  input  logic [FIR_TAPS:0]      sample_zero,
   input  logic [2:0]             tap_step,
   input  logic                   loop_track,
   input  logic                   fault_hold,
@@ -20,19 +21,17 @@ module reader_taps
   output logic [16*FIR_TAPS-1:0] taps
 );
 
-  localparam int SIDE_LOW  = MAIN_TAP - 1;
-  localparam int SIDE_HIGH = MAIN_TAP + 1;
-
   logic [FIR_TAPS-1:0] disagree_first_q;
   logic [FIR_TAPS-1:0] disagree_second_q;
+  logic [FIR_TAPS-1:0] zero_first_q;
+  logic [FIR_TAPS-1:0] zero_second_q;
   logic                vote_present_q;
   logic                update_apply;
   logic                tap_enable;
   logic                tap_clock;
+  logic signed [1:0]   half_first [FIR_TAPS];
+  logic signed [1:0]   half_second [FIR_TAPS];
   logic signed [2:0]   vote [FIR_TAPS];
-  logic signed [3:0]   side_sum;
-  logic signed [2:0]   common_vote;
-  logic signed [2:0]   applied_vote [FIR_TAPS];
   logic signed [10:0]  step [FIR_TAPS];
   logic signed [16:0]  difference [FIR_TAPS];
   logic signed [15:0]  accumulator [FIR_TAPS];
@@ -42,49 +41,53 @@ module reader_taps
   // Votes
   // ==========================================================================
 
-  // sgn(e) * sgn(y) is -1 where the signs disagree; sample_signs[i] is the
-  // sign of y(2m + 1 - i)
+  // sgn(e) * sgn(y) is -1 where the signs disagree and 0 where y is at the
+  // zero level; sample_signs[i] and sample_zero[i] belong to y(2m + 1 - i)
   always_ff @(posedge clk_core) begin
     if (reset) begin
       disagree_first_q  <= '0;
       disagree_second_q <= '0;
+      zero_first_q      <= '0;
+      zero_second_q     <= '0;
       vote_present_q    <= 1'b0;
     end else begin
       for (int j = 0; j < FIR_TAPS; j++) begin
         disagree_first_q[j]  <= error_sign0 ^ sample_signs[j + 1];
         disagree_second_q[j] <= error_sign1 ^ sample_signs[j];
+        zero_first_q[j]      <= sample_zero[j + 1];
+        zero_second_q[j]     <= sample_zero[j];
       end
       vote_present_q <= error_present;
     end
   end
 
-  // v(j) is 2, 0 or -2
+  // v(j) is -2 to 2
   always_comb begin
     for (int j = 0; j < FIR_TAPS; j++) begin
-      if (disagree_first_q[j] && disagree_second_q[j]) begin
-        vote[j] = -3'sd2;
-      end else if (disagree_first_q[j] || disagree_second_q[j]) begin
-        vote[j] = 3'sd0;
+      if (zero_first_q[j]) begin
+        half_first[j] = 2'sd0;
+      end else if (disagree_first_q[j]) begin
+        half_first[j] = -2'sd1;
       end else begin
-        vote[j] = 3'sd2;
+        half_first[j] = 2'sd1;
       end
+      if (zero_second_q[j]) begin
+        half_second[j] = 2'sd0;
+      end else if (disagree_second_q[j]) begin
+        half_second[j] = -2'sd1;
+      end else begin
+        half_second[j] = 2'sd1;
+      end
+      vote[j] = 3'(half_first[j]) + 3'(half_second[j]);
     end
   end
 
-  // The taps beside the main tap take only their common update
-  assign side_sum    = 4'(vote[SIDE_LOW]) + 4'(vote[SIDE_HIGH]);
-  assign common_vote = 3'(side_sum >>> 1);
-
+  // The main tap and the two beside it keep their zone values
   always_comb begin
     for (int j = 0; j < FIR_TAPS; j++) begin
-      if (j == SIDE_LOW || j == SIDE_HIGH) begin
-        applied_vote[j] = common_vote;
-      end else begin
-        applied_vote[j] = vote[j];
-      end
-      step[j]             = 11'(applied_vote[j]) <<< tap_step;
-      difference[j]       = 17'(accumulator[j]) - 17'(step[j]);
-      if (j == MAIN_TAP) begin
+      step[j]       = 11'(vote[j]) <<< tap_step;
+      difference[j] = 17'(accumulator[j]) - 17'(step[j]);
+      if (j >= MAIN_TAP - 1 && j <= MAIN_TAP + 1) begin
         accumulator_next[j] = accumulator[j];
       end else if (difference[j] > 17'sd32767) begin
         accumulator_next[j] = 16'sd32767;
