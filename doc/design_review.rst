@@ -22,10 +22,11 @@ DR-1  Serious  A timing loop tracking an offset of 0.1%    The zone's ADC clock 
                moves buffer occupancy 16 beats a sector,   offset of at most 100 ppm over 32,768 beats    back-to-back longest
                so 128 beats of skew overflow mid-sector,   (3.3 beats). Re-centring only at a sector      sectors at 128 beats,
                and re-centring slips one reader.           start (SECTOR) or a zone load.                 100 ppm, no status bit
-DR-2  Serious  Gain and taps trade against each other      The main tap is fixed by the zone record and   Run zones: twenty
-               under sign-sign LMS and random-walk across  never adapted; the taps beside it take only    tracking sectors with
-               sectors; side taps trade against phase.     their common update.                           save and reload, band
-                                                                                                          check in the generator
+DR-2  Serious  Gain and taps trade against each other      The main tap and the two taps beside it are    Runs zones and saves
+               under sign-sign LMS and random-walk across  fixed by the zone record and never adapted;    (40 sectors); model
+               sectors; side taps trade against phase.     samples at the zero level give no tap vote     case saves_long: bands
+                                                           (spec 4.8). Changed after the freeze, when     and trend over 242
+                                                           saves_long failed (spec 13.1).                 saves
 DR-3  Serious  Reading words w and w+1 misses sample 12    The read address follows the current pointer   Run window: directed
                for a step of three with the fraction near  and reads the two words that hold samples      step of three on the
                one, so one output is silently wrong.       P-1 to P+3 (spec 4.3), so no held word is      last sample of a word,

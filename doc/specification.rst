@@ -93,7 +93,7 @@ Gain stage        Gain multiply and rounding to the 10-bit lane sample
 FIR branch        ``FIR_TAPS`` taps for each of the two samples
 Sample delay line 64x64 macro holding samples and slopes for the error
 Loop errors       Timing and gain errors, from the error or the reference
-Tap update        Sign-sign LMS, main tap fixed, side taps in common
+Tap update        Sign-sign LMS; main tap and the two beside it fixed
 Zone state        Record load, re-centre and record output
 Registers         Loop gains, span, reference flag, status and counters
 ================= ==========================================================
@@ -337,25 +337,52 @@ The integrators ``f`` and ``g`` round their increments, because a plain
 arithmetic shift loses half a step on every update and biases both loops.
 
 **Tap update.** In tracking only, for a beat with ``error_valid`` set and no
-fault hold, every reader forms for each tap the sign vote
+fault hold, every reader forms for each free tap ``j`` the sign vote
 
 .. code-block:: text
 
-   v(j) = sgn(e0)*sgn(y(2m - j)) + sgn(e1)*sgn(y(2m + 1 - j))
+   v(j) = sgn(e0)*s(y(2m - j)) + sgn(e1)*s(y(2m + 1 - j))
 
-from the signs of its delayed interpolated samples (``y(n)`` numbered as
-``u(n)``, beat ``m`` being the error's beat), and updates
+   s(y) = 0         for -2048 <= y < 2048      zero level
+   s(y) = sgn(y)    otherwise
+
+from its delayed interpolated samples (``y(n)`` numbered as ``u(n)``, beat
+``m`` being the error's beat), and updates
 
 .. code-block:: text
 
-   a(j)' = sat16(a(j) - (v(j) << TAP_STEP))                    free taps
-   a(j)' = sat16(a(j) - (((v(M-1) + v(M+1)) >>> 1) << TAP_STEP)) j = M - 1, M + 1
-   a(M)' = a(M)                                                 main tap M
+   a(j)' = sat16(a(j) - (v(j) << TAP_STEP))      free taps, |j - M| >= 2
+   a(j)' = a(j)                                  j = M - 1, M, M + 1
 
-with ``M = MAIN_TAP``. The main tap is set by the zone record and never
-adapted, so the gain loop alone sets the branch amplitude. The two taps
-beside it take only their common update, so their difference, which acts as
-a fractional delay, is left to the timing loop.
+with ``M = MAIN_TAP``. The main tap and the two taps beside it are set by
+the zone record and never adapted, so the gain loop alone sets the branch
+amplitude and the timing loop alone its delay.
+
+The taps beside the main tap are fixed because their common update moves
+the branch amplitude almost as the gain does. With random data, the output
+of the (1, 2, 1) response has the autocorrelation R = 6, 4 and 1 at lags 0,
+1 and 2, so the sum of the two samples beside the main one correlates with
+the main sample by 2R(1) / sqrt(R(0) * (2R(0) + 2R(2))) = 0.87. The gain
+loop and a sign-sign common update settle on different criteria along that
+direction, so they walked along it from save to save. Before this rule,
+which was changed after the RTL freeze (section 13.1), the gains rose about
+0.4% a save at first and 18% to 20% over 242 saves, while the taps beside
+the main tap moved by up to 20. A free tap two samples from the main one
+correlates with it by R(2) / R(0) = 0.17, one three samples away not at
+all.
+
+A sample at the zero level of the response gets no sign. Its sign is set
+by the reader's own noise and residual interference, which differ between
+readers that see the same data, so votes from it moved the four readers'
+free taps apart from save to save (by up to 24 over 242 saves) with almost
+no change in their summed output. The bound of 2048 is 16 ADC steps
+(``y`` is 128 times the ADC scale), a power of two below half the first
+level of the response (38.7 steps for a pulse of 22 ADC steps at a reader
+gain of 0.88) and well above the few steps of noise and interference at the
+zero level.
+
+The bands that the saved state must keep over many saves are those of the
+verification plan (cases ``saves`` and ``saves_long``).
 
 4.9 Zone record
 ---------------
@@ -379,7 +406,8 @@ Bits                Field     Meaning
 =================== ========= =============================================
 
 ``zone_state_out`` gives the reader's current values in this layout in every
-cycle, one cycle after they change. After reset ``D`` is 128, the middle of
+cycle, one cycle after they change. Taps ``MAIN_TAP - 1`` to ``MAIN_TAP + 1``
+are saved as they were loaded (section 4.8). After reset ``D`` is 128, the middle of
 its range, so no fault hold is set, and every other field is zero.
 
 **Load.** ``zone_load`` sets ``phi``, ``D``, the extension, ``f``, ``g`` and
@@ -424,9 +452,9 @@ Read and write never meet on one address while ``1 <= S <= 63``, so the
 largest detector latency is ``L = 49`` cycles. The delay line's output in
 cycle ``ce`` is beat ``m``, the error's own beat. The older values that the
 error needs are kept in registers fed from that output: the signs of ``y``
-for ``(FIR_TAPS - 1) / 2`` rounded up beats for the tap update, and ``y`` and
-``z`` in full for ``MAIN_TAP / 2`` rounded up beats for the reference
-reader's loop errors.
+and their zero-level bits for ``(FIR_TAPS - 1) / 2`` rounded up beats for
+the tap update, and ``y`` and ``z`` in full for ``MAIN_TAP / 2`` rounded up
+beats for the reference reader's loop errors.
 
 4.13 Reader timing
 ------------------
@@ -947,3 +975,23 @@ Top             353.970 x 198.180 um     70,149.8 um2
 =============== ======================== ==================
 
 The top's outline is 1.786 to 1.
+
+13.1 Change after the freeze
+----------------------------
+
+The tap update (section 4.8) was changed after the freeze, in
+``rtl/reader/reader_taps.sv`` and ``rtl/reader/reader_delay_line.sv``. Its
+reason is a failing test: the cases ``saves`` and ``saves_long`` of the
+reference model (verification plan, section 3), committed while they
+failed at commit 06a2727, found that the gains left their 8% band after
+about 25 saves of one zone, and that the taps moved by up to 24 over 242
+saves. The outlines stay as frozen. The partition's synthesized size before
+and after the change is given in the table below, from the synthesis of
+``build/syn/reader`` at four threads.
+
+=============== ========== ========== ===========
+RTL             Cells      Registers  Area (um2)
+=============== ========== ========== ===========
+Frozen          17,635     2,501      2,807.0
+Tap update      17,682     2,506      2,811.7
+=============== ========== ========== ===========

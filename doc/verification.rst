@@ -79,6 +79,8 @@ workload             Two back-to-back longest sectors at 128 beats  DR-1, DR-7
 skew0_ta             No skew, TA bursts and invalid beats
 zones                Twenty tracking sectors with save and reload,  DR-2
                      zone switch
+saves                The zones case over forty sectors, 38 saves    DR-2
+                     of one zone
 window               Window on the last sample of a word with a     DR-3
                      step of three; random run at the largest
                      offset
@@ -99,6 +101,39 @@ sequencer            Refusal, waits, cancels and settling of the    DR-5, RS-3,
                      sequencer; tap steps per usable error;         RS-4
                      counter windows and saturation
 ==================== ============================================== ===========
+
+The bench plays ``saves`` for the RTL. The generator also runs the same
+case over 244 sectors, ``saves_long``, in the model alone, and judges the
+242 saves of zone 3 there. Every save must hold the gain within 8% of its
+loaded value, every tap within 6 and the delay to the reference within 0.25
+samples. Over the last 200 saves the least-squares slope of each of these
+values must be at most a quarter of its band over the 200 saves, and the
+mean of their last 50 saves must lie within a quarter of the band of the
+mean of their first 50. A trend at the slope bound would take a value from its
+loaded value to the edge of its band in 800 saves, four times the window.
+The results of ``python3 model/generate_cases.py --check`` before and after
+the change of the tap update (specification, section 13.1) are given in
+the table below. Each figure is that of the reader and value nearest its
+bound, or furthest past it.
+
+========================== ===================== =====================
+Figure of saves_long       Before (06a2727)      After
+========================== ===================== =====================
+Gain, largest change       372 (band 149)        97 (band 149)
+Gain, slope a save         +0.224 (bound 0.216)  -0.026 (bound 0.186)
+Gain, drift over 200       +35.4 (bound 43.1)    -5.0 (bound 37.2)
+Taps, largest change       24 (band 6)           3 (band 6)
+Taps, slope a save         +0.102 (bound 0.0075) +0.0009 (bound 0.0075)
+Taps, drift over 200       +15.3 (bound 1.5)     +0.16 (bound 1.5)
+Delay, largest change      0.147 (band 0.25)     0.142 (band 0.25)
+Delay, drift over 200      -0.008 (bound 0.062)  -0.007 (bound 0.062)
+Mean error rms, worst 50   4.75                  4.67
+Result                     64 problems           passes
+========================== ===================== =====================
+
+After the change, the ``zones`` case fails its error limit in one sector
+(rms 5.66 against 5.5, ``tests/cases/README.rst``), and every other check
+of every case passes. The miss stands in ``signoff/pending``.
 
 Every run also checks the outputs in every cycle, whether or not they carry
 a beat or a word. ``eq_data`` must be zero while ``eq_valid`` is low. While
