@@ -29,7 +29,9 @@ items, with their figures, are in `signoff/pending`.
 RTL freeze is declared at commit 6b7b140: the partition is 80.1 by 99.4 um
 (core 75.8 by 95.0 um) and the top outline 354.0 by 198.2 um (1.786 to 1,
 70,150 um2 of die). Later RTL changes need a reason from a report, a review
-or a failing test.
+or a failing test. The tap update of the partition changed after the freeze
+because of a failing test (specification, section 13.1), so both levels
+must be taken through layout again.
 
 The design is at full size with six FIR taps (`FIR_TAPS`), the accepted
 value nearest the planned 125,000 placed cells whose equalizer meets the
