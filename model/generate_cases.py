@@ -41,9 +41,14 @@ def shifts(kp, kf, kg):
     return kp | kf << 5 | kg << 10
 
 
-REFERENCE_ACQ   = shifts(6, 15, 16)
+# Acquisition holds f: te has 28 bits, so round(te, 31) is zero. The phase
+# step that a sector starts with is then pulled in by p alone and is not
+# learned as frequency (specification, section 4.8).
+HELD            = 31
+
+REFERENCE_ACQ   = shifts(6, HELD, 16)
 REFERENCE_TRACK = shifts(6, 15, 16)
-FOLLOWER_ACQ    = shifts(5, 16, 2)
+FOLLOWER_ACQ    = shifts(5, HELD, 2)
 FOLLOWER_TRACK  = shifts(5, 16, 2)
 
 
@@ -323,11 +328,16 @@ def zone_case(name, zones):
     if case.group(FIRST_CYCLE + 8, commands) != first:
         raise SystemExit('%s: first sector planned at the wrong cycle' % name)
 
+    # The first sector after a zone switch starts from a phase saved sectors
+    # before, up to half a bit away, so it is acquired throughout
     wait = sector_data(case, first, sector_length)
     for index in range(1, sectors):
         commands = []
         if zones[index] != zones[index - 1]:
             commands.append(link.table_read(zones[index - 1], 0))
+            commands.append(link.reg_write(0x85, sector_length))
+        elif zones[index - 1] != zones[max(index - 2, 0)]:
+            commands.append(link.reg_write(0x85, acq_length))
         commands += [link.zone_load(zones[index]), link.sector(True)]
         first = case.group(wait, commands)
         wait = sector_data(case, first, sector_length)
@@ -576,25 +586,77 @@ def relative_delay(record):
     return fields['delay'] + 48 * fields['extend'] - fields['phase'] / PHASE_ONE
 
 
-def print_sectors(core):
+# Error rms of each quarter of a sector's tracking beats
+def quarter_rms(core, index):
+    start, acq, length = core.sectors[index]
+    if acq >= length:
+        return []
+    errors = []
+    for beat in range(start + 14 + acq + OFFSET, start + 14 + length + OFFSET):
+        e0, e1, usable = core.error_register(beat - OFFSET + 19 + core.dec_latency)
+        if usable:
+            errors.append((e0, e1))
+    quarters = []
+    for q in range(4):
+        part = np.array(errors[q * len(errors) // 4:(q + 1) * len(errors) // 4], dtype=float)
+        quarters.append(float(np.sqrt(np.mean(part**2))))
+    return quarters
+
+
+# Reference read of a beat against the bit grid, in bits
+def reference_phase(case, core, cycle):
+    reference = core.reference_reader()
+    position = reference.position[cycle + OFFSET] / float(PHASE_ONE)
+    bit = case.channel.bit_position(core.ref_select, position)
+    return bit - math.floor(bit + 0.5)
+
+
+# f of the reference reader as saved at the end of a sector
+def saved_frequency(core, index):
+    start, acq, length = core.sectors[index]
+    for cycle, row in core.saves:
+        if cycle == start + 14 + length + 8 and row is not None:
+            return unpack_record((row >> (128 * core.ref_select)) & ((1 << 128) - 1))['freq']
+    return None
+
+
+def print_sectors(case, core):
     if len(core.sectors) > 40:
         figures = [sector_figures(core, index) for index in range(len(core.sectors))]
-        worst = max(range(len(figures)), key=lambda index: figures[index][0]
-                    if index not in SWITCH_SECTORS else 0.0)
-        print('  sectors: highest error rms %.2f in sector %d, outside sectors %d to %d'
-              % (figures[worst][0], worst, SWITCH_SECTORS[0], SWITCH_SECTORS[-1]))
+        outside = [index for index in range(len(figures)) if index not in SWITCH_SECTORS]
+        worst = max(outside, key=lambda index: figures[index][0])
+        quarters = np.array([quarter_rms(core, index) for index in outside])
+        frequencies = np.array([saved_frequency(core, index) for index in outside], dtype=float)
+        over = sum(1 for index in outside if not figures[index][0] < ZONES_LIMIT)
+        print('  sectors: highest error rms %.2f in sector %d, outside sectors %d to %d;'
+              ' %d of %d sectors at %.1f or above'
+              % (figures[worst][0], worst, SWITCH_SECTORS[0], SWITCH_SECTORS[-1],
+                 over, len(outside), ZONES_LIMIT))
+        print('  sectors: mean error rms by quarter %s; reference f saved: mean %.0f,'
+              ' %d to %d' % (' '.join('%.2f' % q for q in quarters.mean(axis=0)),
+                             frequencies.mean(), frequencies.min(), frequencies.max()))
         return
     for index, (start, acq, length) in enumerate(core.sectors):
         rms, wrong, count = sector_figures(core, index)
-        print('  sector %2d start %6d  error rms %5.2f  slicer errors %d of %d'
-              % (index, start, rms, wrong, count))
+        line = ('  sector %2d start %6d  error rms %5.2f  slicer errors %d of %d'
+                % (index, start, rms, wrong, count))
+        quarters = quarter_rms(core, index)
+        if quarters:
+            line += '  by quarter %s' % ' '.join('%.1f' % q for q in quarters)
+        phases = [reference_phase(case, core, start + 14 + (acq if acq < length else 0)),
+                  reference_phase(case, core, start + 13 + length)]
+        line += '  reference phase %+.3f %+.3f' % tuple(phases)
+        frequency = saved_frequency(core, index)
+        if frequency is not None:
+            line += '  f saved %d' % frequency
+        print(line)
 
 
 def check_case(name, case, core):
     failures = []
     print('%s: %d data cycles, %d sectors' % (name, case.data_cycles - FIRST_CYCLE,
                                                len(core.sectors)))
-    print_sectors(core)
+    print_sectors(case, core)
     for reader in core.readers:
         print('  reader %d  %s' % (reader.index, reader_line(reader)))
 
