@@ -72,6 +72,10 @@ SR-1  Serious  Between two sectors of one zone the loop    In hold the read poin
                keeps adding its frequency, so a gap of one samples a cycle (spec 4.4), and the            of 6,316 cycles with
                revolution drifts 750 beats, overflows, and re-centre at each SECTOR clears the fault      100 ppm held in the
                the hold lasts until the next zone load.    hold (spec 4.9).                               loop filter
+                                                           The phase step that the hold leaves at the     Runs zones and saves:
+                                                           next sector is pulled in with f held in        sectors after the
+                                                           acquisition, and a sector after a zone         zone switch
+                                                           switch is acquired throughout (spec 4.8).
 SR-2  Serious  In tracking every timing loop sees only the Readers other than the reference take their    Run zones: reader 1
                summed error, so the readers' relative      timing error from the cross-correlation of     starts 10 ppm from the
                timing is not corrected and drifts apart.   their slope with the reference lane in         others; relative

@@ -221,6 +221,20 @@ sector of 32,768 beats, which is 3.3 beats of drift, common to the four
 readers. ``f`` is in units of ``2**-20`` samples a cycle, so 100 ppm of two
 samples a cycle is about 210 units.
 
+Because the phase stands still in hold while the data move on at the
+residual offset, every sector starts with a phase step of the offset times
+the gap since the last sector, common to the four readers (0.084 bits for
+the gaps of 424 cycles of the zone cases at 100 ppm). The loop pulls the
+step in at the start of the sector, with ``f`` held while it acquires
+(section 4.8). The phase is not carried over the gap by ``f`` times its
+length instead. An error of ``f`` would then return as a step that grows
+with the gap, and so would the integrator's answer to it. In the zones case
+a step of 0.084 bits moved ``f`` by about 220 units, so for gaps longer than
+about 800 cycles each sector would change ``f`` by more than twice its
+error, and the error would grow from sector to sector (an estimate). A
+trial of the reference model that carried the phase locked the zones case
+at an ``f`` near -900 after its first zone switch.
+
 4.5 Interpolator
 ----------------
 
@@ -335,6 +349,29 @@ acquire or track and in which no fault hold is set. The shifts come from
 
 The integrators ``f`` and ``g`` round their increments, because a plain
 arithmetic shift loses half a step on every update and biases both loops.
+
+**Acquisition.** A ``kf`` of 28 or more leaves ``f`` unchanged, because
+``te`` has 28 bits, so the acquisition shifts can hold the frequency
+integrator. The cases acquire with ``kf`` = 31 and the tracking ``kp`` and
+``kg``. The phase step that a sector starts with (section 4.4) is then
+pulled in by ``p`` alone while the loop acquires, and is not learned as a
+frequency. The first correction of the reference reader moves the read 44
+cycles after the beat at a detector latency of 20 (section 4.13), so an
+acquisition of 64 cycles pulls in little of a step. A sector that follows
+the load of another zone starts from a phase saved sectors before, up to
+half a bit away, and is acquired over its whole length (``ACQ_LENGTH`` not
+below ``SECTOR_LENGTH``). With ``f`` held, acquisition is a first-order
+loop, and tracking learns the offset that a zone record's ``f`` misses
+(case ``workload``, records with ``f`` = 0 at 100 ppm).
+
+What remains of the gap's step in a short sector is pulled in while the loop
+tracks, and the integrator takes part of it into ``f``. Over the gaps of the
+zone cases the reference's saved ``f`` then averages about 360 units, between
+the offset's 210 units and the 432 units (210 times the sector pitch of 824
+cycles over the sector of 400) that would carry the whole step. Holding
+``f`` at the offset in tracking too puts each step on the start of its
+sector, which gave a higher error in a trial of the reference model. The
+figures are those of the verification plan.
 
 **Tap update.** In tracking only, for a beat with ``error_valid`` set and no
 fault hold, every reader forms for each free tap ``j`` the sign vote
@@ -875,7 +912,11 @@ FIR_TAPS   All cells    Partition   Top        Cases of the reference model
 ========== ============ =========== ========== ================================
 
 Six taps is the value nearest the planned 125,000 cells whose equalizer
-meets the case limits, so ``FIR_TAPS`` is 6 and ``MAIN_TAP`` 2. The totals
+meets the case limits, so ``FIR_TAPS`` is 6 and ``MAIN_TAP`` 2. With the
+tap update and acquisition settings of section 13.1, the reference model
+still fails the ``zones`` case at four and five taps (worst sectors 5.94
+and 5.88 against 5.5), and at four taps the ``window`` case too (6.15
+against 6.0), while six taps meet every case. The totals
 stay about 10% above the plan. The figures of the signed-off layouts are in
 the run records (``runs/``).
 
@@ -995,3 +1036,11 @@ RTL             Cells      Registers  Area (um2)
 Frozen          17,635     2,501      2,807.0
 Tap update      17,682     2,506      2,811.7
 =============== ========== ========== ===========
+
+With the new tap update, the ``zones`` case then missed its error limit in
+one sector (rms 5.66 against 5.5). Its cause lay in the acquisition
+settings of the cases, which let the frequency integrator learn the phase
+step that each sector starts with (sections 4.4 and 4.8). The cases now hold
+``f`` in acquisition and acquire the first sector after a zone switch over
+its whole length, and every case passes. The RTL is unchanged by this, so
+the partition keeps the size of the tap update.

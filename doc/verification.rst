@@ -77,8 +77,9 @@ workload             Two back-to-back longest sectors at 128 beats  DR-1, DR-7
                      of skew and the largest offset; prints
                      ``FIGURE eq_samples_per_cycle``
 skew0_ta             No skew, TA bursts and invalid beats
-zones                Twenty tracking sectors with save and reload,  DR-2
-                     zone switch
+zones                Twenty tracking sectors with save and reload,  DR-2, SR-1
+                     zone switch; the first sector after each
+                     switch acquired throughout
 saves                The zones case over forty sectors, 38 saves    DR-2
                      of one zone
 window               Window on the last sample of a word with a     DR-3
@@ -131,9 +132,51 @@ Mean error rms, worst 50   4.75                  4.67
 Result                     64 problems           passes
 ========================== ===================== =====================
 
-After the change, the ``zones`` case fails its error limit in one sector
-(rms 5.66 against 5.5, ``tests/cases/README.rst``), and every other check
-of every case passes. The miss stands in ``signoff/pending``.
+After that change the ``zones`` case failed its error limit in one sector,
+the third after the return to zone 3 (rms 5.66 against 5.5). The frequency
+integrator had taken the phase steps that the sectors start with into
+``f`` (specification, sections 4.4 and 4.8). The reload of zone 3 after the
+switch started 0.38 bits off the bit grid, the reference's ``f`` rose from
+450 to 854 units over that sector, and the sectors after it ran fast, so
+that the failing sector ended 0.07 bits off the grid with an error rms of
+7.0 in its last quarter. The cases now acquire with ``kf`` = 31, which
+holds ``f``, and the first sector after a zone switch is acquired
+throughout. The figures of
+``python3 model/generate_cases.py --check`` before (commit cf8dc24) and
+after (commit 18967e7) are given in the table below, with the sectors
+numbered from 0 as the generator prints them.
+
+================================ ===================== =====================
+Figure                           Before                After
+================================ ===================== =====================
+zones, worst sector outside the  5.66 (sector 14)      5.27 (sector 4)
+switch
+zones, sector 14 by quarter      4.6, 4.5, 6.2, 7.0    4.5, 3.6, 4.4, 5.0
+zones, reference f saved in      854, 531, 484         413, 418, 421
+sectors 12 to 14
+saves_long, sectors at 5.5 or    12 of 240 (6.15)      4 of 240 (5.74)
+above (highest)
+saves_long, mean by quarter      4.66, 3.88, 4.72,     4.92, 3.68, 4.40,
+                                 4.97                  4.56
+saves_long, mean of 50 sectors   4.67                  4.48
+saves_long, reference f saved    382 (148 to 482)      356 (158 to 450)
+saves_long, gain change          97 (band 149)         112 (band 186)
+saves_long, gain slope a save    -0.026 (bound 0.186)  -0.051 (bound 0.186)
+saves_long, taps change, drift   3, +0.16              3, -0.14
+saves_long, delay change         0.142 (band 0.25)     0.133 (band 0.25)
+Result                           1 problem             passes
+================================ ===================== =====================
+
+The offset of the cases is 210 units, and an ``f`` that carried the whole
+step of each 424-cycle gap would be 432 units. Two other remedies were
+tried in the reference model and not taken. Holding the reference's ``f``
+at 210 units in acquisition and tracking put 16 of the 240 sectors of
+``saves_long`` at 5.5 or above, with a mean of 6.66 in the first quarter.
+Carrying the phase over each gap by ``f`` times its length gave sectors of
+3.1 to 4.0 before the first zone switch, but after it the loop locked at an
+``f`` near -900 units, with an error rms of 14 to 28 in every later
+sector. Single sectors still scatter, so the limit of 5.5 on each sector of
+``zones`` holds with a margin of 0.23.
 
 Every run also checks the outputs in every cycle, whether or not they carry
 a beat or a word. ``eq_data`` must be zero while ``eq_valid`` is low. While
