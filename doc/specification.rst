@@ -360,7 +360,9 @@ cycles after the beat at a detector latency of 20 (section 4.13), so an
 acquisition of 64 cycles pulls in little of a step. A sector that follows
 the load of another zone starts from a phase saved sectors before, up to
 half a bit away, and is acquired over its whole length (``ACQ_LENGTH`` not
-below ``SECTOR_LENGTH``). With ``f`` held, acquisition is a first-order
+below ``SECTOR_LENGTH``). So is a sector after a gap of more than 2,500
+cycles, over which 100 ppm moves the data by half a sample (case ``gap``).
+With ``f`` held, acquisition is a first-order
 loop, and tracking learns the offset that a zone record's ``f`` misses
 (case ``workload``, records with ``f`` = 0 at 100 ppm).
 
