@@ -93,7 +93,7 @@ Gain stage        Gain multiply and rounding to the 10-bit lane sample
 FIR branch        ``FIR_TAPS`` taps for each of the two samples
 Sample delay line 64x64 macro holding samples and slopes for the error
 Loop errors       Timing and gain errors, from the error or the reference
-Tap update        Sign-sign LMS, main tap fixed, side taps in common
+Tap update        Sign-sign LMS; main tap and the two beside it fixed
 Zone state        Record load, re-centre and record output
 Registers         Loop gains, span, reference flag, status and counters
 ================= ==========================================================
@@ -221,6 +221,20 @@ sector of 32,768 beats, which is 3.3 beats of drift, common to the four
 readers. ``f`` is in units of ``2**-20`` samples a cycle, so 100 ppm of two
 samples a cycle is about 210 units.
 
+Because the phase stands still in hold while the data move on at the
+residual offset, every sector starts with a phase step of the offset times
+the gap since the last sector, common to the four readers (0.084 bits for
+the gaps of 424 cycles of the zone cases at 100 ppm). The loop pulls the
+step in at the start of the sector, with ``f`` held while it acquires
+(section 4.8). The phase is not carried over the gap by ``f`` times its
+length instead. An error of ``f`` would then return as a step that grows
+with the gap, and so would the integrator's answer to it. In the zones case
+a step of 0.084 bits moved ``f`` by about 220 units, so for gaps longer than
+about 800 cycles each sector would change ``f`` by more than twice its
+error, and the error would grow from sector to sector (an estimate). A
+trial of the reference model that carried the phase locked the zones case
+at an ``f`` near -900 after its first zone switch.
+
 4.5 Interpolator
 ----------------
 
@@ -336,26 +350,78 @@ acquire or track and in which no fault hold is set. The shifts come from
 The integrators ``f`` and ``g`` round their increments, because a plain
 arithmetic shift loses half a step on every update and biases both loops.
 
+**Acquisition.** A ``kf`` of 28 or more leaves ``f`` unchanged, because
+``te`` has 28 bits, so the acquisition shifts can hold the frequency
+integrator. The cases acquire with ``kf`` = 31 and the tracking ``kp`` and
+``kg``. The phase step that a sector starts with (section 4.4) is then
+pulled in by ``p`` alone while the loop acquires, and is not learned as a
+frequency. The first correction of the reference reader moves the read 44
+cycles after the beat at a detector latency of 20 (section 4.13), so an
+acquisition of 64 cycles pulls in little of a step. A sector that follows
+the load of another zone starts from a phase saved sectors before, up to
+half a bit away, and is acquired over its whole length (``ACQ_LENGTH`` not
+below ``SECTOR_LENGTH``). So is a sector after a gap of more than 2,500
+cycles, over which 100 ppm moves the data by half a sample (case ``gap``).
+With ``f`` held, acquisition is a first-order
+loop, and tracking learns the offset that a zone record's ``f`` misses
+(case ``workload``, records with ``f`` = 0 at 100 ppm).
+
+What remains of the gap's step in a short sector is pulled in while the loop
+tracks, and the integrator takes part of it into ``f``. Over the gaps of the
+zone cases the reference's saved ``f`` then averages about 360 units, between
+the offset's 210 units and the 432 units (210 times the sector pitch of 824
+cycles over the sector of 400) that would carry the whole step. Holding
+``f`` at the offset in tracking too puts each step on the start of its
+sector, which gave a higher error in a trial of the reference model. The
+figures are those of the verification plan.
+
 **Tap update.** In tracking only, for a beat with ``error_valid`` set and no
-fault hold, every reader forms for each tap the sign vote
+fault hold, every reader forms for each free tap ``j`` the sign vote
 
 .. code-block:: text
 
-   v(j) = sgn(e0)*sgn(y(2m - j)) + sgn(e1)*sgn(y(2m + 1 - j))
+   v(j) = sgn(e0)*s(y(2m - j)) + sgn(e1)*s(y(2m + 1 - j))
 
-from the signs of its delayed interpolated samples (``y(n)`` numbered as
-``u(n)``, beat ``m`` being the error's beat), and updates
+   s(y) = 0         for -2048 <= y < 2048      zero level
+   s(y) = sgn(y)    otherwise
+
+from its delayed interpolated samples (``y(n)`` numbered as ``u(n)``, beat
+``m`` being the error's beat), and updates
 
 .. code-block:: text
 
-   a(j)' = sat16(a(j) - (v(j) << TAP_STEP))                    free taps
-   a(j)' = sat16(a(j) - (((v(M-1) + v(M+1)) >>> 1) << TAP_STEP)) j = M - 1, M + 1
-   a(M)' = a(M)                                                 main tap M
+   a(j)' = sat16(a(j) - (v(j) << TAP_STEP))      free taps, |j - M| >= 2
+   a(j)' = a(j)                                  j = M - 1, M, M + 1
 
-with ``M = MAIN_TAP``. The main tap is set by the zone record and never
-adapted, so the gain loop alone sets the branch amplitude. The two taps
-beside it take only their common update, so their difference, which acts as
-a fractional delay, is left to the timing loop.
+with ``M = MAIN_TAP``. The main tap and the two taps beside it are set by
+the zone record and never adapted, so the gain loop alone sets the branch
+amplitude and the timing loop alone its delay.
+
+The taps beside the main tap are fixed because their common update moves
+the branch amplitude almost as the gain does. With random data, the output
+of the (1, 2, 1) response has the autocorrelation R = 6, 4 and 1 at lags 0,
+1 and 2, so the sum of the two samples beside the main one correlates with
+the main sample by 2R(1) / sqrt(R(0) * (2R(0) + 2R(2))) = 0.87. The gain
+loop and a sign-sign common update settle on different criteria along that
+direction, so they walked along it from save to save. Before this rule,
+which was changed after the RTL freeze (section 13.1), the gains rose about
+0.4% a save at first and 18% to 20% over 242 saves, while the taps beside
+the main tap moved by up to 20. A free tap two samples from the main one
+correlates with it by R(2) / R(0) = 0.17, one three samples away not at
+all.
+
+A sample at the zero level of the response gets no sign. Its sign is set
+by the reader's own noise and residual interference, which differ between
+readers that see the same data, so votes from it moved the four readers'
+free taps apart from save to save (by up to 24 over 242 saves) with almost
+no change in their summed output. The bound of 2048 is 16 ADC steps
+(``y`` is 128 times the ADC scale), a power of two below half the first
+level of the response (38.7 steps for a pulse of 22 ADC steps at a reader
+gain of 0.88) and well above the few steps of noise and interference at the
+zero level.
+
+The bands that the saved state must keep over many saves are those of the
+verification plan (cases ``saves`` and ``saves_long``).
 
 4.9 Zone record
 ---------------
@@ -379,7 +445,8 @@ Bits                Field     Meaning
 =================== ========= =============================================
 
 ``zone_state_out`` gives the reader's current values in this layout in every
-cycle, one cycle after they change. After reset ``D`` is 128, the middle of
+cycle, one cycle after they change. Taps ``MAIN_TAP - 1`` to ``MAIN_TAP + 1``
+are saved as they were loaded (section 4.8). After reset ``D`` is 128, the middle of
 its range, so no fault hold is set, and every other field is zero.
 
 **Load.** ``zone_load`` sets ``phi``, ``D``, the extension, ``f``, ``g`` and
@@ -424,9 +491,9 @@ Read and write never meet on one address while ``1 <= S <= 63``, so the
 largest detector latency is ``L = 49`` cycles. The delay line's output in
 cycle ``ce`` is beat ``m``, the error's own beat. The older values that the
 error needs are kept in registers fed from that output: the signs of ``y``
-for ``(FIR_TAPS - 1) / 2`` rounded up beats for the tap update, and ``y`` and
-``z`` in full for ``MAIN_TAP / 2`` rounded up beats for the reference
-reader's loop errors.
+and their zero-level bits for ``(FIR_TAPS - 1) / 2`` rounded up beats for
+the tap update, and ``y`` and ``z`` in full for ``MAIN_TAP / 2`` rounded up
+beats for the reference reader's loop errors.
 
 4.13 Reader timing
 ------------------
@@ -856,11 +923,15 @@ FIR_TAPS   All cells    Partition   Top        Cases of the reference model
 ========== ============ =========== ========== ================================
 
 Six taps is the value nearest the planned 125,000 cells whose equalizer
-meets the case limits, so ``FIR_TAPS`` is 6 and ``MAIN_TAP`` 2. These
-totals were taken with the flow of runs 007 to 010. The flow of run 012
-places fewer buffers (section 11.4), which brings six taps below the plan.
-``FIR_TAPS`` stays 6, because the RTL is frozen and the equalizer meets the
-cases with it.
+meets the case limits, so ``FIR_TAPS`` is 6 and ``MAIN_TAP`` 2. With the
+tap update and acquisition settings of section 13.1, the reference model
+still fails the ``zones`` case at four and five taps (worst sectors 5.94
+and 5.88 against 5.5), and at four taps the ``window`` case too (6.15
+against 6.0), while six taps meet every case. The totals above were taken
+with the flow of runs 007 to 010. The flow of run 012 places fewer buffers
+(section 11.4), which brings six taps below the plan. ``FIR_TAPS`` stays 6,
+the planned value, because the equalizer meets every case with it and
+taps are not added to reach a size.
 
 11.4 Placed cells by class
 --------------------------
@@ -881,33 +952,7 @@ class. Run 012 orders the scan chains by clock leaf after the tree and, in
 the partition, keeps none of the buffering of timing-driven placement; its
 layouts are routed but not yet signed off.
 
-========================================= ========== ========== ========== ==========
-Class                                     Partition  Partition  Top        Top
-                                          run 010    run 012    run 010    run 012
-========================================= ========== ========== ========== ==========
-Synthesized netlist                       17,632     17,632     11,701     11,701
-Synthesized cells left after repair       17,391     17,301     11,451     11,366
-Ties                                      196        196        0          0
-Port buffers                              410        410        158        158
-Scan enable tree and scan outputs         296        296        296        296
-Timing buffers (placement, setup repair)  8,435      500        6,486      6,692
-Slew, capacitance and length repair       22         1,674      816        789
-Logic rebuilt by setup repair             0          206        197        284
-Clock tree                                114        122        464        464
-Hold buffers, shift paths                 745        88         1,682      371
-Hold buffers, functional paths            729        706        1,003      1,114
-Placed cells                              28,338     21,499     22,553     21,534
-========================================= ========== ========== ========== ==========
-
-Hold buffers that serve both kinds of path (9 and 5 in run 010) are
-counted with the shift paths. With four partitions, run 010 placed 135,905
-cells and run 012 places 107,530 (4 x 21,499 + 21,534), 14% below the
-planned 125,000. The partition lies 20% below its 27,000 and the top 27%
-above its 17,000. Most of the top's excess is timing buffers on nets of
-high fanout (resets and selects of about 100 loads take up to 18 buffers
-each) and hold buffers on the paths from the partitions' outputs to the
-top's capture registers (734 of the 1,114).
-
+========================================= ========== ========== ========== ===
 12. Floorplan
 =============
 
@@ -1004,3 +1049,31 @@ Top             353.970 x 198.180 um     70,149.8 um2
 =============== ======================== ==================
 
 The top's outline is 1.786 to 1.
+
+13.1 Change after the freeze
+----------------------------
+
+The tap update (section 4.8) was changed after the freeze, in
+``rtl/reader/reader_taps.sv`` and ``rtl/reader/reader_delay_line.sv``. Its
+reason is a failing test: the cases ``saves`` and ``saves_long`` of the
+reference model (verification plan, section 3), committed while they
+failed at commit 06a2727, found that the gains left their 8% band after
+about 25 saves of one zone, and that the taps moved by up to 24 over 242
+saves. The outlines stay as frozen. The partition's synthesized size before
+and after the change is given in the table below, from the synthesis of
+``build/syn/reader`` at four threads.
+
+=============== ========== ========== ===========
+RTL             Cells      Registers  Area (um2)
+=============== ========== ========== ===========
+Frozen          17,635     2,501      2,807.0
+Tap update      17,682     2,506      2,811.7
+=============== ========== ========== ===========
+
+With the new tap update, the ``zones`` case then missed its error limit in
+one sector (rms 5.66 against 5.5). Its cause lay in the acquisition
+settings of the cases, which let the frequency integrator learn the phase
+step that each sector starts with (sections 4.4 and 4.8). The cases now hold
+``f`` in acquisition and acquire the first sector after a zone switch over
+its whole length, and every case passes. The RTL is unchanged by this, so
+the partition keeps the size of the tap update.
