@@ -41,10 +41,13 @@ results_of = $(abspath $(LAYOUT_WORK_$(1)))/results/asap7/$(1)/base
 
 # Each step of the stock flow with the project files that it reads; a
 # change to the content of one of them removes that step's database and
-# all later ones
+# all later ones. The netlist, the constraints and, at the top, the
+# partition's views count as inputs of the first step, since the stock flow
+# is told to take its copies of them as old.
+PARTITION_VIEWS := $(PARTITION_LEF),$(BUILD)/handoff/reader/reader_slow.lib,$(BUILD)/handoff/reader/reader_fast.lib
 SCRIPTS := flow/scripts
 STEP_INPUTS_reader := \
-    1_synth:$(CONFIG_reader) \
+    1_synth:$(CONFIG_reader),$(NETLIST_reader),$(SDC_reader),constraints/grade.tcl \
     2_1_floorplan:$(SCRIPTS)/reader_floorplan.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/reader_pins.tcl \
     2_2_floorplan_macro:$(SCRIPTS)/reader_macros.tcl \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
@@ -54,7 +57,7 @@ STEP_INPUTS_reader := \
     5_1_grt:$(SCRIPTS)/reader_clock_layers.tcl \
     5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_slew.tcl
 STEP_INPUTS_bourgeon_eq := \
-    1_synth:$(CONFIG_bourgeon_eq) \
+    1_synth:$(CONFIG_bourgeon_eq),$(NETLIST_bourgeon_eq),$(SDC_bourgeon_eq),constraints/grade.tcl,$(PARTITION_VIEWS) \
     2_1_floorplan:$(SCRIPTS)/top_floorplan.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/top_pins.tcl \
     2_2_floorplan_macro:$(SCRIPTS)/top_macros.tcl \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
