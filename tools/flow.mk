@@ -16,6 +16,10 @@ POPPY          ?= poppy
 EQCHECK        ?= eqcheck
 TOOL_THREADS   ?= 8
 
+# Layout hook with the layout tool's own command that holds the clock trunk
+# nets to their layers; the global-route hooks source it where it is set
+export CLOCK_TRUNK_ROUTING_TCL ?= $(CURDIR)/tools/clock_trunk_routing.tcl
+
 BUILD          ?= build
 SYNTH_DIR      := $(BUILD)/syn
 EQCHECK_DIR    := $(BUILD)/eqcheck
