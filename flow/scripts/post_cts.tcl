@@ -79,4 +79,10 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trunk cells clear of the straps
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_strap_clearance.tcl]
 check_placement -verbose

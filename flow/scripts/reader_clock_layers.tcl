@@ -9,3 +9,9 @@
 # global route starts a session of its own from the saved database.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Trunk nets held to the trunk layers in the detailed route too, by the
+# layout tool's own hook where the tool has one
+if {[info exists ::env(CLOCK_TRUNK_ROUTING_TCL)] && $::env(CLOCK_TRUNK_ROUTING_TCL) ne ""} {
+    source $::env(CLOCK_TRUNK_ROUTING_TCL)
+}

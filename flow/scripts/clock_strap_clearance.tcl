@@ -1,0 +1,227 @@
+# ============================================================================
+# clock_strap_clearance.tcl
+# Clock trunk cells moved clear of the power straps
+# ============================================================================
+
+# Sourced at the end of the clock-tree step, once every tree buffer stands.
+# Each cell pin on a trunk net is kept clear of the power straps on the
+# trunk layers and on the layer below them. Where a strap pair covers the global-route cell of
+# a pin, the global router finds no track on that trunk layer there and lays
+# the run one or two layers lower (the M7 pairs at the top, 1.18 um wide,
+# cover a whole column of 0.57 um cells); where a strap lies over the pin,
+# the via stack is pushed sideways into a jog below the trunk layers.
+#
+# Environment: MIN_CLK_ROUTING_LAYER (lowest trunk layer); the highest is the
+# design's top routing layer.
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+set trunk_low   [[$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
+set trunk_high  [$block getMaxRoutingLayer]
+
+# Global-route cell of the router's grid from the die origin, the free width
+# of a trunk layer that a cell needs (four tracks of M7, two wires at the
+# tree's double spacing), and the clearance of a via stack from a strap
+set ::grid_cell  [expr {int(round(0.57 * $dbu))}]
+set ::free_need  [expr {int(round(0.25 * $dbu))}]
+set ::via_margin [expr {int(round(0.10 * $dbu))}]
+
+# ----------------------------------------------------------------------------
+# Strap spans
+# ----------------------------------------------------------------------------
+
+# Vertical straps close spans of x, horizontal ones spans of y: each span is
+# {low high from to level} in database units, from-to along the strap
+set ::x_spans {}
+set ::y_spans {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} { continue }
+            set layer [$box getTechLayer]
+            set level [$layer getRoutingLevel]
+            if {$level < $trunk_low - 1 || $level > $trunk_high} { continue }
+            set width  [expr {[$box xMax] - [$box xMin]}]
+            set height [expr {[$box yMax] - [$box yMin]}]
+            if {[$layer getDirection] eq "VERTICAL" && $height > 10 * $width} {
+                lappend ::x_spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $level]
+            } elseif {[$layer getDirection] eq "HORIZONTAL" && $width > 10 * $height} {
+                lappend ::y_spans [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] $level]
+            }
+        }
+    }
+}
+set ::trunk_low  $trunk_low
+
+# Free width of the trunk layers in the pin's global-route cell, and no
+# strap of the trunk layers or the one below within a via margin of the pin
+proc spans_clear {spans position along} {
+    set cell_low  [expr {($position / $::grid_cell) * $::grid_cell}]
+    set cell_high [expr {$cell_low + $::grid_cell}]
+    set covered [dict create]
+    foreach span $spans {
+        lassign $span low high from to level
+        if {$along < $from || $along > $to} { continue }
+        if {$position > $low - $::via_margin && $position < $high + $::via_margin} { return 0 }
+        if {$level < $::trunk_low} { continue }
+        set overlap [expr {min($high, $cell_high) - max($low, $cell_low)}]
+        if {$overlap > 0} { dict incr covered $level $overlap }
+    }
+    foreach level [dict keys $covered] {
+        if {$::grid_cell - [dict get $covered $level] < $::free_need} { return 0 }
+    }
+    return 1
+}
+proc under_strap {x y} {
+    return [expr {![spans_clear $::x_near $x $y] || ![spans_clear $::y_near $y $x]}]
+}
+
+# Spans within a window round a cell, so that each try reads only those
+proc near_spans {x y} {
+    set reach [expr {int(5.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set ::x_near {}
+    foreach span $::x_spans {
+        lassign $span low high from to
+        if {$high > $x - $reach && $low < $x + $reach && $to > $y - $reach && $from < $y + $reach} {
+            lappend ::x_near $span
+        }
+    }
+    set ::y_near {}
+    foreach span $::y_spans {
+        lassign $span low high from to
+        if {$high > $y - $reach && $low < $y + $reach && $to > $x - $reach && $from < $x + $reach} {
+            lappend ::y_near $span
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk pins
+# ----------------------------------------------------------------------------
+
+# A trunk net is a clock net from a port, or one that drives a buffer, an
+# inverter or a partition
+proc trunk_net {net} {
+    if {[$net getSigType] ne "CLOCK"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && ![regexp {^fake} [$master getName]]} { return 1 }
+        if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Pins of each cell on trunk nets
+set ::trunk_cells [dict create]
+foreach net [$block getNets] {
+    if {![trunk_net $net]} { continue }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { continue }
+        dict lappend ::trunk_cells [$inst getName] [[$iterm getMTerm] getName]
+    }
+}
+
+# Pin centres from the cell's origin as it stands; a move by an odd number
+# of rows flips the cell, since the rows alternate
+proc pin_offsets {inst pins flip} {
+    lassign [$inst getLocation] x0 y0
+    set height [[$inst getMaster] getHeight]
+    set offsets {}
+    foreach pin $pins {
+        set box [[$inst findITerm $pin] getBBox]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2 - $y0}]
+        lappend offsets [list [expr {([$box xMin] + [$box xMax]) / 2 - $x0}] \
+                              [expr {$flip ? $height - $dy : $dy}]]
+    }
+    return $offsets
+}
+
+proc cell_clear {offsets x y} {
+    foreach offset $offsets {
+        lassign $offset dx dy
+        if {[under_strap [expr {$x + $dx}] [expr {$y + $dy}]]} { return 0 }
+    }
+    return 1
+}
+
+proc cells_under_straps {} {
+    set names {}
+    dict for {name pins} $::trunk_cells {
+        set inst [[ord::get_db_block] findInst $name]
+        lassign [$inst getLocation] x y
+        near_spans $x $y
+        if {![cell_clear [pin_offsets $inst $pins 0] $x $y]} { lappend names $name }
+    }
+    return $names
+}
+
+# ----------------------------------------------------------------------------
+# Room beside the trunk cells
+# ----------------------------------------------------------------------------
+
+# Two free sites on either side of each trunk cell leave its via stacks
+# tracks inside its own outline; abutted, the router lands them on a
+# neighbour's tracks and joins them with jogs below the trunk layers
+set padding 2
+set trunk_names [lmap name [dict keys $::trunk_cells] { string map {[ \\[ ] \\]} $name }]
+set_placement_padding -instances [get_cells $trunk_names] -left $padding -right $padding
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+
+# Each cell under a strap goes to the nearest clear spot within four rows
+# and 3 um, on the site grid; the legalizer then settles it and its
+# neighbours. Cells that the legalizer puts back under a strap get a second
+# and a third try.
+set row   [lindex [$block getRows] 0]
+set site_w [[$row getSite] getWidth]
+set row_h  [[$row getSite] getHeight]
+set reach  [expr {int(3.0 * $dbu / $site_w)}]
+set core   [$block getCoreArea]
+
+set before [llength [cells_under_straps]]
+for {set round 1} {$round <= 3} {incr round} {
+    set moved 0
+    foreach name [cells_under_straps] {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { continue }
+        lassign [$inst getLocation] x y
+        set pins [dict get $::trunk_cells $name]
+        set offsets [list [pin_offsets $inst $pins 0] [pin_offsets $inst $pins 1]]
+        near_spans $x $y
+        set best {}
+        set best_cost 0
+        for {set rows -4} {$rows <= 4} {incr rows} {
+            set ny [expr {$y + $rows * $row_h}]
+            if {$ny < [$core yMin] || $ny + [[$inst getMaster] getHeight] > [$core yMax]} { continue }
+            for {set sites -$reach} {$sites <= $reach} {incr sites} {
+                set nx [expr {$x + $sites * $site_w}]
+                if {$nx < [$core xMin] || $nx + [[$inst getMaster] getWidth] > [$core xMax]} { continue }
+                set cost [expr {abs($sites * $site_w) + abs($rows * $row_h)}]
+                if {$best ne "" && $cost >= $best_cost} { continue }
+                if {[cell_clear [lindex $offsets [expr {$rows % 2 != 0}]] $nx $ny]} {
+                    set best [list $nx $ny]
+                    set best_cost $cost
+                }
+            }
+        }
+        if {$best eq ""} { continue }
+        $inst setLocation {*}$best
+        incr moved
+    }
+    detailed_placement
+    if {$moved == 0} { break }
+}
+set after [cells_under_straps]
+set_placement_padding -instances [get_cells $trunk_names] -left 0 -right 0
+puts "Clock trunk cells under power straps: $before before, [llength $after] after, of [dict size $::trunk_cells]"
