@@ -749,6 +749,37 @@ a partition the trunk runs on M5 and M6 to the cluster buffers, and only the
 leaf nets, buffer to register or macro, use M4 and below. Each macro clock
 pin has a leaf buffer of its own.
 
+A trunk net still reaches a pin through a via stack, and its lowest vias
+land on the layers below the trunk. The clock-layer report counts a
+segment below the trunk layers as pin access when the outlines of the cells
+on its net, or its port and partition pins, each widened by a landing
+allowance, cover it; any other such segment fails the report. The
+allowance is the least that the kit's via and spacing rules leave to a via
+stack on a pin at the edge of an outline. Each via of the stack stands on
+a track of the layer above it, which may lie up to half that layer's
+pitch past the pin, and its landing pad reaches past the via's centre by
+the pad's half extent. The largest sum on the layers below the trunk gives
+the allowance, as listed in the table below (values from the kit's
+technology LEF: pitches of 0.036 um on M3, 0.048 um on M4 and M5 and
+0.064 um on M6; landing pads of the default vias VIA45 on M4 of 0.023 um
+half length and VIA56 on M5 of 0.027 um).
+
+=================== ============ ============================================
+Level, landing      Allowance    Derivation
+=================== ============ ============================================
+Partition, cell     0.047 um     VIA45 on M4: half the M5 pitch 0.024 plus
+                                 the M4 pad's half length 0.023
+Top, cell or port   0.059 um     VIA56 on M5: half the M6 pitch 0.032 plus
+                                 the M5 pad's half length 0.027
+Top, partition pin  0.179 um     the partition's clock pin is on M5 at its
+                                 edge, under the partition's M6 blockage;
+                                 the M6 pad of VIA56 (0.016 half height)
+                                 keeps the wide-metal spacing of M6
+                                 (0.072) from the blockage, the via stands
+                                 on the next M6 track (up to 0.064 on), and
+                                 its M5 pad reaches 0.027 past its centre
+=================== ============ ============================================
+
 10.2 Modes
 ----------
 

@@ -115,13 +115,35 @@ clock-layers-top:
 	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_layers.tcl > $(CLOCK_DIR)/bourgeon_eq.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CLOCK_DIR)/bourgeon_eq.log); exit $$status
 
-# Bad input: the partition routed without layer control, whose trunks run
-# on M4 and below (CLOCK_BAD_DEF names it)
-CLOCK_BAD_DEF ?= $(BUILD)/pnr_full/reader/results/asap7/reader/base/6_final.def
+# Bad input: the partition's routed layout with one M4 wire planted on its
+# clock root net, from the centre of the net's driver to 0.004 um past the
+# landing allowance of 0.047 um. The check must fail, and the net's length
+# below its layers must grow by the wire. The same wire ending 0.004 um
+# inside the allowance must leave that length as it was.
+CLOCK_BAD_NET     ?= clknet_0_clk_core
+CLOCK_CELL_LEFS    = $(foreach vt,L R SL,$(CHECK_FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CLOCK_PLANT        = python3 scripts/plant_clock_segment.py --def $(READER_FINAL_DEF) --net $(CLOCK_BAD_NET) \
+                         --layer M4 --width 0.024 $(addprefix --lef ,$(CLOCK_CELL_LEFS))
+CLOCK_BAD_RUN      = CLOCK_LEVEL=reader FLOW_HOME=$(CHECK_FLOW_HOME) \
+                         openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_layers.tcl
+clock_low          = $$(awk '$$1 == "trunk" && $$2 == "$(CLOCK_BAD_NET)" { print $$7 }' $(1))
+
 clock-layers-bad:
 	@mkdir -p $(CLOCK_DIR)/bad
-	@$(call expect_failure,CLOCK_LEVEL=reader CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_REPORT=$(CLOCK_DIR)/bad/reader.txt \
-	    FLOW_HOME=$(CHECK_FLOW_HOME) openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_layers.tcl,$(CLOCK_DIR)/bad/reader.log)
+	@CLOCK_DEF=$(READER_FINAL_DEF) CLOCK_REPORT=$(CLOCK_DIR)/bad/reader_clean.txt $(CLOCK_BAD_RUN) \
+	    > $(CLOCK_DIR)/bad/reader_clean.log 2>&1 || true
+	$(CLOCK_PLANT) --beyond 0.043 --out $(CLOCK_DIR)/bad/reader_inside.def
+	@CLOCK_DEF=$(CLOCK_DIR)/bad/reader_inside.def CLOCK_REPORT=$(CLOCK_DIR)/bad/reader_inside.txt $(CLOCK_BAD_RUN) \
+	    > $(CLOCK_DIR)/bad/reader_inside.log 2>&1 || true
+	$(CLOCK_PLANT) --beyond 0.051 --out $(CLOCK_DIR)/bad/reader.def
+	@$(call expect_failure,CLOCK_DEF=$(CLOCK_DIR)/bad/reader.def CLOCK_REPORT=$(CLOCK_DIR)/bad/reader.txt \
+	    $(CLOCK_BAD_RUN),$(CLOCK_DIR)/bad/reader.log)
+	@clean=$(call clock_low,$(CLOCK_DIR)/bad/reader_clean.txt); \
+	inside=$(call clock_low,$(CLOCK_DIR)/bad/reader_inside.txt); \
+	bad=$(call clock_low,$(CLOCK_DIR)/bad/reader.txt); \
+	echo "$(CLOCK_BAD_NET) below its layers: $$clean um as routed, $$inside um with the wire inside, $$bad um with it past"; \
+	[ -n "$$clean" ] && [ "$$inside" = "$$clean" ] && awk -v a="$$bad" -v b="$$clean" 'BEGIN { exit !(a > b) }' \
+	    || { echo "The planted wire was not judged by the allowance"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # SLVT share

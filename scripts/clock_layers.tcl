@@ -12,10 +12,14 @@
 # Layer rules
 # ----------------------------------------------------------------------------
 
-#                trunk low  trunk high  top routing layer
+# Landing allowances in um: how far a segment below the trunk may reach past
+# the outline of a cell on its net, and past a partition's pin, where the
+# kit's via and spacing rules make a landing jog unavoidable. The partition
+# holds no partition.
+#                trunk low  trunk high  top routing layer  cell   partition pin
 set layer_rules {
-    reader       {  5          6           6 }
-    bourgeon_eq  {  6          7           7 }
+    reader       {  5          6           6                 0.047  0.000 }
+    bourgeon_eq  {  6          7           7                 0.059  0.179 }
 }
 set clock_ports {clk_core clk_seq}
 
@@ -49,7 +53,7 @@ if {![dict exists [dict create {*}$layer_rules] $level]} {
     report FAIL inputs "no layer rule for level $level"
     finish
 }
-lassign [dict get [dict create {*}$layer_rules] $level] trunk_low trunk_high top_layer
+lassign [dict get [dict create {*}$layer_rules] $level] trunk_low trunk_high top_layer cell_allowance pin_allowance
 if {![file readable $::env(CLOCK_DEF)]} {
     report FAIL inputs "$::env(CLOCK_DEF) cannot be read"
     finish
@@ -82,6 +86,8 @@ proc layer_number {layer} {
     return -1
 }
 puts "Clock layers of $level: trunk M$trunk_low-M$trunk_high, leaves up to M$top_layer"
+puts [format "Landing allowance %.3f um past a cell outline or port pin, %.3f um past a partition pin" \
+          $cell_allowance $pin_allowance]
 
 # ----------------------------------------------------------------------------
 # Clock network
@@ -179,25 +185,30 @@ verdict [expr {[llength $unreached] == 0}] "every clock net reached from a port"
 # ----------------------------------------------------------------------------
 
 # A short patch that lands a via stack on a pin stays on the lower layers
-# wherever the pin is: segments wholly inside the outline of a cell on the
-# net, or inside a pin shape of a partition or port, are counted as pin
-# access and listed apart.
+# wherever the pin is: segments within the outline of a cell on the net, or
+# within a pin shape of a partition or port, each widened by its landing
+# allowance, are counted as pin access and listed apart.
+proc grown_box {box margin} {
+    return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
 proc access_boxes {net} {
+    global dbu cell_allowance pin_allowance
+    set cell_margin [expr {int(round($cell_allowance * $dbu))}]
+    set pin_margin  [expr {int(round($pin_allowance * $dbu))}]
     set boxes {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} {
-            set box [$iterm getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend boxes [grown_box [$iterm getBBox] $pin_margin]
         } else {
-            set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend boxes [grown_box [$inst getBBox] $cell_margin]
         }
     }
     foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend boxes [grown_box $box $cell_margin]
             }
         }
     }
@@ -219,18 +230,35 @@ proc wire_segments {wire} {
     }
     return $segments
 }
+# A segment is pin access where the boxes together cover it: a hop between
+# two abutting cells on the net lies in neither outline alone
 proc inside_any {x0 y0 x1 y1 boxes} {
+    set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+    set spans {}
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
-        if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} { return 1 }
+        if {$along_x && $y0 >= $by0 && $y1 <= $by1 && $bx1 > $x0 && $bx0 < $x1} {
+            lappend spans [list $bx0 $bx1]
+        } elseif {!$along_x && $x0 >= $bx0 && $x1 <= $bx1 && $by1 > $y0 && $by0 < $y1} {
+            lappend spans [list $by0 $by1]
+        }
     }
-    return 0
+    set reach [expr {$along_x ? $x0 : $y0}]
+    set end   [expr {$along_x ? $x1 : $y1}]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$low > $reach} { return 0 }
+        set reach [expr {max($reach, $high)}]
+        if {$reach >= $end} { return 1 }
+    }
+    return [expr {$reach >= $end}]
 }
 
 set report_out [open $::env(CLOCK_REPORT) w]
 puts $report_out "Clock layers of $level from [file tail $::env(CLOCK_DEF)]"
 puts $report_out "Trunk on M$trunk_low-M$trunk_high, leaves up to M$top_layer; lengths in um"
-puts $report_out "Pin access: segments inside a connected cell, partition pin or port pin\n"
+puts $report_out [format "Pin access: segments inside a connected cell or port pin widened by %.3f um, or a partition pin widened by %.3f um\n" \
+    $cell_allowance $pin_allowance]
 puts $report_out [format "%-6s %-44s %-9s %6s %6s %9s %9s %9s  %s" class net clock trunk leaf length low access layers]
 
 set counts [dict create trunk 0 leaf 0]
