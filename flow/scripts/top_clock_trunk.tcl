@@ -221,6 +221,7 @@ set latency        $::env(PARTITION_CLOCK_LATENCY)
 set balance_master $::env(TOP_BALANCE_BUFFER)
 set step_max       16
 set gained         0.0
+set delay_buffers  {}
 for {set step 0} {$step <= $step_max} {incr step} {
     set target    [expr {[partition_arrival $pins $scene] + $latency}]
     set registers [mean_clock_arrival clk_core $scene]
@@ -244,12 +245,15 @@ for {set step 0} {$step <= $step_max} {incr step} {
         }
     }
     set name clk_core_register_delay_$step
-    set buffer [insert_buffer -buffer_cell $balance_master -load_pins $loads \
-                    -buffer_name $name -net_name ${name}_net]
-    set_dont_touch $buffer
+    lappend delay_buffers [insert_buffer -buffer_cell $balance_master -load_pins $loads \
+                               -buffer_name $name -net_name ${name}_net]
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Each step goes in ahead of the last one, which must stay free to take a
+# buffer in front of it until the loop ends
+foreach buffer $delay_buffers { set_dont_touch $buffer }
 global_connect
 
 # ----------------------------------------------------------------------------
