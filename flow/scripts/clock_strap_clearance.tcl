@@ -164,18 +164,6 @@ proc cells_under_straps {} {
 }
 
 # ----------------------------------------------------------------------------
-# Room beside the trunk cells
-# ----------------------------------------------------------------------------
-
-# Two free sites on either side of each trunk cell leave its via stacks
-# tracks inside its own outline; abutted, the router lands them on a
-# neighbour's tracks and joins them with jogs below the trunk layers
-set padding 2
-set trunk_names [lmap name [dict keys $::trunk_cells] { string map {[ \\[ ] \\]} $name }]
-set_placement_padding -instances [get_cells $trunk_names] -left $padding -right $padding
-detailed_placement
-
-# ----------------------------------------------------------------------------
 # Moves
 # ----------------------------------------------------------------------------
 
@@ -223,5 +211,4 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$moved == 0} { break }
 }
 set after [cells_under_straps]
-set_placement_padding -instances [get_cells $trunk_names] -left 0 -right 0
 puts "Clock trunk cells under power straps: $before before, [llength $after] after, of [dict size $::trunk_cells]"

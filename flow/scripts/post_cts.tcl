@@ -67,6 +67,12 @@ foreach iterm $moves {
 puts "Macro and clock gate pins moved to leaves of their own: $moved"
 
 # ----------------------------------------------------------------------------
+# Trunk cells clear of the straps
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_strap_clearance.tcl]
+
+# ----------------------------------------------------------------------------
 # Constraints and repair
 # ----------------------------------------------------------------------------
 
@@ -80,9 +86,4 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Trunk cells clear of the straps
-# ----------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] clock_strap_clearance.tcl]
 check_placement -verbose
