@@ -3,13 +3,14 @@
 # Clock trunk cells moved clear of the power straps
 # ============================================================================
 
-# Sourced at the end of the clock-tree step, once every tree buffer stands.
-# Each cell pin on a trunk net is kept clear of the power straps on the
-# trunk layers and on the layer below them. Where a strap pair covers the global-route cell of
-# a pin, the global router finds no track on that trunk layer there and lays
-# the run one or two layers lower (the M7 pairs at the top, 1.18 um wide,
-# cover a whole column of 0.57 um cells); where a strap lies over the pin,
-# the via stack is pushed sideways into a jog below the trunk layers.
+# Sourced in the clock-tree step once every tree buffer stands, ahead of the
+# repair. Each cell pin on a trunk net is kept clear of the power straps on
+# the trunk layers and on the layer below them. Where a strap pair covers
+# the global-route cell of a pin, the global router finds no track on that
+# trunk layer there and lays the run one or two layers lower (the M7 pairs
+# at the top, 1.18 um wide, cover a whole column of 0.57 um cells); where a
+# strap lies over the pin, the via stack is pushed sideways into a jog below
+# the trunk layers.
 #
 # Environment: MIN_CLK_ROUTING_LAYER (lowest trunk layer); the highest is the
 # design's top routing layer.
