@@ -169,25 +169,73 @@ proc cells_under_straps {} {
 # ----------------------------------------------------------------------------
 
 # Each cell under a strap goes to the nearest clear spot within four rows
-# and 3 um, on the site grid; the legalizer then settles it and its
-# neighbours. Cells that the legalizer puts back under a strap get a second
-# and a third try.
+# and 3 um, on the site grid, where no other cell stands, else to the
+# nearest clear spot; the legalizer then settles it and its neighbours.
+# Cells that the legalizer puts back under a strap get a second and a third
+# try.
 set row   [lindex [$block getRows] 0]
 set site_w [[$row getSite] getWidth]
 set row_h  [[$row getSite] getHeight]
 set reach  [expr {int(3.0 * $dbu / $site_w)}]
 set core   [$block getCoreArea]
 
+# Rows and the cells of each row by their spans, to find free spots; a row
+# stops short of each macro's halo, and a spot off its row goes back where
+# it came from
+set ::row_spans [dict create]
+foreach row_item [$block getRows] {
+    set box [$row_item getBBox]
+    dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc index_rows {} {
+    set ::row_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        dict lappend ::row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+}
+proc near_cells {x y reach rows row_h} {
+    set ::near_rows [dict create]
+    for {set row -$rows} {$row <= $rows} {incr row} {
+        set key [expr {$y + $row * $row_h}]
+        dict set ::near_rows $key {}
+        if {![dict exists $::row_cells $key]} { continue }
+        foreach span [dict get $::row_cells $key] {
+            lassign $span low high
+            if {$high > $x - $reach && $low < $x + $reach} { dict lappend ::near_rows $key $span }
+        }
+    }
+}
+proc spot_free {name x y width} {
+    set on_row 0
+    if {[dict exists $::row_spans $y]} {
+        foreach span [dict get $::row_spans $y] {
+            lassign $span low high
+            if {$x >= $low && $x + $width <= $high} { set on_row 1 }
+        }
+    }
+    if {!$on_row} { return 0 }
+    foreach span [dict get $::near_rows $y] {
+        lassign $span low high other
+        if {$other ne $name && $low < $x + $width && $high > $x} { return 0 }
+    }
+    return 1
+}
+
 set before [llength [cells_under_straps]]
 for {set round 1} {$round <= 3} {incr round} {
+    index_rows
     set moved 0
     foreach name [cells_under_straps] {
         set inst [$block findInst $name]
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { continue }
         lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
         set pins [dict get $::trunk_cells $name]
         set offsets [list [pin_offsets $inst $pins 0] [pin_offsets $inst $pins 1]]
         near_spans $x $y
+        near_cells $x $y [expr {($reach + 10) * $site_w + $width}] 4 $row_h
         set best {}
         set best_cost 0
         for {set rows -4} {$rows <= 4} {incr rows} {
@@ -195,10 +243,14 @@ for {set round 1} {$round <= 3} {incr round} {
             if {$ny < [$core yMin] || $ny + [[$inst getMaster] getHeight] > [$core yMax]} { continue }
             for {set sites -$reach} {$sites <= $reach} {incr sites} {
                 set nx [expr {$x + $sites * $site_w}]
-                if {$nx < [$core xMin] || $nx + [[$inst getMaster] getWidth] > [$core xMax]} { continue }
+                if {$nx < [$core xMin] || $nx + $width > [$core xMax]} { continue }
+
+                # A free spot ranks ahead of any taken one
                 set cost [expr {abs($sites * $site_w) + abs($rows * $row_h)}]
                 if {$best ne "" && $cost >= $best_cost} { continue }
-                if {[cell_clear [lindex $offsets [expr {$rows % 2 != 0}]] $nx $ny]} {
+                if {![cell_clear [lindex $offsets [expr {$rows % 2 != 0}]] $nx $ny]} { continue }
+                if {![spot_free $name $nx $ny $width]} { set cost [expr {$cost + 1000 * $dbu}] }
+                if {$best eq "" || $cost < $best_cost} {
                     set best [list $nx $ny]
                     set best_cost $cost
                 }
@@ -206,6 +258,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         if {$best eq ""} { continue }
         $inst setLocation {*}$best
+        dict lappend ::row_cells [lindex $best 1] [list [lindex $best 0] [expr {[lindex $best 0] + $width}] $name]
         incr moved
     }
     detailed_placement
