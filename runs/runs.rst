@@ -26,15 +26,15 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
 009  bourgeon_eq  six taps, recorded   +71.0 ps  0     +8.6 ps  3         0     70,150     008_009_six_taps
 010  both         make signoff, clean  +26.5 ps  0     +10.3 ps 3         0     7,957      010_clean_make_signoff
                                        +71.0 ps  0     +8.6 ps  3         0     70,150
-011  both         partial sign-off     +39.1 ps  0     +10.6 ps 6         --    7,957      011_clock_layers
-                                       +79.2 ps  0     +8.0 ps  1               70,150
+011  both         partial sign-off     +20.5 ps  0     +10.5 ps 1         --    7,957      011_clock_layers
+                                       +81.0 ps  0     +8.7 ps  1               70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 Overflow is the global route's after repair; the one track of runs 004 and
 006 lies on one edge at table A's pin face, and the three tracks of runs 008
 and 009 lie one on each of three gcell edges, which detailed routing completed with no
 violation. Run 011 reached only the sign-off command's slack, clocks and
-routing checks; its partition overflow of 6 tracks is that after the first
+routing checks; its partition overflow of 1 track is that after the first
 pass, which the congestion rounds cleared, and the top's 1 track is that
 at the end. Runs 001 to 007 have seven taps, runs 008 to 010 six. The
 pictures of the routed levels of runs 008 and 009 are ``reader_routed.png``

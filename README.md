@@ -51,7 +51,7 @@ views and are estimates.
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 008, 009 |
 | Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 13.2 / 17.6 ps | 008, 009 |
 | Transition, SS | 90 ps data, 50 ps clock | electrical passes at both levels; clock slew 26.9 / 26.8 ps | 008, 009 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | **fails**: 1 partition trunk net with 0.18 um below M5; 27 top trunk nets with 3.95 um below M6 (at most 0.32 um each), all jogs beside pins past the landing allowance | clock-layer report on 011 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | **fails**: 1 partition trunk net with 0.20 um below M5; 22 top trunk nets with 3.47 um below M6 (at most 0.42 um each), all jogs beside pins past the landing allowance | clock-layer report on 011 |
 | SLVT share | <= 32% | partition 9.3%, top 1.3%, all 8.0% | SLVT share on 008, 009 |
 | Partition utilization | 52%, within 2 points | 51.9% | 008 |
 | Channels between partitions | <= 10 um | 9.77 um | floorplan check on 009 |
