@@ -93,6 +93,12 @@ puts "Macro and clock gate pins moved to leaves of their own: $moved pins on $le
 source [file join [file dirname [info script]] scan_leaf_order.tcl]
 
 # ----------------------------------------------------------------------------
+# Trunk cells clear of the straps
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_strap_clearance.tcl]
+
+# ----------------------------------------------------------------------------
 # Constraints and repair
 # ----------------------------------------------------------------------------
 
@@ -112,4 +118,5 @@ puts [format "Clock drivers sized up: %d, worst clock slew %.1f ps at %s" $sized
 
 repair_timing_helper
 detailed_placement
+
 check_placement -verbose
