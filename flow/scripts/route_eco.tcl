@@ -3,12 +3,19 @@
 # Timing ECO on the routed database
 # ============================================================================
 
-# Sourced ahead of filler placement, on the routed database. It repairs only
-# what the extracted layout misses at zero margin; otherwise it writes its
-# report and leaves the database untouched.
+# Sourced ahead of filler placement, on the routed database. Once the trunk
+# landings are mended, it repairs only what the extracted layout misses at
+# zero margin; otherwise it writes its report and leaves the database as it
+# stands.
 
 set eco_report [file join $::env(REPORTS_DIR) 5_3_eco.rpt]
 set eco_spef   [file join $::env(RESULTS_DIR) 5_2_route.eco.spef]
+
+# ----------------------------------------------------------------------------
+# Clock trunk landings
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_trunk_landing.tcl]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires

@@ -1,0 +1,238 @@
+# ============================================================================
+# clock_trunk_landing.tcl
+# Trunk landings held beside their pins
+# ============================================================================
+
+# Sourced on the routed database, ahead of the timing ECO. Where a trunk
+# layer wire passes over a trunk pin, the router costs the last step to the
+# pin the same on the trunk layer and on the layer below it, since the via
+# stack crosses the lower layer anyway; it often drops early and runs that
+# step as a jog below the trunk. Each trunk net with wire below its layers
+# beyond the landing allowance is routed again with that stretch blocked: on
+# the layer below the trunk layers across the whole height or width of the
+# cell, on the lower layers just where the jog lay, since neighbours reach
+# their pins there. The router may move other wires out of a block. The
+# blocks go once the nets are routed.
+#
+# Environment: MIN_CLK_ROUTING_LAYER (lowest trunk layer), DESIGN_NAME.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set trunk_low [[[ord::get_db_tech] findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
+
+# Landing allowances in um, beside a cell or port and beside a partition pin
+#                 cell   partition pin
+set landing_allowances {
+    reader       {  0.047  0.000 }
+    bourgeon_eq  {  0.059  0.179 }
+}
+lassign [dict get $landing_allowances $::env(DESIGN_NAME)] cell_allowance pin_allowance
+set ::cell_margin [expr {int(round($cell_allowance * $dbu))}]
+set ::pin_margin  [expr {int(round($pin_allowance * $dbu))}]
+set ::trunk_low   $trunk_low
+
+# ----------------------------------------------------------------------------
+# Trunk nets and their low stretches
+# ----------------------------------------------------------------------------
+
+# A trunk net is a clock net from a port, or one that drives a buffer, an
+# inverter or a partition
+proc landing_trunk_net {net} {
+    if {[$net getSigType] ne "CLOCK"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && ![regexp {^fake} [$master getName]]} { return 1 }
+        if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc landing_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set margin $::pin_margin
+        } else {
+            set box [$inst getBBox]
+            set margin $::cell_margin
+        }
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [expr {[$box xMin] - $::cell_margin}] [expr {[$box yMin] - $::cell_margin}] \
+                                    [expr {[$box xMax] + $::cell_margin}] [expr {[$box yMax] + $::cell_margin}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Stretches of wire below the trunk layers outside every widened outline,
+# each {layer x0 y0 x1 y1 box}: box is the outline that the stretch leaves,
+# or empty where it touches none
+proc low_stretches {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set boxes [landing_boxes $net]
+    set stretches {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {[$shape isVia]} { continue }
+            set layer [$shape getTechLayer]
+            if {[$layer getRoutingLevel] >= $::trunk_low} { continue }
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+            set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+            set low  [expr {$along_x ? $x0 : $y0}]
+            set high [expr {$along_x ? $x1 : $y1}]
+
+            # Covered spans along the stretch, each with its box
+            set spans {}
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$along_x && $y0 >= $by0 && $y1 <= $by1} { lappend spans [list $bx0 $bx1 $box] }
+                if {!$along_x && $x0 >= $bx0 && $x1 <= $bx1} { lappend spans [list $by0 $by1 $box] }
+            }
+            set reach $low
+            set last  {}
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span from to box
+                if {$from > $reach} {
+                    set end [expr {min($from, $high)}]
+                    set side [expr {$last ne "" ? $last : $box}]
+                    lappend stretches [landing_stretch $layer $along_x $reach $end $x0 $y0 $x1 $y1 $side]
+                }
+                if {$to > $reach} { set reach $to; set last $box }
+                if {$reach >= $high} { break }
+            }
+            if {$reach < $high} {
+                lappend stretches [landing_stretch $layer $along_x $reach $high $x0 $y0 $x1 $y1 $last]
+            }
+        }
+    }
+    return $stretches
+}
+proc landing_stretch {layer along_x from to x0 y0 x1 y1 box} {
+    if {$along_x} { return [list $layer $from $y0 $to $y1 $box] }
+    return [list $layer $x0 $from $x1 $to $box]
+}
+
+# ----------------------------------------------------------------------------
+# Routes again with the stretches blocked
+# ----------------------------------------------------------------------------
+
+# Signal pins of the cells by row, so that a block on the lowest layers
+# keeps off the pins of other cells
+proc index_pins {} {
+    set ::row_pins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { continue }
+        set row [[$inst getBBox] yMin]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+            set box [$iterm getBBox]
+            dict lappend ::row_pins $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::pin_gap    [expr {int(round(0.036 * $dbu))}]
+proc pins_clear {x0 y0 x1 y1} {
+    set gap $::pin_gap
+    dict for {row pins} $::row_pins {
+        if {$row > $y1 + $gap || $row + $::row_height < $y0 - $gap} { continue }
+        foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            if {$px0 < $x1 + $gap && $px1 > $x0 - $gap && $py0 < $y1 + $gap && $py1 > $y0 - $gap} { return 0 }
+        }
+    }
+    return 1
+}
+
+# The outline nearest a stretch that touches none
+proc nearest_box {boxes x0 y0 x1 y1} {
+    set best {}
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set dx [expr {max(0, max($bx0 - $x1, $x0 - $bx1))}]
+        set dy [expr {max(0, max($by0 - $y1, $y0 - $by1))}]
+        if {$best eq "" || $dx + $dy < $best_distance} {
+            set best $box
+            set best_distance [expr {$dx + $dy}]
+        }
+    }
+    return $best
+}
+
+# Each pass blocks what the last one left, so that a jog moved to the next
+# track is blocked in turn. A block runs from the outline across the whole
+# height or width of the cell; on the layers where other cells' pins lie
+# under it, it covers the stretch alone.
+set blocks {}
+set first_count 0
+set ::row_pins {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set low_nets [dict create]
+    foreach net [$block getNets] {
+        if {![landing_trunk_net $net]} { continue }
+        set stretches [low_stretches $net]
+        if {[llength $stretches] > 0} { dict set low_nets [$net getName] $stretches }
+    }
+    if {$pass == 1} { set first_count [dict size $low_nets] }
+    puts "Clock trunk landings, pass $pass: [dict size $low_nets] trunk nets with wire below their layers"
+    if {[dict size $low_nets] == 0} { break }
+    if {$pass == 4} { break }
+    if {$pass == 1} { index_pins }
+
+    global_route -start_incremental
+    dict for {name stretches} $low_nets {
+        foreach stretch $stretches {
+            lassign $stretch layer x0 y0 x1 y1 box
+            if {$x1 - $x0 < 2 && $y1 - $y0 < 2} { continue }
+
+            if {$box eq ""} {
+                set box [nearest_box [landing_boxes [$block findNet $name]] $x0 $y0 $x1 $y1]
+            }
+            if {$box ne ""} {
+                lassign $box bx0 by0 bx1 by1
+                if {$x1 <= $bx0 || $x0 >= $bx1} {
+                    set band [list [expr {$x1 <= $bx0 ? $x0 : $bx1}] $by0 [expr {$x1 <= $bx0 ? $bx0 : $x1}] $by1]
+                } else {
+                    set band [list $bx0 [expr {$y1 <= $by0 ? $y0 : $by1}] $bx1 [expr {$y1 <= $by0 ? $by0 : $y1}]]
+                }
+                lassign $band nx0 ny0 nx1 ny1
+                if {$nx1 > $nx0 && $ny1 > $ny0 && ([$layer getRoutingLevel] == $::trunk_low - 1 || [pins_clear {*}$band])} {
+                    lassign $band x0 y0 x1 y1
+                }
+            }
+            lappend blocks [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+
+    set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_3_landing_drc.rpt] -verbose 1]
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    detailed_route {*}$route_args
+}
+foreach obstruction $blocks {
+    odb::dbObstruction_destroy $obstruction
+}
+if {![design_is_routed]} {
+    error "Clock trunk landings: nets left unrouted"
+}
+puts "Clock trunk landings: $first_count trunk nets below their layers before, [dict size $low_nets] after, [llength $blocks] blocks"
