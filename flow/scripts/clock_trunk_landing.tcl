@@ -4,15 +4,12 @@
 # ============================================================================
 
 # Sourced on the routed database, ahead of the timing ECO. Where a trunk
-# layer wire passes over a trunk pin, the router costs the last step to the
-# pin the same on the trunk layer and on the layer below it, since the via
-# stack crosses the lower layer anyway; it often drops early and runs that
-# step as a jog below the trunk. Each trunk net with wire below its layers
-# beyond the landing allowance is routed again with that stretch blocked: on
-# the layer below the trunk layers across the whole height or width of the
-# cell, on the lower layers just where the jog lay, since neighbours reach
-# their pins there. The router may move other wires out of a block. The
-# blocks go once the nets are routed.
+# net's wire passes over one of its pins, the router costs the last step to
+# the pin the same on the trunk layer and on a layer below it that the via
+# stack crosses anyway, so it often drops early and makes that step a jog
+# below the trunk. Each trunk net with such a jog past the landing
+# allowance is routed again with the jog's stretch blocked; the blocks go
+# once the nets are routed.
 #
 # Environment: MIN_CLK_ROUTING_LAYER (lowest trunk layer), DESIGN_NAME.
 
