@@ -135,12 +135,21 @@ and the same ECO report figures, and no clock net of the top changed its
 length by more than 0.3 um in the step. The worst clock slew stays below
 the 50 ps clock limit at both levels. Both outlines are unchanged.
 
+The flat timing check (``make flat-timing``) passed on the new layouts,
+with setup +15.3 ps and hold +31.0 ps at SS and hold +9.7 ps at FF in the
+functional mode, and no clock pin over 50 ps (worst 44.2 ps at
+``clkbuf_leaf_0__05023_/A``). It was not run on the layouts of d661e94. A
+second ``make layout`` after a change to the step's comments gave
+bit-identical routed DEFs at both levels.
+
 Not checked
 ===========
 
 The whole sign-off command was not run, nor its drc, antenna and
-electrical checks, the flat timing check with its clock-transition item,
-the SLVT share, scan shift or the floorplan checks. The bad input of the
+electrical checks, the SLVT share, scan shift or the floorplan checks. The
+step does not stop the flow when the last detailed route leaves
+violations or when nets stay below their layers after three passes; the
+clock-layer report and the sign-off routing check are what catch either. The bad input of the
 clock-layer report (``make clock-layers-bad``) still fails as it must on
 the new partition. The figures rest on the typical-only SRAM views and are
 estimates where paths touch the macros.
