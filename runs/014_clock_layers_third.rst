@@ -3,9 +3,9 @@
 .. Record of the trunk landing repair at both levels
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run 014: trunk landings beside their pins, both levels
-=====================================================
+======================================================
 
 After run 011 the clock-layer report still failed at both levels. On the
 layouts of d661e94, the partition had 4 trunk nets with
