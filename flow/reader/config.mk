@@ -73,6 +73,9 @@ export GDS_ALLOW_EMPTY        = fake.*
 # The height rounds up to whole macro steps of 2.16 um, so an aspect of
 # 1.20 lands on 44 steps (95.04 um) and, with six taps, 75.8 um of width.
 export PRE_FLOORPLAN_TCL      = $(SCRIPT_DIR)/reader_floorplan.tcl
+
+# Core fixed at RTL freeze (die 80.082 x 99.360 um with the margins)
+export FLOORPLAN_CORE         = 75.762 95.040
 export FLOORPLAN_UTILIZATION  = 52
 export FLOORPLAN_GROWTH       = 26
 export ROUTED_GROWTH          = 6

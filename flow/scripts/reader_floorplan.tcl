@@ -1,12 +1,14 @@
 # ============================================================================
 # reader_floorplan.tcl
-# Partition die and core sized from the netlist
+# Partition die and core, frozen, against the netlist
 # ============================================================================
 
 # Sourced ahead of the floorplan: it sets DIE_AREA and CORE_AREA, which the
-# stock step then applies. The core holds the synthesized cells after the
-# scan swap and after the growth of the clock tree and repair, the taps and
-# the macros, at the routed utilization of FLOORPLAN_UTILIZATION.
+# stock step then applies. Until RTL freeze the core was sized here from the
+# netlist: the synthesized cells after the scan swap and after the growth of
+# the clock tree and repair, the taps and the macros, at the routed
+# utilization of FLOORPLAN_UTILIZATION. Since the freeze the core is
+# FLOORPLAN_CORE, and the sizing only reports the utilization to expect.
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
@@ -71,13 +73,16 @@ for {set round 0} {$round < 6} {incr round} {
     set core_area [expr {($grown_area + $macro_area + $tap_sum) / $utilization}]
 }
 
-# The height is a whole number of macro steps (eight rows, on the M4 track
-# pitch too), so that a macro against the north edge has its pins on tracks
-# and stays within a row of the edge; the width then takes up the rest of
-# the area, rounded up to a site
+# The sized core for the report; the height is a whole number of macro
+# steps (eight rows, on the M4 track pitch too), so that a macro against the
+# north edge has its pins on tracks and stays within a row of the edge
 set macro_step 2.16
-set core_h [expr {ceil(sqrt($core_area * $aspect) / $macro_step) * $macro_step}]
-set core_w [expr {ceil($core_area / $core_h / $site_w) * $site_w}]
+set sized_h [expr {ceil(sqrt($core_area * $aspect) / $macro_step) * $macro_step}]
+set sized_w [expr {ceil($core_area / $sized_h / $site_w) * $site_w}]
+
+# Frozen core; a netlist that outgrows it fails the floorplan check's
+# utilization window rather than moving the outline
+lassign $::env(FLOORPLAN_CORE) core_w core_h
 set die_w  [expr {$core_w + 2 * $margin}]
 set die_h  [expr {$core_h + 2 * $margin}]
 set routed [expr {100.0 * ($grown_area + $macro_area + $tap_sum) / ($core_w * $core_h)}]
@@ -98,6 +103,7 @@ puts [format "  %-34s %10.1f um2 (%.0f%%)" "clock tree and repair growth" \
           [expr {$grown_area - $cell_area - $scan_area}] [expr {100 * $growth}]]
 puts [format "  %-34s %10.1f um2 (%.0f cells)" "taps and end caps" $tap_sum $taps]
 puts [format "  %-34s %10.1f um2" "macros" $macro_area]
-puts [format "  %-34s %10.3f x %.3f um" "core" $core_w $core_h]
+puts [format "  %-34s %10.3f x %.3f um" "core sized from the netlist" $sized_w $sized_h]
+puts [format "  %-34s %10.3f x %.3f um" "core, frozen" $core_w $core_h]
 puts [format "  %-34s %10.3f x %.3f um" "die" $die_w $die_h]
 puts [format "  %-34s %10.2f %%" "expected routed utilization" $routed]
