@@ -16,15 +16,15 @@ bourgeon_eq,timed_endpoints,17750
 bourgeon_eq,wire_length_um,295154
 reader,bench_cycles,68961
 reader,bench_eq_samples_per_cycle,2
-reader,cell_area_um2,3264.14
+reader,cell_area_um2,2944.66
 reader,core_area_um2,7200.42
 reader,die_area_um2,7956.95
 reader,excepted_endpoints,0
 reader,exceptions,2
-reader,hold_slack_ns,0.010322
+reader,hold_slack_ns,0.01067
 reader,period_ns,1.111
-reader,power_mw,32.2141
-reader,setup_slack_ns,0.026453
-reader,synth_cells,17632
-reader,timed_endpoints,10746
-reader,wire_length_um,86671.1
+reader,power_mw,31.6315
+reader,setup_slack_ns,0.031366
+reader,synth_cells,17679
+reader,timed_endpoints,10766
+reader,wire_length_um,83523.9
