@@ -1,19 +1,19 @@
 name,figure,value
 bourgeon_eq,bench_cycles,68961
 bourgeon_eq,bench_eq_samples_per_cycle,2
-bourgeon_eq,cell_area_um2,3133.27
+bourgeon_eq,cell_area_um2,3189.16
 bourgeon_eq,core_area_um2,67783.1
 bourgeon_eq,die_area_um2,70149.8
 bourgeon_eq,excepted_endpoints,504
 bourgeon_eq,exceptions,14
-bourgeon_eq,hold_slack_ns,0.008637
+bourgeon_eq,hold_slack_ns,0.009961
 bourgeon_eq,max_delays_ns,1.111
 bourgeon_eq,period_ns,1.111
-bourgeon_eq,power_mw,151.088
-bourgeon_eq,setup_slack_ns,0.071043
+bourgeon_eq,power_mw,148.676
+bourgeon_eq,setup_slack_ns,0.069519
 bourgeon_eq,synth_cells,11701
 bourgeon_eq,timed_endpoints,17750
-bourgeon_eq,wire_length_um,295154
+bourgeon_eq,wire_length_um,302778
 reader,bench_cycles,68961
 reader,bench_eq_samples_per_cycle,2
 reader,cell_area_um2,2944.66
