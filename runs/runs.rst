@@ -30,19 +30,26 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +81.0 ps  0     +8.7 ps  1               70,150
 012  reader       routed, slack check  +33.5 ps  0     +9.3 ps  3         0     7,957      012_buffer_classes
 012  bourgeon_eq  routed, slack check  +79.6 ps  0     +10.0 ps 5         0     70,150     012_buffer_classes
+013  both         routed, flow timing  +25.6 ps  0     +9.1 ps  --        0     7,957      013_clock_transition
+                                       +72.1 ps  0     +7.7 ps  --              70,150
 014  both         partial sign-off     +22.1 ps  0     +9.7 ps  5         --    7,957      014_clock_layers_third
                                        +90.0 ps  0     +9.6 ps  5               70,150
+015  both         sign-off, recorded   +31.4 ps  0     +10.7 ps 8         0     7,957      015_closure
+                                       +69.5 ps  0     +10.0 ps 2         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 Overflow is the global route's after repair; the one track of runs 004 and
 006 lies on one edge at table A's pin face, and the three tracks of runs 008
-and 009 lie one on each of three gcell edges, which detailed routing completed with no
-violation. Run 011 reached only the sign-off command's slack, clocks and
-routing checks; its partition overflow of 1 track is that after the first
-pass, which the congestion rounds cleared, and the top's 1 track is that
-at the end. Run 012 ran the sign-off command's slack and electrical
-groups alone, run 014 its slack, clocks and routing checks, with the final
-overflows of the global route. Runs 001 to 007 have seven taps, runs 008 to 012 six. The
-pictures of the routed levels of runs 008 and 009 are ``reader_routed.png``
-and ``bourgeon_eq_routed.png``, written by the hand-off step;
+and 009 lie one on each of three gcell edges. Detailed routing completed
+every such overflow with no violation. Run 011 reached only the sign-off
+command's slack, clocks and routing checks; its partition overflow of 1
+track is that after the first pass, which the congestion rounds cleared,
+and the top's 1 track is that at the end. Run 012 ran the sign-off
+command's slack and electrical groups alone, and run 014 its slack, clocks
+and routing checks. Run 013 gives the ECO stage's figures from the flow's
+own extraction, with the envelope of both corners for hold. Runs 001 to
+007 have seven taps, runs 008 to 015 six, and runs 015 on have the tap
+update of specification section 13.1. The pictures of the routed levels of
+run 015 are ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by
+the hand-off step;
 ``reader_first_pass.png`` shows the partition of run 001.
