@@ -978,12 +978,40 @@ on a cell that no class takes. ``make cell-classes`` prints the table of
 each level, stage by stage, and its placed count equals the sign-off
 command's figure (28,338 and 22,553 on run 010).
 
-The table below gives the routed layouts of run 010 and of run 012 by
-class. Run 012 orders the scan chains by clock leaf after the tree and, in
-the partition, keeps none of the buffering of timing-driven placement; its
-layouts are routed but not yet signed off.
+The table below gives the routed layouts of run 010 and of run 015 by
+class. Run 012 ordered the scan chains by clock leaf after the tree and, in
+the partition, kept none of the buffering of timing-driven placement; run
+015, the closure layout, adds the tap update of section 13.1 and the clock
+leaves of run 013.
 
-========================================= ========== ========== ========== ===
+========================================= ========== ========== ========== ==========
+Class                                     Partition  Partition  Top        Top
+                                          run 010    run 015    run 010    run 015
+========================================= ========== ========== ========== ==========
+Synthesized netlist                       17,632     17,679     11,701     11,701
+Synthesized cells left after repair       17,391     17,412     11,451     11,273
+Ties                                      196        196        0          0
+Port buffers                              410        410        158        154
+Scan enable tree and scan outputs         296        296        296        296
+Timing buffers (placement, setup repair)  8,435      559        6,486      6,874
+Slew, capacitance and length repair       22         1,575      816        1,837
+Logic rebuilt by setup repair             0          172        197        450
+Clock tree                                114        122        464        512
+Hold buffers, shift paths                 745        84         1,682      449
+Hold buffers, functional paths            729        583        1,003      1,236
+Placed cells                              28,338     21,409     22,553     23,081
+========================================= ========== ========== ========== ==========
+
+Hold buffers that serve both kinds of path (9 and 5 in run 010, 1 at the top
+in run 015) are counted with the shift paths. With four partitions, run 010
+placed 135,905 cells and run 015 places 108,717 (4 x 21,409 + 23,081), 13%
+below the planned 125,000. The partition lies 21% below its 27,000 and the
+top 36% above its 17,000. Most of the top's excess is timing buffers on
+nets of high fanout (resets and selects of about 100 loads take up to 18
+buffers each) and hold buffers on the paths from the partitions' outputs
+to the top's capture registers. The partition's outline stays as frozen,
+so its utilization falls from 51.9% to 47.4% (an open item).
+
 12. Floorplan
 =============
 
