@@ -81,7 +81,14 @@ placed-checks: reader-place reader-check reader-placed-checks equivalence-placed
 
 CI_STEPS := tools-present check-vectors function synth placed-checks early xcheck
 
-ci: $(CI_STEPS)
+# Every step runs, even after one fails, and the target then fails with the
+# list of failed steps, so that one listed miss hides no later check
+ci:
+	@failed=; \
+	for step in $(CI_STEPS); do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; exit 1; fi
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -14,59 +14,73 @@ hardened reader partitions and a top, with 14 SRAM macros.
 
 ## Status
 
-Both levels pass the sign-off command on their routed layouts with six FIR
-taps: `SIGNOFF PASS reader` and `SIGNOFF PASS bourgeon_eq`, first in runs
-008 and 009, then in run 010, where `make signoff` rebuilt both levels from
-a clean checkout of commit 917ff16 to GDS and ran the command and the
-project's own checks, with the aging derates and transition limits in
-force. The design is **not yet signed off**: of the own checks, flat
-timing, SLVT share, scan shift, the floorplan checks and the four-state
-reset check pass, but the clock-layer report fails (short trunk segments
-below their layers at both levels, see the table), so `make signoff` ends
-with an error. Run 012 changed the scan order and the partition's placement
-so that the layouts place 107,530 cells in place of 135,905; those layouts
-are routed but have not been through `make signoff`. The open items, with
-their figures, are in `signoff/pending`.
+Both levels pass the sign-off command on the closure layouts of run 015
+(`SIGNOFF PASS reader` and `SIGNOFF PASS bourgeon_eq`), with the aging
+derates and transition limits in force. The design is **not signed off**:
+two of the project's own checks fail, and `make signoff` therefore ends
+with an error.
 
-RTL freeze is declared at commit 6b7b140: the partition is 80.1 by 99.4 um
-(core 75.8 by 95.0 um) and the top outline 354.0 by 198.2 um (1.786 to 1,
-70,150 um2 of die). Later RTL changes need a reason from a report, a review
-or a failing test. The tap update of the partition changed after the freeze
-because of a failing test (specification, section 13.1), so both levels
-must be taken through layout again.
+- The clock-layer report fails at the top: 8 trunk nets have 2.34 um of
+  wire below M6 in all, at most 0.42 um a net, beside the pins of gated
+  subtree roots. The partition passes. Three different attempts (runs 007
+  to 010, 011 and 014) have not removed these jogs for good.
+- The partition's utilization is 47.4% against 52%. The outline stays as
+  frozen, and run 012 removed about 6,900 buffers that the flow had placed
+  without need, so the cells no longer fill it. Meeting the target needs a
+  smaller partition outline, which would change the frozen outlines of
+  both levels. The placed check in CI fails on this item too.
 
-The design is at full size with six FIR taps (`FIR_TAPS`), the accepted
-value nearest the planned 125,000 placed cells whose equalizer meets the
-test cases (specification, section 11.3).
+The open items, with their figures and causes, are in `signoff/pending`.
+The sign-off command's electrical check does not hold clock pins to the
+grade's 50 ps clock limit at SS, so the flat timing check carries a
+clock-transition item that stands in for it (row `clock_transition_ss`).
+
+RTL freeze was declared at commit 6b7b140 with the partition at 80.082 by
+99.360 um and the top at 353.970 by 198.180 um (1.786 to 1, 70,150 um2 of
+die). The tap update changed after the freeze because of a failing test
+(specification, section 13.1), and both levels were taken through layout
+again in the frozen outlines.
 
 ## Targets and results
 
-Each figure names its run. Runs 008 and 009 are the layouts of commit
-86bf591, and run 010 rebuilt the same layouts, with the same figures, from
-commit 917ff16. Figures that involve the SRAM macros rest on their typical-only
-views and are estimates.
+Each figure names its run. Run 015 is the closure layout of both levels,
+built from commit a0c84cd; later commits change documents, run records and
+the CI target only. Figures that involve the SRAM macros rest on their
+typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, OCV and aging derate | >= 0 | partition +26.5 ps, top +71.0 ps, flat +22.3 ps | 008, 009, flat timing |
-| Hold at SS and FF | >= 0 | partition +29.4 / +10.3 ps, top +24.6 / +8.6 ps, flat +24.7 / +8.8 ps | 008, 009, flat timing |
-| clk_seq, 400 MHz | >= 0 | included in the top's func slack (+71.0 ps), crossings bounded at 1,111 ps | 009 |
-| Scan shift at 100 MHz | >= 0 | setup +8.92 ns (partition), +332 ps (top); hold as func | 008, 009 |
-| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 008, 009 |
-| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 13.2 / 17.6 ps | 008, 009 |
-| Transition, SS | 90 ps data, 50 ps clock | electrical passes at both levels; clock slew 26.9 / 26.8 ps | 008, 009 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | **fails**: 1 partition trunk net with 0.20 um below M5; 22 top trunk nets with 3.47 um below M6 (at most 0.42 um each), all jogs beside pins past the landing allowance | clock-layer report on 011 |
-| SLVT share | <= 32% | partition 9.3%, top 1.3%, all 8.0% | SLVT share on 008, 009 |
-| Partition utilization | 52%, within 2 points | 51.9% | 008 |
-| Channels between partitions | <= 10 um | 9.77 um | floorplan check on 009 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 008, 009 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.38% (estimate), 1.55% (estimate) | 008, 009 |
-| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 (specification, section 11.4) | 135,905 (4 x 28,338 + 22,553) in the signed-off layouts; 107,530 (4 x 21,499 + 21,534), routed, not yet signed off | 010, 012 |
-| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 009 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | partition +31.4 ps, top +69.5 ps, flat +24.3 ps | 015 |
+| Hold at SS and FF | >= 0 | partition +30.9 / +10.7 ps, top +16.8 / +10.0 ps, flat +17.4 / +10.1 ps | 015 |
+| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 015 |
+| Scan shift at 100 MHz | >= 0 | setup +8.92 ns (partition), +410 ps (top); every chain shifts, 0 wrong bits | 015 |
+| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 015 |
+| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 16.2 / 15.7 ps | 015 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at both levels; clock: worst clock pin 44.4 ps (flat timing) | 015 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | partition passes; **top fails**: 8 trunk nets with 2.34 um below M6 | 015 |
+| SLVT share | <= 32% | partition 7.1%, top 3.0%, all 6.2% | 015 |
+| Partition utilization | 52% | **47.4%** in the frozen outline | 015 |
+| Channels between partitions | <= 10 um | 9.77 um | 015 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 015 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.45% (estimate), 1.53% (estimate) | 015 |
+| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 | 108,717 (4 x 21,409 + 23,081), 13% below; by class in specification, section 11.4 | 015 |
+| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 015 |
 | Elastic-buffer read data to eq_data | <= 14 cycles | 13 cycles (specification, section 9), compared bit for bit with the model | bench |
 | Throughput | 2 samples a clock (1.8 GS/s) | `FIGURE eq_samples_per_cycle 2.0` | bench, workload run |
-| Bench, mutants, coverage | 90% lines and branches | 11 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 008, 009 |
-| DRC, LVS, router violations | none | pass, 0 | 008, 009 |
+| Bench, mutants, coverage | 90% lines and branches | 12 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 015 |
+| DRC, LVS, router violations | none | pass, 0 | 015 |
+
+## Hand-off views
+
+`make handoff` runs the layout and then writes every view of each level
+into `build/handoff/reader/` and `build/handoff/bourgeon_eq/`: GDS (the top
+with the partitions merged) and DEF, abstract LEF, Liberty at slow, typical
+and fast with the grade applied, the routed and the LVS netlists, SPEF, SDC
+by mode with the grade script, timing reports of each level and flat
+across the hierarchy, and the clock-layer report in full. What each view
+holds and how a chip team uses it is in
+[doc/integration.rst](doc/integration.rst); short excerpts of run 015's
+views are in `runs/handoff_excerpts/`.
 
 ## Documents
 
@@ -93,7 +107,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It regenerates the test cases and compares them with the committed ones,
+It runs every step even after one fails, and then fails with the list of
+failed steps. It regenerates the test cases and compares them with the committed ones,
 runs the sign-off command's function checks (bench, mutants and coverage)
 at both levels, synthesizes both levels, takes the partition through
 placement and checks it (floorplan and scan targets, constraints,
@@ -102,8 +117,8 @@ sign-off at both levels and the four-state reset check.
 
     make signoff
 
-rebuilds every level from the committed files to GDS (`make layout`, which
-also writes the hand-off views into `build/handoff/LEVEL/`), runs the
+rebuilds every level from the committed files to GDS (`make layout`, with
+the scripted ECO stage on the routed database), runs the
 sign-off command at the partition and then at the top, and runs the
 project's own checks (flat timing across the hierarchy, clock layers, SLVT
 share, scan shift through every chain, floorplan targets, four-state reset).
