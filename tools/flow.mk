@@ -14,7 +14,10 @@ GATESYN        ?= gatesyn
 LAYOUT_TOOL    ?= /usr/local/bin/laypnr
 POPPY          ?= poppy
 EQCHECK        ?= eqcheck
-TOOL_THREADS   ?= 8
+
+# Synthesis and layout repeat exactly only at one thread count; run 015 and
+# the recorded sign-off figures were made at four
+TOOL_THREADS   ?= 4
 
 # Layout hook with the layout tool's own command that holds the clock trunk
 # nets to their layers; the global-route hooks source it where it is set
