@@ -19,10 +19,12 @@ sequencer, the zone table and the sequencer link. The ports and registers
 are specified in the interface datasheet, and the function in the
 specification.
 
-Every figure below names the run that made it. The figures of run 010 come
-from the hand-off views and reports of that run's routed databases and from
-its sign-off reports. They will change with each layout run, and the tables
-are kept so that the figures can be refreshed in place.
+Every figure below names the run that made it. The figures of run 015 come
+from the hand-off views and reports of that run's routed databases, the
+closure layouts of both levels built from commit 7715daa, and from its
+sign-off reports, in which both levels give SIGNOFF PASS. They will change
+with each layout run, and the tables are kept so that the figures can be
+refreshed in place.
 
 The memory macros (eight 32x46 and four 64x64 in the partitions, two 64x256
 in the top) are the kit's abstract models with typical timing only, and they
@@ -115,26 +117,29 @@ applied by the grade script and without uncertainty
 (``scripts/liberty_arcs.py``). A difference of more than 3 ps on the
 optimistic side or 10 ps on the pessimistic side fails. The partition's
 ungraded slow view, checked against the graded figures, fails on all eight
-arcs (``make liberty-arcs-bad``), as it must. The largest differences of
-run 010 are listed in the table below (view minus routed, the larger of
-the rising and falling arcs).
+arcs (``make liberty-arcs-bad``), as it must. On run 015 every one of the
+48 arcs of the six views passes, and the ungraded slow view fails on all
+eight, by 15.2 to 38.1 ps. The largest differences of run 015 are listed in
+the table below (view minus routed, the larger of the rising and falling
+arcs).
 
 =========== ======= ================= ========================= ==================== =====
 Level       Corner  Arcs              Input (setup, hold)       Output (late, early) Run
 =========== ======= ================= ========================= ==================== =====
-reader      slow    adc_valid,        -0.53, +0.76 ps           +1.19, +0.66 ps      010
+reader      slow    adc_valid,        -0.45, +0.52 ps           +1.16, +0.30 ps      015
                     branch_valid
-reader      typical                   -0.66, -0.66 ps           -0.62, +0.81 ps      010
-reader      fast                      +3.32, -0.83 ps           -0.89, -3.36 ps      010
-bourgeon_eq slow    dec_valid,        -0.83, -0.33 ps           +0.96, +0.40 ps      010
+reader      typical                   -0.55, -0.60 ps           -0.26, +0.41 ps      015
+reader      fast                      +3.59, -0.71 ps           -0.36, -3.58 ps      015
+bourgeon_eq slow    dec_valid,        -0.83, +0.18 ps           +1.32, +0.57 ps      015
                     eq_valid
-bourgeon_eq typical                   -1.49, -1.43 ps           -1.46, +1.11 ps      010
-bourgeon_eq fast                      +5.39, -1.57 ps           -1.40, -5.78 ps      010
+bourgeon_eq typical                   -1.36, -1.28 ps           -1.06, +1.14 ps      015
+bourgeon_eq fast                      +5.05, -1.42 ps           -1.15, -5.31 ps      015
 =========== ======= ================= ========================= ==================== =====
 
-The differences of 3.3 to 5.8 ps at FF, on the setup arc and on the early
+The differences of 3.6 to 5.3 ps at FF, on the setup arc and on the early
 output arc, are the early clock factor of section 2.1 and lie on the safe
-side. The rest is within 1.6 ps.
+side. The rest is within 1.5 ps. The checks of run 015 are kept in
+``runs/handoff_excerpts/015_liberty.txt``.
 
 2.3 Parasitics
 --------------
@@ -145,13 +150,14 @@ It is the layout tool's extraction with the kit's rules, which the level
 and flat reports read. Sign-off extracts the same layout with OpenROAD's
 extractor and finds less wire capacitance, as the table below shows, so the
 delivered parasitics are the more pessimistic. The level reports show the
-effect (section 11).
+effect (section 11). The table gives the sum of the total capacitance of
+every net in each file.
 
 =========== ======================= ======================== =====
 Level       Delivered SPEF          Sign-off extraction      Run
 =========== ======================= ======================== =====
-reader      13.62 pF in 30,943 nets 12.26 pF in 30,932 nets  010
-bourgeon_eq 49.51 pF in 24,144 nets 45.90 pF                 010
+reader      13.46 pF in 23,997 nets 12.09 pF in 23,986 nets  015
+bourgeon_eq 52.54 pF in 24,646 nets 48.67 pF in 24,646 nets  015
 =========== ======================= ======================== =====
 
 3. Outline and pins
@@ -168,6 +174,19 @@ reader      80.082 x 99.360 um       7,956.9 um2  ``VDD``, ``VSS`` straps on M6
 bourgeon_eq 353.970 x 198.180 um     70,149.8 um2 ``VDD``, ``VSS`` straps on M9
 =========== ======================== ============ ================================
 
+The cells placed in each level in run 015 are listed in the table below,
+without the memory macros and the partition instances. The partition's
+utilization misses its target of 52% and stands in ``signoff/pending``,
+because the outline stays as frozen while the flow now places fewer
+buffers in it.
+
+=========== ============ ============ ============== =====
+Level       Placed cells Utilization  Target         Run
+=========== ============ ============ ============== =====
+reader      21,409       47.4%        52% +- 2       015
+bourgeon_eq 23,081       56.4%        No target      015
+=========== ============ ============ ============== =====
+
 The top's abstract obstructs every layer from M1 to M9 over the die, except
 the monitor keep-out on M1 to M7 (section 8). Its supply pins are the M9
 straps alone, 1.6 um wide and 10 um apart for each net. The abstract of the
@@ -178,54 +197,69 @@ partition obstructs M1 to M6 over the die.
 
 The top's pins are listed by edge in the table below, in order along the
 edge (west to east on the south and north edges, south to north on the
-east and west edges). The coordinates are those of run 010, read from
+east and west edges). The coordinates are those of run 015, read from
 ``bourgeon_eq_pins.txt``, which lists every pin.
 
 ====== ======================================== ===== ======================= =====
 Edge   Pins                                     Layer Place (um)              Run
 ====== ======================================== ===== ======================= =====
-South  ``adc0_*`` (18), under reader 0          M5    x 13.3 to 19.9          010
-South  ``scan_in``, ``scan_out`` bits 0 to 3    M5    x 46.2 to 47.1          010
-South  ``adc1_*`` (18), under reader 1          M5    x 103.2 to 109.8        010
-South  ``scan_in``, ``scan_out`` bits 4 to 7    M5    x 136.1 to 137.0        010
-South  ``adc2_*`` (18), under reader 2          M5    x 193.0 to 199.6        010
-South  ``scan_in``, ``scan_out`` bits 8 to 11   M5    x 225.9 to 226.8        010
-South  ``adc3_*`` (18), under reader 3          M5    x 282.9 to 289.5        010
-South  ``scan_in``, ``scan_out`` bits 12 to 15  M5    x 315.8 to 316.7        010
-West   ``scan_in[18]``, ``scan_in[19]``,        M4    y 104.8 to 107.7        010
+South  ``adc0_*`` (18), under reader 0          M5    x 13.2 to 17.8          015
+South  ``scan_in``, ``scan_out`` bits 0 to 3    M5    x 46.2 to 46.9,         015
+                                                      ``scan_in[3]`` x 79.8
+South  ``adc1_*`` (18), under reader 1          M5    x 103.1 to 107.7        015
+South  ``scan_in``, ``scan_out`` bits 4 to 7    M5    x 136.1 to 136.8,       015
+                                                      ``scan_in[7]`` x 169.7
+South  ``adc2_*`` (18), under reader 2          M5    x 192.9 to 197.5        015
+South  ``scan_in``, ``scan_out`` bits 8 to 11   M5    x 225.9 to 226.6,       015
+                                                      ``scan_in[11]`` x 259.5
+South  ``adc3_*`` (18), under reader 3          M5    x 282.8 to 287.4        015
+South  ``scan_in``, ``scan_out`` bits 12 to 15  M5    x 315.8 to 316.5,       015
+                                                      ``scan_in[15]`` x 349.4
+West   ``scan_in[18]``, ``scan_in[19]``,        M4    y 104.8 to 108.0        015
        ``scan_out`` bits 16 to 19
-West   ``scan_en``                              M4    y 132.2                 010
-West   ``scan_in[16]``, ``scan_in[17]``         M4    y 159.5 to 159.6        010
-North  ``rst_core_n``, ``clk_core``             M5    x 176.3, 178.9          010
-North  ``seq_out_*``, ``rst_seq_n``,            M5    x 184.7 to 208.0        010
-       ``seq_in_*``, ``clk_seq``
-East   ``eq_data``, ``eq_valid``, ``eq_ta``     M4    y 110.2 to 116.5        010
-East   ``dec_valid``, ``dec_data``              M4    y 130.0 to 135.1        010
+West   ``scan_en``                              M4    y 128.4                 015
+West   ``scan_in[16]``, ``scan_in[17]``         M4    y 159.5 to 159.6        015
+North  ``seq_out_*``, ``clk_seq``               M5    x 131.0 to 137.0,       015
+                                                      ``clk_seq`` x 134.3
+North  ``rst_seq_n``                            M5    x 152.5                 015
+North  ``rst_core_n``, ``clk_core``             M5    x 176.4, 178.9          015
+North  ``seq_in_*``                             M5    x 179.4 to 187.3        015
+East   ``eq_data``, ``eq_valid``, ``eq_ta``     M4    y 106.9 to 117.5        015
+East   ``dec_data``, ``dec_valid``              M4    y 119.9 to 127.9        015
 ====== ======================================== ===== ======================= =====
 
 Reader R takes the ADC pins ``adcR_*`` directly below it, so the readers
 stand in reader order from west to east. The scan pins of chains 4R to 4R+3
-stand in the east half of the same partition's span.
+stand in the east half of the same partition's span, with the last chain's
+input at the east end of that span. The sequencer link is split about the
+core clock pin: the outputs and ``clk_seq`` lie west of it and the inputs
+east of it.
 
 3.2 Partition pin map
 ---------------------
 
 The partition has its ADC beat and scan pins on the south edge and every
-other pin on the north edge, as the table below lists for run 010
+other pin on the north edge, as the table below lists for run 015
 (``reader_pins.txt``).
 
-====== ============================================== ===== ================== =====
-Edge   Pins                                           Layer Place (um)         Run
-====== ============================================== ===== ================== =====
-South  ``adc_data``, ``adc_valid``, ``adc_ta``        M5    x 11.2 to 17.8     010
-South  ``scan_out``, ``scan_en``, ``scan_in``         M5    x 44.1 to 45.0     010
-North  ``zone_state_in``, ``zone_state_out``          M5    x 0.7 to 79.3      010
-North  ``branch_*``, ``lane_*``, ``status``,          M5    x 5.2 to 44.4      010
-       ``reg_*``, ``loop_state``, ``recentre*``,
-       ``zone_load``, ``rst_n``
-North  ``clk_core``                                   M5    x 40.4             010
-North  ``error_*``, ``reference_*``                   M5    x 43.6 to 60.9     010
-====== ============================================== ===== ================== =====
+====== ============================================== ===== ======================= =====
+Edge   Pins                                           Layer Place (um)              Run
+====== ============================================== ===== ======================= =====
+South  ``adc_data``, ``adc_valid``, ``adc_ta``        M5    x 11.1 to 15.7          015
+South  ``scan_out``, ``scan_en``, ``scan_in``         M5    x 44.1 to 44.8,         015
+                                                            ``scan_in[3]`` x 77.7
+North  ``zone_state_in``, ``zone_state_out``          M5    x 0.7 to 79.2           015
+North  ``branch_ta``, ``branch_valid``,               M5    x 8.0 to 29.5,          015
+       ``lane_valid``, ``status``, ``reg_*``,               ``reg_write_data[15]``
+       ``loop_state``, ``recentre*``, ``zone_load``,        x 79.3
+       ``rst_n``, ``error_valid``,
+       ``reference_valid``
+North  ``lane_data``                                  M5    x 30.1 to 38.9          015
+North  ``branch_data`` bits 16 and 18 to 31           M5    x 37.9 to 47.3          015
+North  ``clk_core``                                   M5    x 39.6                  015
+North  ``error_data``, ``reference_data``             M5    x 54.0 to 64.7          015
+North  ``branch_data`` bits 0 to 15 and 17            M5    x 62.8 to 67.4          015
+====== ============================================== ===== ======================= =====
 
 4. Clocks
 =========
@@ -242,45 +276,66 @@ Clock      func       shift         Uncertainty    Entry                        
 ========== ========== ============= ============== ============================ ==========================
 clk_core   1,111 ps   10 ns         33 ps setup,   North edge, x 178.9 um, then Both levels, all but the
                                     8 ps hold      an H of buffers on M6, M7    link
-clk_seq    2,500 ps   10 ns         33 ps setup,   North edge, x 208.1 um       Link parser, responder and
+clk_seq    2,500 ps   10 ns         33 ps setup,   North edge, x 134.3 um       Link parser, responder and
                                     8 ps hold                                   their FIFO sides
 ========== ========== ============= ============== ============================ ==========================
 
 The ``clk_core`` trunk runs from the north-centre pin as an H of placed
-buffers to the clock pin at the north edge of each partition (x 40.4 um in
-the partition), around the keep-out. Inside a partition the trunk runs on M5
-and M6, and only leaf nets may use M4 and below. The clock-layer report of
-run 010 fails at both levels (short trunk segments below their layers,
-mostly beside buffer pins and via stacks), and is delivered in full. Its
-summary is in the table below.
+buffers to the clock pin at the north edge of each partition (x 39.6 um in
+the partition in run 015), around the keep-out. Inside a partition the trunk
+runs on M5 and M6, and only leaf nets may use M4 and below. The clock-layer
+report is delivered in full, and its summary for run 015 is in the table
+below. The partition passes. The top fails on short trunk segments below
+M6 beside the pins of the roots of gated subtrees, so the trunk-layer
+target of the top is not met and stands in ``signoff/pending``.
 
 =========== ================= ================================================ =====
 Level       Trunk layers      Clock-layer report                               Run
 =========== ================= ================================================ =====
-reader      M5 and M6         Fails: 20 trunk nets with 5.06 um below M5, at   010
-                              most 0.94 um a net
-bourgeon_eq M6 and M7         Fails: 168 nets with 122.75 um below M6, the     010
-                              worst 15.46 um
+reader      M5 and M6         Passes: 27 trunk and 102 leaf nets, no trunk     015
+                              wire below M5
+bourgeon_eq M6 and M7         Fails: 8 of 174 trunk nets with 2.34 um below    015
+                              M6, at most 0.42 um a net
 =========== ================= ================================================ =====
 
-The insertion delay and skew are listed in the table below. Latency and skew
-are the sign-off command's figures for the level's own registers, and port
-skew is the largest distance of the clock arrival at a register on a port
-path from the mean arrival, against which the port budgets count. The view
-columns are the clock-tree-path arcs of the graded views at a clock slew of
-20 ps, which the chip sees as the block's insertion delay.
+The clock figures of the sign-off command are listed in the table below for
+the level's own registers and ``clk_core``. The mean arrival is the
+insertion delay to those registers at SS, TT and FF. Port skew is the
+largest distance of the clock arrival at a register on a port path from the
+mean arrival, against which the port budgets count. The clock slew is the
+worst at a register clock pin at TT.
 
-=========== ========= ========= ========== ============= ============= ============= =====
-Level       Latency   Skew      Port skew  View slow     View typical  View fast     Run
-                                           min / max     min / max     min / max
-=========== ========= ========= ========== ============= ============= ============= =====
-reader      230 ps    26.4 ps   13.2 ps    157 / 261 ps  118 / 179 ps  92 / 142 ps   010
-bourgeon_eq 366 ps    46.0 ps   17.6 ps    281 / 422 ps  214 / 292 ps  169 / 236 ps  010
-=========== ========= ========= ========== ============= ============= ============= =====
+=========== ======================= ========= ========== ========== =====
+Level       Mean arrival            Skew      Port skew  Clock slew Run
+            SS / TT / FF
+=========== ======================= ========= ========== ========== =====
+reader      223 / 152 / 116 ps      29.7 ps   16.2 ps    28.4 ps    015
+bourgeon_eq 354 / 253 / 204 ps      26.7 ps   15.7 ps    27.9 ps    015
+=========== ======================= ========= ========== ========== =====
 
-The top's ``clk_seq`` arcs are 81 / 104 ps at slow, 62 / 75 ps at typical and
-49 / 63 ps at fast (run 010). A view's minimum is taken over every clock pin
-of the level, the macros' included.
+At the top ``clk_seq`` arrives at 122, 89 and 73 ps at SS, TT and FF, with a
+port skew of 1.0 ps at SS (run 015). The grade's clock transition limit of
+50 ps at SS is checked by the flat timing check over the 15,896 clock pins
+of the whole block, because the sign-off command's electrical check holds
+clock pins to the data limit (``signoff/pending``). The worst is 44.4 ps at
+``u_reader0_clock_drop/A`` (run 015).
+
+The chip sees the block's insertion delay as the clock-tree-path arcs of the
+graded views, which are listed in the table below at a clock slew of 20 ps.
+The minimum is the smaller of the rising and falling minimum arcs, and the
+maximum the larger of the rising and falling maximum arcs.
+
+=========== ========== ============= ============= ============= =====
+Level       Clock      View slow     View typical  View fast     Run
+                       min / max     min / max     min / max
+=========== ========== ============= ============= ============= =====
+reader      clk_core   157 / 274 ps  114 / 182 ps  86 / 141 ps   015
+bourgeon_eq clk_core   281 / 436 ps  210 / 299 ps  163 / 239 ps  015
+bourgeon_eq clk_seq    104 / 138 ps  79 / 99 ps    63 / 82 ps    015
+=========== ========== ============= ============= ============= =====
+
+A view's minimum is taken over every clock pin of the level, the macros'
+included.
 
 5. Port budgets and modes
 =========================
@@ -314,9 +369,10 @@ The two modes are listed in the table below. The delivered SDC files hold
 the budgets against a reference register of the routed clock tree, so they
 read without the sign-off command's port-reference procedures, and they source
 ``grade.tcl`` from their own folder. They are written in ps and fF, the
-units of the ASAP7 libraries. Read into the routed top, the delivered
-functional file gives the same worst slacks as the project's (+59.2 ps
-setup and +24.7 ps hold at SS, run 010).
+units of the ASAP7 libraries. Read into the routed top of run 015 in place
+of the project's functional constraints, the delivered functional file gives
+the same paths and slacks at SS as the level report of section 11 (+61.8 ps
+setup and +17.5 ps hold).
 
 ====== ======================================== ======================================
 Mode   Clocks                                   Other
@@ -373,18 +429,20 @@ grid on M9, each rail's bumps on every fourth strap of its net, the ``VSS``
 bumps offset from the ``VDD`` bumps by 20 um in x and y. The drop limit of
 2.5% a rail is shared as 0.8% in the partition and 1.7% in the top, because
 the two drops add, so the chip must feed the top through this bump grid or a
-denser one. The measured drops are listed in the table below.
+denser one. The static drops that the sign-off command measured are listed
+in the table below, with the worse rail in the drop column.
 
-=========== ========= ========= ============== =====
-Level       Limit     Drop      Note           Run
-=========== ========= ========= ============== =====
-reader      0.8%      0.38%     Estimate       010
-bourgeon_eq 1.7%      1.55%     Estimate       010
-=========== ========= ========= ============== =====
+=========== ========= ========= ============ ============ ============== =====
+Level       Limit     Drop      VDD          VSS          Note           Run
+=========== ========= ========= ============ ============ ============== =====
+reader      0.8%      0.45%     0.32%        0.45%        Estimate       015
+bourgeon_eq 1.7%      1.53%     1.30%        1.53%        Estimate       015
+=========== ========= ========= ============ ============ ============== =====
 
-The drops are estimates, because the macros are taken at the powers of the
-specification (2 mW for each 32x46, 3 mW for each 64x64 and 6 mW for each
-64x256), not at figures of a characterized view.
+The drops are estimates, because the SRAM macros have typical-only views and
+are taken at the powers of the specification (2 mW for each 32x46, 3 mW for
+each 64x64 and 6 mW for each 64x256), not at figures of a characterized
+view. The two drops of run 015 add to 1.98%, within the 2.5% of a rail.
 
 8. Monitor keep-out
 ===================
@@ -397,9 +455,9 @@ is listed in the table below.
 ================ ============================================ =====
 Item             Value                                        Run
 ================ ============================================ =====
-Lower left       x 2.160 um, y 160.623 um                     010
-Upper right      x 37.557 um, y 196.020 um                    010
-Side             35.397 um                                    010
+Lower left       x 2.160 um, y 160.623 um                     015
+Upper right      x 37.557 um, y 196.020 um                    015
+Side             35.397 um                                    015
 Blocked          Cells and signal routing on M1 to M7
 Passing over     The ``VDD`` and ``VSS`` mesh on M8 and M9
 ================ ============================================ =====
@@ -418,22 +476,25 @@ Scan is full. Every register is a scan register, swapped after the
 floorplan, and the chains are stitched by location after global placement,
 so the delivered netlists, not the RTL, hold the chains. The chains are
 listed in the table below, with their lengths in the scan-shift check of run
-010, which shifted every chain of the routed netlists.
+015. That check traced and shifted every chain of the routed netlists, the
+four of the partition alone with all its 2,506 registers and all twenty of
+the top, and every bit came out as expected.
 
 ========== ========================= ============ ============== =====
 Chains     Through                   Clock        Registers      Run
 ========== ========================= ============ ============== =====
-4R to 4R+3 Reader R                  clk_core     626, 625, 625, 010
-                                                  625
-16 to 18   The top's own registers   clk_core     1,134 each     010
-19         The top's own registers   clk_seq      280            010
+4R to 4R+3 Reader R                  clk_core     627, 626, 627, 015
+                                                  626
+16 to 18   The top's own registers   clk_core     1,134 each     015
+19         The top's own registers   clk_seq      280            015
 ========== ========================= ============ ============== =====
 
 No chain crosses between clock domains, and none ends on a synchronizer's
 first stage. ``scan_en`` is on the test enable of every clock gate. In the
-shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Chains 0,
-4, 8, 12 and 16 to 19 deliver each bit at ``scan_out`` as it entered, and
-the other reader chains deliver it inverted (run 010).
+shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Chains
+4R+1, 4R+3 and 16 to 19 deliver each bit at ``scan_out`` as it entered, and
+chains 4R and 4R+2 deliver it inverted (run 015). The inversion follows the
+stitching and can change with each layout run.
 
 10. Resets
 ==========
@@ -460,33 +521,42 @@ the command FIFO are out of reset, and no port accepts a transfer before.
 11. Timing at hand-off
 ======================
 
-The worst slacks of the delivered reports of run 010 are listed in the table
+The worst slacks of the delivered reports of run 015 are listed in the table
 below. The level reports time each level alone on its routed database and
 delivered parasitics, the top with the partition's ungraded views. The flat
 reports time both netlists together. Sign-off reads its own extraction, and
-its figures are given for comparison.
+its figures are given for comparison. Every report of run 015 meets its
+targets, and the worst path of each group, mode and corner is kept in
+``runs/handoff_excerpts/015_timing.txt``.
 
 =================== ========= =========== =========== =========== =====
 Report              Mode      Setup SS    Hold SS     Hold FF     Run
 =================== ========= =========== =========== =========== =====
-reader, level       func      +17.0 ps    +29.6 ps    +10.7 ps    010
-reader, level       shift     +8,906 ps   +29.6 ps    +10.7 ps    010
-bourgeon_eq, level  func      +59.2 ps    +24.7 ps    +8.8 ps     010
-bourgeon_eq, level  shift     +315.5 ps   +24.7 ps    +8.8 ps     010
-Flat                func      +22.3 ps    +24.7 ps    +8.8 ps     010
-Flat                shift     +316.8 ps   +24.7 ps    +8.8 ps     010
-reader, sign-off    func      +26.5 ps    +29.4 ps    +10.3 ps    010
-bourgeon_eq,        func      +71.0 ps    +24.6 ps    +8.6 ps     010
+reader, level       func      +23.8 ps    +31.6 ps    +11.0 ps    015
+reader, level       shift     +8,913 ps   +31.6 ps    +11.0 ps    015
+bourgeon_eq, level  func      +61.8 ps    +17.5 ps    +10.1 ps    015
+bourgeon_eq, level  shift     +402.1 ps   +17.5 ps    +10.1 ps    015
+Flat                func      +24.3 ps    +17.4 ps    +10.1 ps    015
+Flat                shift     +403.2 ps   +17.4 ps    +10.1 ps    015
+reader, sign-off    func      +31.4 ps    +30.9 ps    +10.7 ps    015
+reader, sign-off    shift     +8,920 ps   +30.9 ps    +10.7 ps    015
+bourgeon_eq,        func      +69.5 ps    +16.8 ps    +10.0 ps    015
+sign-off
+bourgeon_eq,        shift     +410.0 ps   +16.8 ps    +10.0 ps    015
 sign-off
 =================== ========= =========== =========== =========== =====
 
 The top's worst setup in shift mode is a bounded crossing path (``path
-delay`` group), 315.5 ps inside its 1,111 ps bound. The top's level timing
-reads the partition's ungraded views, whose setup and hold checks carry no
-derate, so at the partition's pins it is optimistic by the derate of the
-partition's own delay. At ``adc_valid`` that is 23.5 ps on setup and 31.4 ps
-on hold at SS (the ungraded against the graded slow view, run 010). The
-flat reports therefore bound the paths across the boundary.
+delay`` group, ``u_response_fifo`` to ``u_responder``), with 402.1 ps of
+slack against its 1,111 ps bound. The top's level timing reads the
+partition's ungraded views, whose setup and hold checks carry no derate, so
+at the partition's pins it is optimistic by the derate of the partition's
+own delay. At ``adc_valid`` that is up to 32.0 ps on setup and 35.6 ps on
+hold at SS (the ungraded against the graded slow view, the larger of the
+rising and falling arcs, run 015). The flat reports therefore bound the
+paths across the boundary. Across the boundary of each partition the flat
+reports of run 015 leave at least 184.4 ps of setup slack at SS and 19.3 ps
+of hold slack at FF.
 
 12. Estimates
 =============
@@ -499,7 +569,13 @@ estimates:
   aging factor at SS;
 - the graded views' arcs that pass through a macro (none of the four
   checked arcs does);
-- the static IR drops of section 7, taken at the specification's macro
-  powers;
-- the clock-tree-path minimum of each view, which includes the macros'
-  clock pins.
+- the static IR drops of section 7 (0.45% in the partition and 1.53% in the
+  top, run 015), taken at the specification's macro powers;
+- the clock-tree-path minimum of each view in section 4, which includes the
+  macros' clock pins.
+
+The worst path of every group, mode and corner of the reports of run 015,
+as listed in ``runs/handoff_excerpts/015_timing.txt``, starts and ends at
+registers or ports, and so do the sign-off command's worst paths of run
+015. The worst slacks of section 11 therefore do not rest on the macro
+views, though paths through the macros with more slack do.
