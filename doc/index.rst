@@ -28,6 +28,8 @@ Verification plan      ``verification.rst``     Reference model, case files and 
 Design review          ``design_review.rst``    Faults found in the plan and the
                                                 specification, with their fixes and the
                                                 runs that cover them.
+Release notes          ``release_notes.rst``    The release, the runs it rests on and
+                                                the items that stay open.
 ====================== ======================== ========================================
 
 The run records in ``runs/`` hold the record of each run that decided

@@ -21,7 +21,7 @@ specification.
 
 Every figure below names the run that made it. The figures of run 015 come
 from the hand-off views and reports of that run's routed databases, the
-closure layouts of both levels built from commit 7715daa, and from its
+closure layouts of both levels built from commit a0c84cd, and from its
 sign-off reports, in which both levels give SIGNOFF PASS. They will change
 with each layout run, and the tables are kept so that the figures can be
 refreshed in place.

@@ -91,6 +91,7 @@ views are in `runs/handoff_excerpts/`.
 | [doc/integration.rst](doc/integration.rst) | Notes for the chip team that receives the block |
 | [doc/verification.rst](doc/verification.rst) | Verification plan, reference model and case files |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and the runs that cover them |
+| [doc/release_notes.rst](doc/release_notes.rst) | The release, the runs it rests on and the open items |
 | [runs/runs.rst](runs/runs.rst) | Runs table and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | The team's synthesis, layout, simulation and equivalence tools |
 
