@@ -10,11 +10,11 @@ Bourgeon-EQ release notes, 1.0
 1. Release
 ==========
 
-Release 1.0 is the commit with the annotated tag ``v1.0``. Its RTL, flow
-and constraints are those of commit RELEASE_BUILD, from which run 016 took
-a clean checkout through ``make signoff`` and then ran the sign-off command
-with ``--release`` at both levels. The tagged commit adds only these notes
-and the run 016 record to that build content.
+Release 1.0 is the commit with the annotated tag ``v1.0``. Run 016 took a
+clean checkout of that commit through ``make signoff`` and then ran the
+sign-off command with ``--release`` at both levels. Its record,
+``runs/016_release.rst``, is committed after the tag and changes no file
+that the build reads.
 
 **The design is not signed off.** Both levels pass the sign-off command,
 but two of the project's own checks fail (section 3), so ``make signoff``
