@@ -36,6 +36,8 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +90.0 ps  0     +9.6 ps  5               70,150
 015  both         sign-off, recorded   +31.4 ps  0     +10.7 ps 8         0     7,957      015_closure
                                        +69.5 ps  0     +10.0 ps 2         0     70,150
+016  both         release, clean       +31.4 ps  0     +10.7 ps 8         0     7,957      016_release
+                                       +69.5 ps  0     +10.0 ps 2         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 Overflow is the global route's after repair; the one track of runs 004 and
