@@ -81,12 +81,13 @@ placed-checks: reader-place reader-check reader-placed-checks equivalence-placed
 
 CI_STEPS := tools-present check-vectors function synth placed-checks early xcheck
 
-# Every step runs, even after one fails, and the target then fails with the
-# list of failed steps, so that one listed miss hides no later check
+# Every step runs, and within a step every target that does not depend on a
+# failed one (-k); the target then fails with the list of failed steps, so
+# that one listed miss hides no later check
 ci:
 	@failed=; \
 	for step in $(CI_STEPS); do \
-	    $(MAKE) $$step || failed="$$failed $$step"; \
+	    $(MAKE) -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; exit 1; fi
 
