@@ -53,9 +53,9 @@ STEP_INPUTS_reader := \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/reader_pdn.tcl \
     3_3_place_gp:$(SCRIPTS)/scan_stitch.tcl \
-    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/clock_strap_clearance.tcl \
+    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/clock_strap_clearance.tcl,$(SCRIPTS)/clock_trunk_nets.tcl \
     5_1_grt:$(SCRIPTS)/reader_clock_layers.tcl,tools/clock_trunk_routing.tcl \
-    5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
+    5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
 STEP_INPUTS_bourgeon_eq := \
     1_synth:$(CONFIG_bourgeon_eq),$(NETLIST_bourgeon_eq),$(SDC_bourgeon_eq),constraints/grade.tcl,$(PARTITION_VIEWS) \
     2_1_floorplan:$(SCRIPTS)/top_floorplan.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/top_pins.tcl \
@@ -63,9 +63,9 @@ STEP_INPUTS_bourgeon_eq := \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/top_pdn.tcl \
     3_3_place_gp:$(SCRIPTS)/scan_stitch.tcl,$(SCRIPTS)/top_scan.tcl,$(SCRIPTS)/top_scan_enable.tcl \
-    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/clock_strap_clearance.tcl \
+    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/clock_strap_clearance.tcl,$(SCRIPTS)/clock_trunk_nets.tcl \
     5_1_grt:$(SCRIPTS)/top_global_route.tcl,tools/clock_trunk_routing.tcl \
-    5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
+    5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
 
 # Beside each step's database, STEP.inputs.sha1 holds the hash of its
 # inputs' content. From the first step whose hash differs, or that has no

@@ -103,26 +103,12 @@ proc near_spans {x y} {
 # Trunk pins
 # ----------------------------------------------------------------------------
 
-# A trunk net is a clock net from a port, or one that drives a buffer, an
-# inverter or a partition
-proc trunk_net {net} {
-    if {[$net getSigType] ne "CLOCK"} { return 0 }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return 1 }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] && ![regexp {^fake} [$master getName]]} { return 1 }
-        if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { return 1 }
-    }
-    return 0
-}
+source [file join [file dirname [info script]] clock_trunk_nets.tcl]
 
 # Pins of each cell on trunk nets
 set ::trunk_cells [dict create]
 foreach net [$block getNets] {
-    if {![trunk_net $net]} { continue }
+    if {![clock_trunk_net $net]} { continue }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} { continue }

@@ -32,21 +32,7 @@ set ::trunk_low   $trunk_low
 # Trunk nets and their low stretches
 # ----------------------------------------------------------------------------
 
-# A trunk net is a clock net from a port, or one that drives a buffer, an
-# inverter or a partition
-proc landing_trunk_net {net} {
-    if {[$net getSigType] ne "CLOCK"} { return 0 }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return 1 }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] && ![regexp {^fake} [$master getName]]} { return 1 }
-        if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { return 1 }
-    }
-    return 0
-}
+source [file join [file dirname [info script]] clock_trunk_nets.tcl]
 
 proc landing_boxes {net} {
     set boxes {}
@@ -184,7 +170,7 @@ set ::row_pins {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     set low_nets [dict create]
     foreach net [$block getNets] {
-        if {![landing_trunk_net $net]} { continue }
+        if {![clock_trunk_net $net]} { continue }
         set stretches [low_stretches $net]
         if {[llength $stretches] > 0} { dict set low_nets [$net getName] $stretches }
     }
