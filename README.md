@@ -44,8 +44,11 @@ again in the frozen outlines.
 ## Targets and results
 
 Each figure names its run. Run 015 is the closure layout of both levels,
-built from commit a0c84cd; later commits change documents, run records and
-the CI target only. Figures that involve the SRAM macros rest on their
+built from commit a0c84cd, and run 016 rebuilt them with the same figures
+from a clean checkout of the release commit (tag `v1.0`, acb8838). Later
+commits change documents, run records and the CI target, and merge two
+copies of one layout procedure, after which both levels gave bit-identical
+routed DEFs. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
