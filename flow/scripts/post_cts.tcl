@@ -53,9 +53,7 @@ foreach net [$block getNets] {
     if {[llength $gates] > 0} { lappend moves $gates }
 }
 
-proc clock_pin_of {iterm} {
-    return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-}
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set moved 0
 set leaves 0
@@ -69,7 +67,7 @@ foreach group $moves {
 
     set name   "clock_leaf_$leaves"
     set buffer [insert_buffer -buffer_cell [$master getName] \
-                    -load_pins [lmap iterm $group { clock_pin_of $iterm }] \
+                    -load_pins [lmap iterm $group { clock_sta_pin $iterm }] \
                     -buffer_name $name -net_name $name]
     set leaf   [$block findInst [get_full_name $buffer]]
     set input  [clock_cell_input $leaf]
@@ -111,7 +109,6 @@ estimate_parasitics -placement
 
 # The tree builder sizes its buffers for its own slew target, and the moved
 # leaves add load after it: drivers are sized up to the grade's clock limit
-source [file join [file dirname [info script]] clock_slew.tcl]
 set sized [size_clock_drivers $::env(CLOCK_TRANSITION_LIMIT) {estimate_parasitics -placement}]
 lassign [worst_clock_slew] clock_slew clock_pin
 puts [format "Clock drivers sized up: %d, worst clock slew %.1f ps at %s" $sized $clock_slew $clock_pin]
