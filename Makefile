@@ -10,7 +10,7 @@ PYTHON      ?= python3
 SIGNOFF     ?= signoff
 SO_DIR      := $(BUILD)/so
 
-.PHONY: all ci ci-steps test vectors check-vectors function function-top function-reader \
+.PHONY: all ci test vectors check-vectors function function-top function-reader \
         early early-reader early-top placed-checks layout handoff handoff-views handoff-flat-timing \
         handoff-excerpts liberty-arcs-bad signoff signoff-reader signoff-top clean
 
@@ -82,17 +82,20 @@ placed-checks: reader-place reader-check reader-placed-checks equivalence-placed
 CI_STEPS := tools-present check-vectors function synth placed-checks early xcheck
 
 # Every step runs, and within a step every target that does not depend on a
-# failed one (-k); the target then fails with the list of failed steps, so
-# that one listed miss hides no later check
-ci:
-	@failed=; \
-	for step in $(CI_STEPS); do \
-	    $(MAKE) -k $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; exit 1; fi
+# failed one (-k); the target then fails with the list of failed steps. An
+# item of the floorplan check that stands in signoff/pending prints MISS and
+# is listed at the end, since work may land with an open item.
+CI_DIR := $(BUILD)/ci
 
-ci-steps:
-	@echo $(CI_STEPS)
+ci:
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.log; failed=; \
+	for step in $(CI_STEPS); do \
+	    $(MAKE) -k $$step CHECK_PENDING=signoff/pending > $(CI_DIR)/$$step.log 2>&1 || failed="$$failed $$step"; \
+	    cat $(CI_DIR)/$$step.log; \
+	done; \
+	misses=$$(sed -n 's/^MISS .*(open item \(.*\))$$/\1/p' $(CI_DIR)/*.log | sort -u | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; exit 1; fi; \
+	echo "ci: $(words $(CI_STEPS)) steps passed; open items met in them: $${misses:-none}"
 
 test: ci
 

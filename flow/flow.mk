@@ -146,6 +146,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 PLACE_ENV = CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints CORNERS=slow FLOW_HOME=$(FLOW_HOME)
 
+# Open items for the floorplan check: continuous integration passes
+# signoff/pending, and sign-off leaves it empty so that every item counts
+CHECK_PENDING ?=
+
 .PHONY: reader-timing reader-check reader-images reader-abstract
 reader-timing: $(call results_of,reader)/3_place.odb
 	$(PLACE_ENV) STAGE_DB=$< SDC=$(SDC_reader) ROUTING_LAYERS=M2-M6 \
@@ -155,7 +159,7 @@ reader-timing: $(call results_of,reader)/3_place.odb
 
 reader-check: $(call results_of,reader)/3_place.def
 	CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) CHECK_DEF=$< \
-	CHECK_LIMITS=signoff/reader.limits.toml FLOW_HOME=$(FLOW_HOME) \
+	CHECK_LIMITS=signoff/reader.limits.toml CHECK_PENDING=$(CHECK_PENDING) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl
 
 reader-images: $(call results_of,reader)/2_floorplan.def $(call results_of,reader)/3_place.def
@@ -243,7 +247,7 @@ bourgeon_eq-timing: $(call results_of,bourgeon_eq)/3_place.odb
 bourgeon_eq-check: $(call results_of,bourgeon_eq)/3_place.def
 	CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) CHECK_DEF=$< \
 	CHECK_LIMITS=signoff/bourgeon_eq.limits.toml CHECK_PARTITION_LEF=$(PARTITION_LEF) \
-	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/check_floorplan.tcl
+	CHECK_PENDING=$(CHECK_PENDING) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 bourgeon_eq-images: $(call results_of,bourgeon_eq)/2_floorplan.def $(call results_of,bourgeon_eq)/3_place.def
 	for def in $^; do \

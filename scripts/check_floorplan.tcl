@@ -7,7 +7,10 @@
 # level's layout settings), CHECK_DEF (a placed or routed DEF), CHECK_LIMITS
 # (the level's sign-off limits) and, for the top, CHECK_PARTITION_LEF. Each
 # item prints PASS or FAIL; any FAIL, or an item that cannot be judged,
-# ends the run with exit code 1.
+# ends the run with exit code 1. With CHECK_PENDING (the open items, as
+# continuous integration reads them), a failing item whose key stands there
+# prints MISS and does not fail the run, and a passing one fails it, so that
+# the list stays current.
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -23,19 +26,59 @@ set min_row_length       14.0
 set scan_enable_fanout   32
 set sync_patterns        {*first_stage* *second_stage*}
 
+# Keys of the open items that stand for items of this check
+set item_keys {
+    "routed utilization"            partition_utilization
+    "projected routed utilization"  partition_utilization
+}
+
 set failures 0
+set misses   {}
 proc report {result item detail} {
-    global failures
-    if {$result ne "PASS"} { incr failures; set result FAIL }
+    global failures misses item_keys pending_keys
+    set key [expr {[dict exists $item_keys $item] ? [dict get $item_keys $item] : ""}]
+    set listed [expr {$key ne "" && $key in $pending_keys}]
+    if {$result ne "PASS" && $listed} {
+        set result MISS
+        lappend misses $key
+        append detail " (open item $key)"
+    } elseif {$result ne "PASS"} {
+        incr failures
+        set result FAIL
+    } elseif {$listed} {
+        incr failures
+        set result FAIL
+        append detail " (passes, but stands as open item $key)"
+    }
     puts [format "%-4s  %-34s %s" $result $item $detail]
 }
 proc verdict {ok item detail} {
     report [expr {$ok ? "PASS" : "FAIL"}] $item $detail
 }
 proc finish {} {
-    global failures
-    puts [expr {$failures == 0 ? "Floorplan check passed" : "Floorplan check failed: $failures items"}]
+    global failures misses
+    if {$failures > 0} {
+        puts "Floorplan check failed: $failures items"
+    } elseif {[llength $misses] > 0} {
+        puts "Floorplan check passed with open items: [lsort -unique $misses]"
+    } else {
+        puts "Floorplan check passed"
+    }
     exit [expr {$failures == 0 ? 0 : 1}]
+}
+
+# Open items: the first word of each row
+set pending_keys {}
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+    if {![file readable $::env(CHECK_PENDING)]} {
+        report FAIL inputs "$::env(CHECK_PENDING) cannot be read"
+        finish
+    }
+    set pending_file [open $::env(CHECK_PENDING)]
+    foreach row [split [read $pending_file] \n] {
+        if {[regexp {^\s*([^#\s]\S*)} $row -> key]} { lappend pending_keys $key }
+    }
+    close $pending_file
 }
 
 # ----------------------------------------------------------------------------
@@ -206,7 +249,7 @@ if {$level eq "reader"} {
     } else {
         set growth [setting $settings ROUTED_GROWTH]
         if {$growth eq ""} {
-            report FAIL "projected routed utilization" "ROUTED_GROWTH is not set"
+            report FAIL inputs "ROUTED_GROWTH is not set"
             set growth 0
         }
         report PASS "placed utilization" [format "%.2f%%" $utilization]

@@ -24,7 +24,7 @@ TOP_FINAL_SPEF    ?= $(CHECK_TOP)/6_final.spef
 CHECK_PARTITION_LEF ?= $(PARTITION_LEF)
 
 # Prints the verdict lines of a log and keeps the check's exit status
-show_verdicts = grep -E '^(PASS|FAIL) |check (passed|failed)|timing (passed|failed)' $(1)
+show_verdicts = grep -E '^(PASS|FAIL|MISS) |check (passed|failed)|timing (passed|failed)' $(1)
 
 # A -bad target succeeds only when its check exits non-zero with a FAIL line
 expect_failure = if $(1) > $(2) 2>&1; then \
@@ -239,9 +239,28 @@ cell-classes-bad:
 	fi; grep -E 'Unknown class|FLW-0930' $(CLASS_BAD_DIR)/reader.log && echo "Bad input failed as it must"
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan check against its open items
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_BAD_DIR = $(CHECKS_DIR)/floorplan/bad
+
+# Bad input: the placed partition with its delay-line macro flipped, checked
+# with the open items as continuous integration reads them, which must not
+# hide an item that is not listed
+.PHONY: floorplan-bad
+floorplan-bad: $(call results_of,reader)/3_place.def
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	sed 's/^\( *- u_delay_line\.u_memory\.u_macro fakeregfile_64x64 .*\) N ;$$/\1 FN ;/' $< \
+	    > $(FLOORPLAN_BAD_DIR)/reader.def
+	@$(call expect_failure,CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) \
+	    CHECK_DEF=$(FLOORPLAN_BAD_DIR)/reader.def CHECK_LIMITS=signoff/reader.limits.toml \
+	    CHECK_PENDING=signoff/pending FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl,$(FLOORPLAN_BAD_DIR)/reader.log)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 # The channel width between partitions is held by the floorplan check
 checks: flat-timing clock-layers slvt-share scan-shift bourgeon_eq-check
-checks-bad: flat-timing-bad clock-layers-bad slvt-share-bad scan-shift-bad
+checks-bad: flat-timing-bad clock-layers-bad slvt-share-bad scan-shift-bad floorplan-bad

@@ -28,7 +28,8 @@ with an error.
   frozen, and run 012 removed about 6,900 buffers that the flow had placed
   without need, so the cells no longer fill it. Meeting the target needs a
   smaller partition outline, which would change the frozen outlines of
-  both levels. The placed check in CI fails on this item too.
+  both levels. CI's placed check prints this item as MISS, because it
+  stands in `signoff/pending`, and `make signoff` fails on it.
 
 The open items, with their figures and causes, are in `signoff/pending`.
 The sign-off command's electrical check does not hold clock pins to the
@@ -112,7 +113,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs every step even after one fails, and then fails with the list of
-failed steps. It regenerates the test cases and compares them with the committed ones,
+failed steps. An item of the floorplan check that stands as an open item in
+`signoff/pending` prints MISS and is named in the last line, so that work
+can land while the item is open; an unlisted failing item fails the step,
+and so does a listed item that passes, until its row is removed.
+`make signoff` reads no open items and fails on every one. CI regenerates
+the test cases and compares them with the committed ones,
 runs the sign-off command's function checks (bench, mutants and coverage)
 at both levels, synthesizes both levels, takes the partition through
 placement and checks it (floorplan and scan targets, constraints,
