@@ -93,7 +93,7 @@ ci:
 	    $(MAKE) -k $$step CHECK_PENDING=signoff/pending > $(CI_DIR)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	    cat $(CI_DIR)/$$step.log; \
 	done; \
-	misses=$$(sed -n 's/^MISS .*(open item \(.*\))$$/\1/p' $(CI_DIR)/*.log | sort -u | tr '\n' ' '); \
+	misses=$$(sed -n 's/^MISS .*(open item \(.*\))$$/\1/p' $(CI_DIR)/*.log | sort -u | tr '\n' ' ' | sed 's/ $$//'); \
 	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; exit 1; fi; \
 	echo "ci: $(words $(CI_STEPS)) steps passed; open items met in them: $${misses:-none}"
 
