@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_strap_clearance.tcl
-# Clock trunk cells moved clear of the power straps
+# Clock trunk cells moved clear of the power straps and of each other
 # ============================================================================
 
 # Sourced in the clock-tree step once every tree buffer stands, ahead of the
@@ -10,6 +10,12 @@
 # trunk layer there and lays the run one or two layers lower (the M7 pairs
 # at the top, 1.18 um wide, cover a whole column of 0.57 um cells); where a
 # strap lies over the pin, the via stack is pushed sideways into a jog below
+# the trunk layers.
+#
+# Pins of different trunk nets are also kept a global-route cell apart.
+# Where several share one, such as a few clock gates of one bus with their
+# root buffers, their via stacks and trunk runs take every track of the
+# lowest trunk layer there, and the later nets land beside their pins below
 # the trunk layers.
 #
 # Environment: MIN_CLK_ROUTING_LAYER (lowest trunk layer); the highest is the
@@ -28,6 +34,7 @@ set trunk_high  [$block getMaxRoutingLayer]
 set ::grid_cell  [expr {int(round(0.57 * $dbu))}]
 set ::free_need  [expr {int(round(0.25 * $dbu))}]
 set ::via_margin [expr {int(round(0.10 * $dbu))}]
+set ::trunk_spacing $::grid_cell
 
 # ----------------------------------------------------------------------------
 # Strap spans
@@ -105,15 +112,68 @@ proc near_spans {x y} {
 
 source [file join [file dirname [info script]] clock_trunk_nets.tcl]
 
-# Pins of each cell on trunk nets
+# Pins of each cell on trunk nets, and the net of each
 set ::trunk_cells [dict create]
+set ::pin_nets    [dict create]
 foreach net [$block getNets] {
     if {![clock_trunk_net $net]} { continue }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} { continue }
         dict lappend ::trunk_cells [$inst getName] [[$iterm getMTerm] getName]
+        dict lappend ::pin_nets [$inst getName] [$net getName]
     }
+}
+
+# Trunk pins by cell, {x y net} each, and the cells by square of the
+# spacing, so that a spot is read against its neighbours only
+proc bucket_of {x y} {
+    return "[expr {$x / $::trunk_spacing}],[expr {$y / $::trunk_spacing}]"
+}
+proc place_pins {name offsets x y} {
+    set pins {}
+    foreach offset $offsets net [dict get $::pin_nets $name] {
+        lassign $offset dx dy
+        set px [expr {$x + $dx}]
+        set py [expr {$y + $dy}]
+        lappend pins [list $px $py $net]
+        dict lappend ::pin_buckets [bucket_of $px $py] $name
+    }
+    dict set ::pin_places $name $pins
+}
+proc index_trunk_pins {} {
+    set ::pin_places  [dict create]
+    set ::pin_buckets [dict create]
+    dict for {name pins} $::trunk_cells {
+        set inst [[ord::get_db_block] findInst $name]
+        lassign [$inst getLocation] x y
+        place_pins $name [pin_offsets $inst $pins 0] $x $y
+    }
+}
+
+# A pin of another trunk net closer than the spacing in both directions
+proc crowded {name offsets x y} {
+    foreach offset $offsets net [dict get $::pin_nets $name] {
+        lassign $offset dx dy
+        set px [expr {$x + $dx}]
+        set py [expr {$y + $dy}]
+        set column [expr {$px / $::trunk_spacing}]
+        set row    [expr {$py / $::trunk_spacing}]
+        foreach key [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+            foreach row_key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+                if {![dict exists $::pin_buckets "$key,$row_key"]} { continue }
+                foreach other [lsort -unique [dict get $::pin_buckets "$key,$row_key"]] {
+                    if {$other eq $name} { continue }
+                    foreach pin [dict get $::pin_places $other] {
+                        lassign $pin ox oy other_net
+                        if {$other_net eq $net} { continue }
+                        if {abs($ox - $px) < $::trunk_spacing && abs($oy - $py) < $::trunk_spacing} { return 1 }
+                    }
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # Pin centres from the cell's origin as it stands; a move by an odd number
@@ -131,21 +191,22 @@ proc pin_offsets {inst pins flip} {
     return $offsets
 }
 
-proc cell_clear {offsets x y} {
+proc cell_clear {name offsets x y} {
     foreach offset $offsets {
         lassign $offset dx dy
         if {[under_strap [expr {$x + $dx}] [expr {$y + $dy}]]} { return 0 }
     }
-    return 1
+    return [expr {![crowded $name $offsets $x $y]}]
 }
 
-proc cells_under_straps {} {
+proc cells_to_move {} {
+    index_trunk_pins
     set names {}
     dict for {name pins} $::trunk_cells {
         set inst [[ord::get_db_block] findInst $name]
         lassign [$inst getLocation] x y
         near_spans $x $y
-        if {![cell_clear [pin_offsets $inst $pins 0] $x $y]} { lappend names $name }
+        if {![cell_clear $name [pin_offsets $inst $pins 0] $x $y]} { lappend names $name }
     }
     return $names
 }
@@ -154,11 +215,11 @@ proc cells_under_straps {} {
 # Moves
 # ----------------------------------------------------------------------------
 
-# Each cell under a strap goes to the nearest clear spot within four rows
-# and 3 um, on the site grid, where no other cell stands, else to the
-# nearest clear spot; the legalizer then settles it and its neighbours.
-# Cells that the legalizer puts back under a strap get a second and a third
-# try.
+# Each cell under a strap or beside another trunk net's pin goes to the
+# nearest clear spot within four rows and 3 um, on the site grid, where no
+# other cell stands, else to the nearest clear spot; the legalizer then
+# settles it and its neighbours. Of two crowded cells only the first moves.
+# Cells that the legalizer puts back get a second and a third try.
 set row   [lindex [$block getRows] 0]
 set site_w [[$row getSite] getWidth]
 set row_h  [[$row getSite] getHeight]
@@ -209,11 +270,12 @@ proc spot_free {name x y width} {
     return 1
 }
 
-set before [llength [cells_under_straps]]
+set before [llength [cells_to_move]]
 for {set round 1} {$round <= 3} {incr round} {
+    set names [cells_to_move]
     index_rows
     set moved 0
-    foreach name [cells_under_straps] {
+    foreach name $names {
         set inst [$block findInst $name]
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { continue }
         lassign [$inst getLocation] x y
@@ -221,6 +283,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set pins [dict get $::trunk_cells $name]
         set offsets [list [pin_offsets $inst $pins 0] [pin_offsets $inst $pins 1]]
         near_spans $x $y
+        if {[cell_clear $name [lindex $offsets 0] $x $y]} { continue }
         near_cells $x $y [expr {($reach + 10) * $site_w + $width}] 4 $row_h
         set best {}
         set best_cost 0
@@ -234,7 +297,7 @@ for {set round 1} {$round <= 3} {incr round} {
                 # A free spot ranks ahead of any taken one
                 set cost [expr {abs($sites * $site_w) + abs($rows * $row_h)}]
                 if {$best ne "" && $cost >= $best_cost} { continue }
-                if {![cell_clear [lindex $offsets [expr {$rows % 2 != 0}]] $nx $ny]} { continue }
+                if {![cell_clear $name [lindex $offsets [expr {$rows % 2 != 0}]] $nx $ny]} { continue }
                 if {![spot_free $name $nx $ny $width]} { set cost [expr {$cost + 1000 * $dbu}] }
                 if {$best eq "" || $cost < $best_cost} {
                     set best [list $nx $ny]
@@ -245,10 +308,12 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$best eq ""} { continue }
         $inst setLocation {*}$best
         dict lappend ::row_cells [lindex $best 1] [list [lindex $best 0] [expr {[lindex $best 0] + $width}] $name]
+        lassign $best nx ny
+        place_pins $name [lindex $offsets [expr {(($ny - $y) / $row_h) % 2 != 0}]] $nx $ny
         incr moved
     }
     detailed_placement
     if {$moved == 0} { break }
 }
-set after [cells_under_straps]
-puts "Clock trunk cells under power straps: $before before, [llength $after] after, of [dict size $::trunk_cells]"
+set after [cells_to_move]
+puts "Clock trunk cells under power straps or beside another trunk net: $before before, [llength $after] after, of [dict size $::trunk_cells]"

@@ -212,10 +212,136 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     detailed_route {*}$route_args
 }
+# ----------------------------------------------------------------------------
+# Tracks cleared over the pins still left
+# ----------------------------------------------------------------------------
+
+# Where other nets' wires take every track of the trunk's lowest layer and
+# of the layer below it over a pin, no block brings the landing into the
+# outline. Those wires, except the nets that have a pin in the outline, are
+# routed again round it first. The trunk net is then routed with the two
+# layers below the trunk blocked in a ring round the outline, so that it
+# lands in the tracks that they left.
+proc pin_in {net boxes} {
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {[$cell xMin] < $bx1 && [$cell xMax] > $bx0 && [$cell yMin] < $by1 && [$cell yMax] > $by0} { return 1 }
+        }
+    }
+    return 0
+}
+proc nets_over {boxes levels skip} {
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getName] in $skip} { continue }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        $paths begin $wire
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] ni $levels} { continue }
+                foreach box $boxes {
+                    lassign $box bx0 by0 bx1 by1
+                    if {[$shape xMin] < $bx1 && [$shape xMax] > $bx0 && [$shape yMin] < $by1 && [$shape yMax] > $by0} {
+                        set hit 1
+                        break
+                    }
+                }
+                if {$hit} { break }
+            }
+        }
+        if {$hit && ![pin_in $net $boxes]} { lappend found [$net getName] }
+    }
+    return $found
+}
+
+set cleared 0
+if {[dict size $low_nets] > 0} {
+    set clear_boxes {}
+    dict for {name stretches} $low_nets {
+        foreach stretch $stretches {
+            lassign $stretch layer x0 y0 x1 y1 box
+            if {$box eq ""} {
+                set box [nearest_box [landing_boxes [$block findNet $name]] $x0 $y0 $x1 $y1]
+            }
+            if {$box ne "" && $box ni $clear_boxes} { lappend clear_boxes $box }
+        }
+    }
+    set levels [list [expr {$trunk_low - 1}] $trunk_low]
+    set crossing [nets_over $clear_boxes $levels [dict keys $low_nets]]
+    set cleared [llength $crossing]
+    puts "Clock trunk landings: [llength $crossing] nets routed again round [llength $clear_boxes] pin outlines"
+
+    set clearing {}
+    foreach box $clear_boxes {
+        foreach level $levels {
+            lappend clearing [odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $level] {*}$box]
+        }
+    }
+    global_route -start_incremental
+    foreach name [concat $crossing [dict keys $low_nets]] {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    foreach obstruction $clearing {
+        odb::dbObstruction_destroy $obstruction
+    }
+
+    set ring [expr {int(round(0.4 * $dbu))}]
+    set rings {}
+    dict for {name stretches} $low_nets {
+        set own [landing_boxes [$block findNet $name]]
+        foreach box $clear_boxes {
+            if {$box ni $own} { continue }
+            lassign $box bx0 by0 bx1 by1
+            foreach side [list [list [expr {$bx0 - $ring}] [expr {$by0 - $ring}] $bx0 [expr {$by1 + $ring}]] \
+                               [list $bx1 [expr {$by0 - $ring}] [expr {$bx1 + $ring}] [expr {$by1 + $ring}]] \
+                               [list $bx0 [expr {$by0 - $ring}] $bx1 $by0] \
+                               [list $bx0 $by1 $bx1 [expr {$by1 + $ring}]]] {
+                lassign $side sx0 sy0 sx1 sy1
+                set apart 1
+                foreach other $own {
+                    if {$other eq $box} { continue }
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$ox0 < $sx1 && $ox1 > $sx0 && $oy0 < $sy1 && $oy1 > $sy0} { set apart 0 }
+                }
+                if {!$apart} { continue }
+                foreach level [list [expr {$trunk_low - 1}] [expr {$trunk_low - 2}]] {
+                    lappend rings [odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $level] {*}$side]
+                }
+            }
+        }
+    }
+    global_route -start_incremental
+    foreach name [dict keys $low_nets] {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    foreach obstruction $rings {
+        odb::dbObstruction_destroy $obstruction
+    }
+
+    set low_nets [dict create]
+    foreach net [$block getNets] {
+        if {![clock_trunk_net $net]} { continue }
+        set stretches [low_stretches $net]
+        if {[llength $stretches] > 0} { dict set low_nets [$net getName] $stretches }
+    }
+}
+
 foreach obstruction $blocks {
     odb::dbObstruction_destroy $obstruction
 }
 if {![design_is_routed]} {
     error "Clock trunk landings: nets left unrouted"
 }
-puts "Clock trunk landings: $first_count trunk nets below their layers before, [dict size $low_nets] after, [llength $blocks] blocks"
+puts "Clock trunk landings: $first_count trunk nets below their layers before, [dict size $low_nets] after, [llength $blocks] blocks, $cleared nets routed round pins"
