@@ -189,6 +189,9 @@ verdict [expr {$min_layer in {M1 M2}}] "MIN_ROUTING_LAYER" $min_layer
 # Signal wires and pins above the top layer, if routed
 set top_number [string range $limit_top_layer 1 end]
 set high 0
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set step  [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
     foreach bterm [$net getBTerms] {
@@ -201,8 +204,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia]} {
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia]} { continue }
                 set layer [[$shape getTechLayer] getName]
                 if {[regexp {^M([0-9])$} $layer -> number] && $number > $top_number} { incr high }
             }
