@@ -93,3 +93,14 @@ Other weaknesses, found by reasoning or by the runs, are the following.
 integration notes, section 2. Short excerpts of the views of run 015 are in
 ``runs/handoff_excerpts/``. The views themselves are not kept in the
 repository.
+
+5. Changes after 1.0
+====================
+
+The commits after the tag are not part of the release. Runs 018 and 019
+place the trunk pins of different clock nets a global-route cell apart and
+add a last landing pass in the ECO stage, after which the clock-layer
+report passes at both levels and the item is closed. The partition's
+utilization (47.5% routed in run 019) and the clock-transition row of the
+sign-off command stay open. The hand-off views of these layouts are
+written by ``make handoff`` as for the release.

@@ -831,6 +831,13 @@ technology LEF: pitches of 0.036 um on M3, 0.048 um on M4 and M5 and
 0.064 um on M6; landing pads of the default vias VIA45 on M4 of 0.023 um
 half length and VIA56 on M5 of 0.027 um).
 
+Trunk cells are placed clear of the power straps on the trunk layers and
+the layer below them, and pins of different trunk nets stand at least one
+global-route cell (0.57 um) apart in one direction or the other. A few
+clock gates of one bus with their root buffers would otherwise share one
+cell, whose tracks of the lowest trunk layer their via stacks and runs
+take up, so that the last nets must land beside their pins.
+
 =================== ============ ============================================
 Level, landing      Allowance    Derivation
 =================== ============ ============================================
@@ -978,39 +985,39 @@ on a cell that no class takes. ``make cell-classes`` prints the table of
 each level, stage by stage, and its placed count equals the sign-off
 command's figure (28,338 and 22,553 on run 010).
 
-The table below gives the routed layouts of run 010 and of run 015 by
+The table below gives the routed layouts of run 010 and of run 019 by
 class. Run 012 ordered the scan chains by clock leaf after the tree and, in
 the partition, kept none of the buffering of timing-driven placement; run
-015, the closure layout, adds the tap update of section 13.1 and the clock
-leaves of run 013.
+015 added the tap update of section 13.1 and the clock leaves of run 013,
+and run 019 the trunk pin spacing of run 018.
 
 ========================================= ========== ========== ========== ==========
 Class                                     Partition  Partition  Top        Top
-                                          run 010    run 015    run 010    run 015
+                                          run 010    run 019    run 010    run 019
 ========================================= ========== ========== ========== ==========
 Synthesized netlist                       17,632     17,679     11,701     11,701
-Synthesized cells left after repair       17,391     17,412     11,451     11,273
+Synthesized cells left after repair       17,391     17,402     11,451     11,298
 Ties                                      196        196        0          0
-Port buffers                              410        410        158        154
+Port buffers                              410        410        158        144
 Scan enable tree and scan outputs         296        296        296        296
-Timing buffers (placement, setup repair)  8,435      559        6,486      6,874
-Slew, capacitance and length repair       22         1,575      816        1,837
-Logic rebuilt by setup repair             0          172        197        450
-Clock tree                                114        122        464        512
-Hold buffers, shift paths                 745        84         1,682      449
-Hold buffers, functional paths            729        583        1,003      1,236
-Placed cells                              28,338     21,409     22,553     23,081
+Timing buffers (placement, setup repair)  8,435      558        6,486      6,610
+Slew, capacitance and length repair       22         1,576      816        708
+Logic rebuilt by setup repair             0          194        197        364
+Clock tree                                114        122        464        529
+Hold buffers, shift paths                 745        83         1,682      441
+Hold buffers, functional paths            729        575        1,003      1,365
+Placed cells                              28,338     21,412     22,553     21,755
 ========================================= ========== ========== ========== ==========
 
-Hold buffers that serve both kinds of path (9 and 5 in run 010, 1 at the top
-in run 015) are counted with the shift paths. With four partitions, run 010
-placed 135,905 cells and run 015 places 108,717 (4 x 21,409 + 23,081), 13%
-below the planned 125,000. The partition lies 21% below its 27,000 and the
-top 36% above its 17,000. Most of the top's excess is timing buffers on
+Hold buffers that serve both kinds of path (9 and 5 in run 010, 1 in each
+level in run 019) are counted with the shift paths. With four partitions,
+run 010 placed 135,905 cells and run 019 places 107,403 (4 x 21,412 +
+21,755), 14% below the planned 125,000. The partition lies 21% below its
+27,000 and the top 28% above its 17,000. Most of the top's excess is timing buffers on
 nets of high fanout (resets and selects of about 100 loads take up to 18
 buffers each) and hold buffers on the paths from the partitions' outputs
 to the top's capture registers. The partition's outline stays as frozen,
-so its utilization falls from 51.9% to 47.4% (an open item).
+so its utilization falls from 51.9% to 47.5% (an open item).
 
 12. Floorplan
 =============

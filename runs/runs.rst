@@ -38,6 +38,11 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +69.5 ps  0     +10.0 ps 2         0     70,150
 016  both         release, clean       +31.4 ps  0     +10.7 ps 8         0     7,957      016_release
                                        +69.5 ps  0     +10.0 ps 2         0     70,150
+017  reader       electrical check     --        --    --       --        --    7,957      017_clock_transition_retry
+018  both         routed, flow timing  +15.8 ps  0     +9.8 ps  9         0     7,957      018_clock_layers_fourth
+                                       +65.3 ps  0     +7.9 ps  1         0     70,150
+019  both         make signoff, clean  +23.0 ps  0     +11.2 ps 9         0     7,957      019_clean_make_signoff
+                                       +73.7 ps  0     +9.6 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 Overflow is the global route's after repair; the one track of runs 004 and
@@ -49,9 +54,10 @@ track is that after the first pass, which the congestion rounds cleared,
 and the top's 1 track is that at the end. Run 012 ran the sign-off
 command's slack and electrical groups alone, and run 014 its slack, clocks
 and routing checks. Run 013 gives the ECO stage's figures from the flow's
-own extraction, with the envelope of both corners for hold. Runs 001 to
-007 have seven taps, runs 008 to 015 six, and runs 015 on have the tap
-update of specification section 13.1. The pictures of the routed levels of
-run 015 are ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by
-the hand-off step;
+own extraction, with the envelope of both corners for hold, and so does
+run 018. Run 017 ran the sign-off command's electrical check alone on a
+scratch copy of the constraints. Runs 001 to 007 have seven taps, runs 008
+on six, and runs 015 on have the tap update of specification section 13.1.
+The pictures of the routed levels of run 019 are ``reader_routed.png`` and
+``bourgeon_eq_routed.png``, written by the hand-off step;
 ``reader_first_pass.png`` shows the partition of run 001.

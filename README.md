@@ -14,27 +14,26 @@ hardened reader partitions and a top, with 14 SRAM macros.
 
 ## Status
 
-Both levels pass the sign-off command on the closure layouts of run 015
-(`SIGNOFF PASS reader` and `SIGNOFF PASS bourgeon_eq`), with the aging
-derates and transition limits in force. The design is **not signed off**:
-two of the project's own checks fail, and `make signoff` therefore ends
-with an error.
+Both levels pass the sign-off command on the layouts of run 019
+(`SIGNOFF PASS reader` and, with its figures recorded,
+`SIGNOFF PASS bourgeon_eq`), with the aging derates and transition limits
+in force. The design is **not signed off**: one of the project's own
+checks fails, and `make signoff` therefore ends with an error.
 
-- The clock-layer report fails at the top: 8 trunk nets have 2.34 um of
-  wire below M6 in all, at most 0.42 um a net, beside the pins of gated
-  subtree roots. The partition passes. Three different attempts (runs 007
-  to 010, 011 and 014) have not removed these jogs for good.
-- The partition's utilization is 47.4% against 52%. The outline stays as
-  frozen, and run 012 removed about 6,900 buffers that the flow had placed
-  without need, so the cells no longer fill it. Meeting the target needs a
-  smaller partition outline, which would change the frozen outlines of
-  both levels. CI's placed check prints this item as MISS, because it
-  stands in `signoff/pending`, and `make signoff` fails on it.
+- The partition's utilization is 47.5% routed against 52%. The outline
+  stays as frozen, and run 012 removed about 6,900 buffers that the flow
+  had placed without need, so the cells no longer fill it. Meeting the
+  target needs a smaller partition outline, which would change the frozen
+  outlines of both levels. CI's placed check prints this item as MISS,
+  because it stands in `signoff/pending`, and `make signoff` fails on it.
 
-The open items, with their figures and causes, are in `signoff/pending`.
-The sign-off command's electrical check does not hold clock pins to the
-grade's 50 ps clock limit at SS, so the flat timing check carries a
-clock-transition item that stands in for it (row `clock_transition_ss`).
+The clock-layer report passes at both levels since run 018, in which the
+trunk pins of different nets were placed apart and a last landing pass
+clears the tracks over a pin. The open items, with their figures and
+causes, are in `signoff/pending`. The sign-off command's electrical check
+does not hold clock pins to the grade's 50 ps clock limit at SS (tried
+again with its version 1.6d in run 017), so the flat timing check carries
+a clock-transition item that stands in for it (row `clock_transition_ss`).
 
 RTL freeze was declared at commit 6b7b140 with the partition at 80.082 by
 99.360 um and the top at 353.970 by 198.180 um (1.786 to 1, 70,150 um2 of
@@ -42,37 +41,43 @@ die). The tap update changed after the freeze because of a failing test
 (specification, section 13.1), and both levels were taken through layout
 again in the frozen outlines.
 
+Release 1.0 (tag `v1.0`, commit acb8838, run 016) was made from the layouts
+of run 015, on which the top's clock-layer report still failed with 8 trunk
+nets (2.34 um below M6). Its notes are in
+[doc/release_notes.rst](doc/release_notes.rst), and the integration notes
+give the figures of those layouts.
+
 ## Targets and results
 
-Each figure names its run. Run 015 is the closure layout of both levels,
-built from commit a0c84cd, and run 016 rebuilt them with the same figures
-from a clean checkout of the release commit (tag `v1.0`, acb8838). Later
-commits change documents, run records and the CI target, and merge two
-copies of one layout procedure, after which both levels gave bit-identical
-routed DEFs. Figures that involve the SRAM macros rest on their
+Each figure names its run. Run 019 built both levels from a clean clone of
+commit bf37871 with `make signoff`; the sign-off command then recorded the
+top's figures (its cell area had fallen 4.3% below run 015's record), and
+run 020 repeated `make signoff` from a clean clone with that record. The
+project's own checks ran on the same layouts, which were bit-identical in
+a second build. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, OCV and aging derate | >= 0 | partition +31.4 ps, top +69.5 ps, flat +24.3 ps | 015 |
-| Hold at SS and FF | >= 0 | partition +30.9 / +10.7 ps, top +16.8 / +10.0 ps, flat +17.4 / +10.1 ps | 015 |
-| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 015 |
-| Scan shift at 100 MHz | >= 0 | setup +8.92 ns (partition), +410 ps (top); every chain shifts, 0 wrong bits | 015 |
-| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 015 |
-| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 16.2 / 15.7 ps | 015 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at both levels; clock: worst clock pin 44.4 ps (flat timing) | 015 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | partition passes; **top fails**: 8 trunk nets with 2.34 um below M6 | 015 |
-| SLVT share | <= 32% | partition 7.1%, top 3.0%, all 6.2% | 015 |
-| Partition utilization | 52% | **47.4%** in the frozen outline | 015 |
-| Channels between partitions | <= 10 um | 9.77 um | 015 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 015 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.45% (estimate), 1.53% (estimate) | 015 |
-| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 | 108,717 (4 x 21,409 + 23,081), 13% below; by class in specification, section 11.4 | 015 |
-| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 015 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | partition +23.0 ps, top +73.7 ps, flat +16.4 ps | 019 |
+| Hold at SS and FF | >= 0 | partition +30.4 / +11.2 ps, top +25.6 / +9.6 ps, flat +26.5 / +9.4 ps | 019 |
+| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 019 |
+| Scan shift at 100 MHz | >= 0 | setup +8.91 ns (partition), +367 ps (top); every chain shifts, 0 wrong bits | 019 |
+| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 019 |
+| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 17.0 / 16.0 ps | 019 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at both levels; clock: worst clock pin 45.8 ps (flat timing) | 019 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | both pass: no trunk net below its layers | 019 |
+| SLVT share | <= 32% | partition 8.8%, top 2.9%, all 7.6% | 019 |
+| Partition utilization | 52% | **47.5%** in the frozen outline | 019 |
+| Channels between partitions | <= 10 um | 9.77 um | 019 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 019 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.47% (estimate), 1.53% (estimate) | 019 |
+| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 | 107,403 (4 x 21,412 + 21,755), 14% below; by class in specification, section 11.4 | 019 |
+| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 019 |
 | Elastic-buffer read data to eq_data | <= 14 cycles | 13 cycles (specification, section 9), compared bit for bit with the model | bench |
 | Throughput | 2 samples a clock (1.8 GS/s) | `FIGURE eq_samples_per_cycle 2.0` | bench, workload run |
-| Bench, mutants, coverage | 90% lines and branches | 12 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 015 |
-| DRC, LVS, router violations | none | pass, 0 | 015 |
+| Bench, mutants, coverage | 90% lines and branches | 12 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 019 |
+| DRC, LVS, router violations | none | pass, 0 | 019 |
 
 ## Hand-off views
 
