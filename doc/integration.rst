@@ -19,10 +19,12 @@ sequencer, the zone table and the sequencer link. The ports and registers
 are specified in the interface datasheet, and the function in the
 specification.
 
-Every figure below names the run that made it. The figures of run 015 come
-from the hand-off views and reports of that run's routed databases, the
-closure layouts of both levels built from commit a0c84cd, and from its
-sign-off reports, in which both levels give SIGNOFF PASS. They will change
+Every figure below names the run that made it. The figures of run 020 come
+from the hand-off views and reports of that run's routed databases, built
+from a clean clone of commit 071dca8 by ``make signoff`` and then
+``make handoff-views``, and from its sign-off reports, in which both levels
+give SIGNOFF PASS. Release 1.0 was handed off from the layouts of run 015,
+which differ in the places of the clock-tree cells (run 018). They will change
 with each layout run, and the tables are kept so that the figures can be
 refreshed in place.
 
@@ -117,29 +119,29 @@ applied by the grade script and without uncertainty
 (``scripts/liberty_arcs.py``). A difference of more than 3 ps on the
 optimistic side or 10 ps on the pessimistic side fails. The partition's
 ungraded slow view, checked against the graded figures, fails on all eight
-arcs (``make liberty-arcs-bad``), as it must. On run 015 every one of the
+arcs (``make liberty-arcs-bad``), as it must. On run 020 every one of the
 48 arcs of the six views passes, and the ungraded slow view fails on all
-eight, by 15.2 to 38.1 ps. The largest differences of run 015 are listed in
+eight, by 15.2 to 38.1 ps. The largest differences of run 020 are listed in
 the table below (view minus routed, the larger of the rising and falling
 arcs).
 
 =========== ======= ================= ========================= ==================== =====
 Level       Corner  Arcs              Input (setup, hold)       Output (late, early) Run
 =========== ======= ================= ========================= ==================== =====
-reader      slow    adc_valid,        -0.45, +0.52 ps           +1.16, +0.30 ps      015
+reader      slow    adc_valid,        -0.35, +0.57 ps           +1.16, +0.31 ps      020
                     branch_valid
-reader      typical                   -0.55, -0.60 ps           -0.26, +0.41 ps      015
-reader      fast                      +3.59, -0.71 ps           -0.36, -3.58 ps      015
-bourgeon_eq slow    dec_valid,        -0.83, +0.18 ps           +1.32, +0.57 ps      015
+reader      typical                   -0.53, -0.58 ps           -0.28, +0.42 ps      020
+reader      fast                      +3.59, -0.67 ps           -0.38, -3.58 ps      020
+bourgeon_eq slow    dec_valid,        -0.54, -0.16 ps           +0.83, +0.77 ps      020
                     eq_valid
-bourgeon_eq typical                   -1.36, -1.28 ps           -1.06, +1.14 ps      015
-bourgeon_eq fast                      +5.05, -1.42 ps           -1.15, -5.31 ps      015
+bourgeon_eq typical                   -1.34, -1.31 ps           -1.33, +1.33 ps      020
+bourgeon_eq fast                      +5.55, -1.46 ps           -1.42, -5.75 ps      020
 =========== ======= ================= ========================= ==================== =====
 
-The differences of 3.6 to 5.3 ps at FF, on the setup arc and on the early
+The differences of 3.6 to 5.8 ps at FF, on the setup arc and on the early
 output arc, are the early clock factor of section 2.1 and lie on the safe
-side. The rest is within 1.5 ps. The checks of run 015 are kept in
-``runs/handoff_excerpts/015_liberty.txt``.
+side. The rest is within 1.5 ps. The checks of run 020 are kept in
+``runs/handoff_excerpts/020_liberty.txt``.
 
 2.3 Parasitics
 --------------
@@ -156,8 +158,8 @@ every net in each file.
 =========== ======================= ======================== =====
 Level       Delivered SPEF          Sign-off extraction      Run
 =========== ======================= ======================== =====
-reader      13.46 pF in 23,997 nets 12.09 pF in 23,986 nets  015
-bourgeon_eq 52.54 pF in 24,646 nets 48.67 pF in 24,646 nets  015
+reader      13.55 pF in 24,000 nets 12.17 pF in 23,989 nets  020
+bourgeon_eq 51.28 pF in 23,342 nets 47.52 pF in 23,342 nets  020
 =========== ======================= ======================== =====
 
 3. Outline and pins
@@ -174,7 +176,7 @@ reader      80.082 x 99.360 um       7,956.9 um2  ``VDD``, ``VSS`` straps on M6
 bourgeon_eq 353.970 x 198.180 um     70,149.8 um2 ``VDD``, ``VSS`` straps on M9
 =========== ======================== ============ ================================
 
-The cells placed in each level in run 015 are listed in the table below,
+The cells placed in each level in run 020 are listed in the table below,
 without the memory macros and the partition instances. The partition's
 utilization misses its target of 52% and stands in ``signoff/pending``,
 because the outline stays as frozen while the flow now places fewer
@@ -183,8 +185,8 @@ buffers in it.
 =========== ============ ============ ============== =====
 Level       Placed cells Utilization  Target         Run
 =========== ============ ============ ============== =====
-reader      21,409       47.4%        52% +- 2       015
-bourgeon_eq 23,081       56.4%        No target      015
+reader      21,412       47.5%        52% +- 2       020
+bourgeon_eq 21,755       56.2%        No target      020
 =========== ============ ============ ============== =====
 
 The top's abstract obstructs every layer from M1 to M9 over the die, except
@@ -198,7 +200,8 @@ partition obstructs M1 to M6 over the die.
 The top's pins are listed by edge in the table below, in order along the
 edge (west to east on the south and north edges, south to north on the
 east and west edges). The coordinates are those of run 015, read from
-``bourgeon_eq_pins.txt``, which lists every pin.
+``bourgeon_eq_pins.txt``, which lists every pin. The routed DEF of run 020
+places every pin exactly as that of run 015.
 
 ====== ======================================== ===== ======================= =====
 Edge   Pins                                     Layer Place (um)              Run
@@ -240,7 +243,7 @@ east of it.
 
 The partition has its ADC beat and scan pins on the south edge and every
 other pin on the north edge, as the table below lists for run 015
-(``reader_pins.txt``).
+(``reader_pins.txt``). Run 020 places them the same.
 
 ====== ============================================== ===== ======================= =====
 Edge   Pins                                           Layer Place (um)              Run
@@ -282,20 +285,20 @@ clk_seq    2,500 ps   10 ns         33 ps setup,   North edge, x 134.3 um       
 
 The ``clk_core`` trunk runs from the north-centre pin as an H of placed
 buffers to the clock pin at the north edge of each partition (x 39.6 um in
-the partition in run 015), around the keep-out. Inside a partition the trunk
-runs on M5 and M6, and only leaf nets may use M4 and below. The clock-layer
-report is delivered in full, and its summary for run 015 is in the table
-below. The partition passes. The top fails on short trunk segments below
-M6 beside the pins of the roots of gated subtrees, so the trunk-layer
-target of the top is not met and stands in ``signoff/pending``.
+the partition), around the keep-out. Inside a partition the trunk runs on
+M5 and M6, and only leaf nets may use M4 and below. The clock-layer report
+is delivered in full, and its summary for run 020 is in the table below.
+Both levels pass. In run 015 the top failed with 8 trunk nets and 2.34 um
+below M6, beside the pins of gated-subtree roots that shared a global-route
+cell (run 018).
 
 =========== ================= ================================================ =====
 Level       Trunk layers      Clock-layer report                               Run
 =========== ================= ================================================ =====
-reader      M5 and M6         Passes: 27 trunk and 102 leaf nets, no trunk     015
+reader      M5 and M6         Passes: 27 trunk and 102 leaf nets, no trunk     020
                               wire below M5
-bourgeon_eq M6 and M7         Fails: 8 of 174 trunk nets with 2.34 um below    015
-                              M6, at most 0.42 um a net
+bourgeon_eq M6 and M7         Passes: 165 trunk and 424 leaf nets, no trunk    020
+                              wire below M6
 =========== ================= ================================================ =====
 
 The clock figures of the sign-off command are listed in the table below for
@@ -309,16 +312,16 @@ worst at a register clock pin at TT.
 Level       Mean arrival            Skew      Port skew  Clock slew Run
             SS / TT / FF
 =========== ======================= ========= ========== ========== =====
-reader      223 / 152 / 116 ps      29.7 ps   16.2 ps    28.4 ps    015
-bourgeon_eq 354 / 253 / 204 ps      26.7 ps   15.7 ps    27.9 ps    015
+reader      223 / 152 / 117 ps      29.6 ps   17.0 ps    28.5 ps    020
+bourgeon_eq 371 / 265 / 214 ps      31.4 ps   16.0 ps    26.4 ps    020
 =========== ======================= ========= ========== ========== =====
 
-At the top ``clk_seq`` arrives at 122, 89 and 73 ps at SS, TT and FF, with a
-port skew of 1.0 ps at SS (run 015). The grade's clock transition limit of
-50 ps at SS is checked by the flat timing check over the 15,896 clock pins
+At the top ``clk_seq`` arrives at 115, 84 and 69 ps at SS, TT and FF, with a
+port skew of 3.0 ps at SS (run 020). The grade's clock transition limit of
+50 ps at SS is checked by the flat timing check over the 15,930 clock pins
 of the whole block, because the sign-off command's electrical check holds
-clock pins to the data limit (``signoff/pending``). The worst is 44.4 ps at
-``u_reader0_clock_drop/A`` (run 015).
+clock pins to the data limit (``signoff/pending``). The worst is 45.8 ps at
+``clkbuf_leaf_11__05023_/A`` (run 020).
 
 The chip sees the block's insertion delay as the clock-tree-path arcs of the
 graded views, which are listed in the table below at a clock slew of 20 ps.
@@ -329,9 +332,9 @@ maximum the larger of the rising and falling maximum arcs.
 Level       Clock      View slow     View typical  View fast     Run
                        min / max     min / max     min / max
 =========== ========== ============= ============= ============= =====
-reader      clk_core   157 / 274 ps  114 / 182 ps  86 / 141 ps   015
-bourgeon_eq clk_core   281 / 436 ps  210 / 299 ps  163 / 239 ps  015
-bourgeon_eq clk_seq    104 / 138 ps  79 / 99 ps    63 / 82 ps    015
+reader      clk_core   157 / 277 ps  113 / 182 ps  85 / 141 ps   020
+bourgeon_eq clk_core   278 / 436 ps  207 / 299 ps  161 / 239 ps  020
+bourgeon_eq clk_seq    94 / 125 ps   72 / 91 ps    57 / 77 ps    020
 =========== ========== ============= ============= ============= =====
 
 A view's minimum is taken over every clock pin of the level, the macros'
@@ -370,9 +373,9 @@ the budgets against a reference register of the routed clock tree, so they
 read without the sign-off command's port-reference procedures, and they source
 ``grade.tcl`` from their own folder. They are written in ps and fF, the
 units of the ASAP7 libraries. Read into the routed top of run 015 in place
-of the project's functional constraints, the delivered functional file gives
-the same paths and slacks at SS as the level report of section 11 (+61.8 ps
-setup and +17.5 ps hold).
+of the project's functional constraints, the delivered functional file gave
+the same paths and slacks at SS as that run's level report (+61.8 ps setup
+and +17.5 ps hold). That comparison was not repeated on run 020.
 
 ====== ======================================== ======================================
 Mode   Clocks                                   Other
@@ -435,14 +438,14 @@ in the table below, with the worse rail in the drop column.
 =========== ========= ========= ============ ============ ============== =====
 Level       Limit     Drop      VDD          VSS          Note           Run
 =========== ========= ========= ============ ============ ============== =====
-reader      0.8%      0.45%     0.32%        0.45%        Estimate       015
-bourgeon_eq 1.7%      1.53%     1.30%        1.53%        Estimate       015
+reader      0.8%      0.47%     0.32%        0.47%        Estimate       020
+bourgeon_eq 1.7%      1.53%     1.30%        1.53%        Estimate       020
 =========== ========= ========= ============ ============ ============== =====
 
 The drops are estimates, because the SRAM macros have typical-only views and
 are taken at the powers of the specification (2 mW for each 32x46, 3 mW for
 each 64x64 and 6 mW for each 64x256), not at figures of a characterized
-view. The two drops of run 015 add to 1.98%, within the 2.5% of a rail.
+view. The two drops of run 020 add to 2.00%, within the 2.5% of a rail.
 
 8. Monitor keep-out
 ===================
@@ -455,9 +458,9 @@ is listed in the table below.
 ================ ============================================ =====
 Item             Value                                        Run
 ================ ============================================ =====
-Lower left       x 2.160 um, y 160.623 um                     015
-Upper right      x 37.557 um, y 196.020 um                    015
-Side             35.397 um                                    015
+Lower left       x 2.160 um, y 160.623 um                     020
+Upper right      x 37.557 um, y 196.020 um                    020
+Side             35.397 um                                    020
 Blocked          Cells and signal routing on M1 to M7
 Passing over     The ``VDD`` and ``VSS`` mesh on M8 and M9
 ================ ============================================ =====
@@ -476,24 +479,24 @@ Scan is full. Every register is a scan register, swapped after the
 floorplan, and the chains are stitched by location after global placement,
 so the delivered netlists, not the RTL, hold the chains. The chains are
 listed in the table below, with their lengths in the scan-shift check of run
-015. That check traced and shifted every chain of the routed netlists, the
+020. That check traced and shifted every chain of the routed netlists, the
 four of the partition alone with all its 2,506 registers and all twenty of
 the top, and every bit came out as expected.
 
 ========== ========================= ============ ============== =====
 Chains     Through                   Clock        Registers      Run
 ========== ========================= ============ ============== =====
-4R to 4R+3 Reader R                  clk_core     627, 626, 627, 015
+4R to 4R+3 Reader R                  clk_core     627, 626, 627, 020
                                                   626
-16 to 18   The top's own registers   clk_core     1,134 each     015
-19         The top's own registers   clk_seq      280            015
+16 to 18   The top's own registers   clk_core     1,134 each     020
+19         The top's own registers   clk_seq      280            020
 ========== ========================= ============ ============== =====
 
 No chain crosses between clock domains, and none ends on a synchronizer's
 first stage. ``scan_en`` is on the test enable of every clock gate. In the
 shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Chains
 4R+1, 4R+3 and 16 to 19 deliver each bit at ``scan_out`` as it entered, and
-chains 4R and 4R+2 deliver it inverted (run 015). The inversion follows the
+chains 4R and 4R+2 deliver it inverted (run 020). The inversion follows the
 stitching and can change with each layout run.
 
 10. Resets
@@ -521,41 +524,41 @@ the command FIFO are out of reset, and no port accepts a transfer before.
 11. Timing at hand-off
 ======================
 
-The worst slacks of the delivered reports of run 015 are listed in the table
+The worst slacks of the delivered reports of run 020 are listed in the table
 below. The level reports time each level alone on its routed database and
 delivered parasitics, the top with the partition's ungraded views. The flat
 reports time both netlists together. Sign-off reads its own extraction, and
-its figures are given for comparison. Every report of run 015 meets its
+its figures are given for comparison. Every report of run 020 meets its
 targets, and the worst path of each group, mode and corner is kept in
-``runs/handoff_excerpts/015_timing.txt``.
+``runs/handoff_excerpts/020_timing.txt``.
 
 =================== ========= =========== =========== =========== =====
 Report              Mode      Setup SS    Hold SS     Hold FF     Run
 =================== ========= =========== =========== =========== =====
-reader, level       func      +23.8 ps    +31.6 ps    +11.0 ps    015
-reader, level       shift     +8,913 ps   +31.6 ps    +11.0 ps    015
-bourgeon_eq, level  func      +61.8 ps    +17.5 ps    +10.1 ps    015
-bourgeon_eq, level  shift     +402.1 ps   +17.5 ps    +10.1 ps    015
-Flat                func      +24.3 ps    +17.4 ps    +10.1 ps    015
-Flat                shift     +403.2 ps   +17.4 ps    +10.1 ps    015
-reader, sign-off    func      +31.4 ps    +30.9 ps    +10.7 ps    015
-reader, sign-off    shift     +8,920 ps   +30.9 ps    +10.7 ps    015
-bourgeon_eq,        func      +69.5 ps    +16.8 ps    +10.0 ps    015
+reader, level       func      +15.6 ps    +31.0 ps    +11.5 ps    020
+reader, level       shift     +8,905 ps   +31.0 ps    +11.5 ps    020
+bourgeon_eq, level  func      +64.1 ps    +26.5 ps    +9.4 ps     020
+bourgeon_eq, level  shift     +361.5 ps   +26.5 ps    +9.4 ps     020
+Flat                func      +16.4 ps    +26.5 ps    +9.4 ps     020
+Flat                shift     +362.6 ps   +26.5 ps    +9.4 ps     020
+reader, sign-off    func      +23.0 ps    +30.4 ps    +11.2 ps    020
+reader, sign-off    shift     +8,912 ps   +30.4 ps    +11.2 ps    020
+bourgeon_eq,        func      +73.7 ps    +25.6 ps    +9.6 ps     020
 sign-off
-bourgeon_eq,        shift     +410.0 ps   +16.8 ps    +10.0 ps    015
+bourgeon_eq,        shift     +367.0 ps   +25.6 ps    +9.6 ps     020
 sign-off
 =================== ========= =========== =========== =========== =====
 
 The top's worst setup in shift mode is a bounded crossing path (``path
-delay`` group, ``u_response_fifo`` to ``u_responder``), with 402.1 ps of
+delay`` group, ``u_response_fifo`` to ``u_responder``), with 361.5 ps of
 slack against its 1,111 ps bound. The top's level timing reads the
 partition's ungraded views, whose setup and hold checks carry no derate, so
 at the partition's pins it is optimistic by the derate of the partition's
-own delay. At ``adc_valid`` that is up to 32.0 ps on setup and 35.6 ps on
+own delay. At ``adc_valid`` that is up to 32.5 ps on setup and 35.0 ps on
 hold at SS (the ungraded against the graded slow view, the larger of the
-rising and falling arcs, run 015). The flat reports therefore bound the
+rising and falling arcs, run 020). The flat reports therefore bound the
 paths across the boundary. Across the boundary of each partition the flat
-reports of run 015 leave at least 184.4 ps of setup slack at SS and 19.3 ps
+reports of run 020 leave at least 193.7 ps of setup slack at SS and 21.7 ps
 of hold slack at FF.
 
 12. Estimates
@@ -569,13 +572,13 @@ estimates:
   aging factor at SS;
 - the graded views' arcs that pass through a macro (none of the four
   checked arcs does);
-- the static IR drops of section 7 (0.45% in the partition and 1.53% in the
-  top, run 015), taken at the specification's macro powers;
+- the static IR drops of section 7 (0.47% in the partition and 1.53% in the
+  top, run 020), taken at the specification's macro powers;
 - the clock-tree-path minimum of each view in section 4, which includes the
   macros' clock pins.
 
-The worst path of every group, mode and corner of the reports of run 015,
-as listed in ``runs/handoff_excerpts/015_timing.txt``, starts and ends at
-registers or ports, and so do the sign-off command's worst paths of run
-015. The worst slacks of section 11 therefore do not rest on the macro
+The worst path of every group, mode and corner of the reports of run 020,
+as listed in ``runs/handoff_excerpts/020_timing.txt``, starts and ends at
+registers or ports, and so does the worst path of each of the sign-off
+command's setup and hold reports of run 020. The worst slacks of section 11 therefore do not rest on the macro
 views, though paths through the macros with more slack do.

@@ -43,6 +43,8 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +65.3 ps  0     +7.9 ps  1         0     70,150
 019  both         make signoff, clean  +23.0 ps  0     +11.2 ps 9         0     7,957      019_clean_make_signoff
                                        +73.7 ps  0     +9.6 ps  1         0     70,150
+020  both         make signoff, clean  +23.0 ps  0     +11.2 ps 9         0     7,957      020_clean_make_signoff
+                                       +73.7 ps  0     +9.6 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 Overflow is the global route's after repair; the one track of runs 004 and

@@ -14,11 +14,11 @@ hardened reader partitions and a top, with 14 SRAM macros.
 
 ## Status
 
-Both levels pass the sign-off command on the layouts of run 019
-(`SIGNOFF PASS reader` and, with its figures recorded,
-`SIGNOFF PASS bourgeon_eq`), with the aging derates and transition limits
-in force. The design is **not signed off**: one of the project's own
-checks fails, and `make signoff` therefore ends with an error.
+`make signoff` from a clean clone of commit 071dca8 (run 020) gives
+`SIGNOFF PASS reader` and `SIGNOFF PASS bourgeon_eq`, with the aging
+derates and transition limits in force, and every project check but one
+passes. The design is **not signed off**: that one check fails, and
+`make signoff` therefore ends with an error.
 
 - The partition's utilization is 47.5% routed against 52%. The outline
   stays as frozen, and run 012 removed about 6,900 buffers that the flow
@@ -88,8 +88,9 @@ and fast with the grade applied, the routed and the LVS netlists, SPEF, SDC
 by mode with the grade script, timing reports of each level and flat
 across the hierarchy, and the clock-layer report in full. What each view
 holds and how a chip team uses it is in
-[doc/integration.rst](doc/integration.rst); short excerpts of run 015's
-views are in `runs/handoff_excerpts/`.
+[doc/integration.rst](doc/integration.rst), with the figures of run 020;
+short excerpts of run 020's views, and of run 015's for release 1.0, are in
+`runs/handoff_excerpts/`.
 
 ## Documents
 
