@@ -108,6 +108,15 @@ proc low_stretches {net} {
     }
     return $stretches
 }
+proc low_trunk_nets {} {
+    set low_nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![clock_trunk_net $net]} { continue }
+        set stretches [low_stretches $net]
+        if {[llength $stretches] > 0} { dict set low_nets [$net getName] $stretches }
+    }
+    return $low_nets
+}
 proc landing_stretch {layer along_x from to x0 y0 x1 y1 box} {
     if {$along_x} { return [list $layer $from $y0 $to $y1 $box] }
     return [list $layer $x0 $from $x1 $to $box]
@@ -168,12 +177,7 @@ set blocks {}
 set first_count 0
 set ::row_pins {}
 for {set pass 1} {$pass <= 4} {incr pass} {
-    set low_nets [dict create]
-    foreach net [$block getNets] {
-        if {![clock_trunk_net $net]} { continue }
-        set stretches [low_stretches $net]
-        if {[llength $stretches] > 0} { dict set low_nets [$net getName] $stretches }
-    }
+    set low_nets [low_trunk_nets]
     if {$pass == 1} { set first_count [dict size $low_nets] }
     puts "Clock trunk landings, pass $pass: [dict size $low_nets] trunk nets with wire below their layers"
     if {[dict size $low_nets] == 0} { break }
@@ -212,6 +216,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     detailed_route {*}$route_args
 }
+
 # ----------------------------------------------------------------------------
 # Tracks cleared over the pins still left
 # ----------------------------------------------------------------------------
@@ -330,12 +335,7 @@ if {[dict size $low_nets] > 0} {
         odb::dbObstruction_destroy $obstruction
     }
 
-    set low_nets [dict create]
-    foreach net [$block getNets] {
-        if {![clock_trunk_net $net]} { continue }
-        set stretches [low_stretches $net]
-        if {[llength $stretches] > 0} { dict set low_nets [$net getName] $stretches }
-    }
+    set low_nets [low_trunk_nets]
 }
 
 foreach obstruction $blocks {
