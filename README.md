@@ -54,7 +54,9 @@ commit bf37871 with `make signoff`; the sign-off command then recorded the
 top's figures (its cell area had fallen 4.3% below run 015's record), and
 run 020 repeated `make signoff` from a clean clone with that record. The
 project's own checks ran on the same layouts, which were bit-identical in
-a second build. Figures that involve the SRAM macros rest on their
+a second build. The later commits change documents and merge two copies of
+one loop of the landing step, after which both levels gave bit-identical
+routed DEFs. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
