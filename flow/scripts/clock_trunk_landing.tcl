@@ -227,15 +227,29 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # routed again round it first. The trunk net is then routed with the two
 # layers below the trunk blocked in a ring round the outline, so that it
 # lands in the tracks that they left.
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}]
+}
 proc pin_in {net boxes} {
     foreach iterm [$net getITerms] {
         set cell [[$iterm getInst] getBBox]
+        set cell [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
         foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {[$cell xMin] < $bx1 && [$cell xMax] > $bx0 && [$cell yMin] < $by1 && [$cell yMax] > $by0} { return 1 }
+            if {[boxes_overlap $cell $box]} { return 1 }
         }
     }
     return 0
+}
+proc route_again {names route_args} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
 }
 proc nets_over {boxes levels skip} {
     set found {}
@@ -252,9 +266,9 @@ proc nets_over {boxes levels skip} {
             while {[$paths getNextShape $step]} {
                 set shape [$step cget -shape]
                 if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] ni $levels} { continue }
+                set area [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 foreach box $boxes {
-                    lassign $box bx0 by0 bx1 by1
-                    if {[$shape xMin] < $bx1 && [$shape xMax] > $bx0 && [$shape yMin] < $by1 && [$shape yMax] > $by0} {
+                    if {[boxes_overlap $area $box]} {
                         set hit 1
                         break
                     }
@@ -290,12 +304,7 @@ if {[dict size $low_nets] > 0} {
             lappend clearing [odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $level] {*}$box]
         }
     }
-    global_route -start_incremental
-    foreach name [concat $crossing [dict keys $low_nets]] {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    global_route -end_incremental
-    detailed_route {*}$route_args
+    route_again [concat $crossing [dict keys $low_nets]] $route_args
     foreach obstruction $clearing {
         odb::dbObstruction_destroy $obstruction
     }
@@ -311,12 +320,9 @@ if {[dict size $low_nets] > 0} {
                                [list $bx1 [expr {$by0 - $ring}] [expr {$bx1 + $ring}] [expr {$by1 + $ring}]] \
                                [list $bx0 [expr {$by0 - $ring}] $bx1 $by0] \
                                [list $bx0 $by1 $bx1 [expr {$by1 + $ring}]]] {
-                lassign $side sx0 sy0 sx1 sy1
                 set apart 1
                 foreach other $own {
-                    if {$other eq $box} { continue }
-                    lassign $other ox0 oy0 ox1 oy1
-                    if {$ox0 < $sx1 && $ox1 > $sx0 && $oy0 < $sy1 && $oy1 > $sy0} { set apart 0 }
+                    if {$other ne $box && [boxes_overlap $other $side]} { set apart 0 }
                 }
                 if {!$apart} { continue }
                 foreach level [list [expr {$trunk_low - 1}] [expr {$trunk_low - 2}]] {
@@ -325,12 +331,7 @@ if {[dict size $low_nets] > 0} {
             }
         }
     }
-    global_route -start_incremental
-    foreach name [dict keys $low_nets] {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    global_route -end_incremental
-    detailed_route {*}$route_args
+    route_again [dict keys $low_nets] $route_args
     foreach obstruction $rings {
         odb::dbObstruction_destroy $obstruction
     }
