@@ -54,9 +54,9 @@ commit bf37871 with `make signoff`; the sign-off command then recorded the
 top's figures (its cell area had fallen 4.3% below run 015's record), and
 run 020 repeated `make signoff` from a clean clone with that record. The
 project's own checks ran on the same layouts, which were bit-identical in
-a second build. The later commits change documents and merge two copies of
-one loop of the landing step, after which both levels gave bit-identical
-routed DEFs. Figures that involve the SRAM macros rest on their
+a second build. The later commits change documents and merge repeated code of
+the landing step into procedures, after which both levels gave routed
+DEFs, netlists and SPEF equal to run 020's. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
