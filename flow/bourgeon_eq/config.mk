@@ -130,14 +130,17 @@ export POST_CTS_TCL           = $(SCRIPT_DIR)/top_clock_trunk.tcl
 export CTS_CLUSTER_DIAMETER   = 20
 
 # The partitions leave the built tree for an H of placed buffers, whose bar
-# stands 30 um above them, under the keep-out. The register tree is then
-# delayed to the partitions' own registers, 219.6 ps from the partition's
-# clock pin in its sign-off run; one BUFx4 step there is about 30 ps.
+# stands 30 um above them, under the keep-out, so that each drop to a
+# partition's clock pin keeps its length whatever the partition's height.
+# The register tree is then delayed to the partitions' own registers,
+# 220.2 ps from the partition's clock pin at SS in the routed partition of
+# run 021 (219.6 ps in the sign-off run of the frozen outline); one BUFx4
+# step there is about 30 ps.
 export TOP_CLOCK_BAR          = 30
 export TOP_CLOCK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 export TOP_BALANCE_STEP       = 30
-export PARTITION_CLOCK_LATENCY = 219.6
+export PARTITION_CLOCK_LATENCY = 220.2
 
 # Hold repair keeps 5 ps beyond the 8 ps of uncertainty; the scan shift
 # paths take most of the hold buffers

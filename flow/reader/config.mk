@@ -62,24 +62,29 @@ export GDS_ALLOW_EMPTY        = fake.*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size is derived from the netlist by the floorplan hook. Growth is
-# the cell area that the clock tree and repair add, in percent: from the
-# scan netlist to routing (FLOORPLAN_GROWTH), and from placement to routing
+# The core is sized from the netlist by the floorplan hook. Growth is the
+# cell area that the clock tree and repair add, in percent: from the scan
+# netlist to routing (FLOORPLAN_GROWTH), and from placement to routing
 # (ROUTED_GROWTH, with which the floorplan check projects a placed layout).
-# The routed run at 68.3 x 114.5 um had 3,411 um2 of cells against 2,703 of
-# scan netlist (2,513 synthesized and 190 of scan swap), 26% more, and
-# 3,224 placed, 6% below the routed figure; at 78.5 x 95.0 um, 3,398 routed
-# and 3,233 placed (26% and 5%), with seven taps.
-# The height rounds up to whole macro steps of 2.16 um, so an aspect of
-# 1.20 lands on 44 steps (95.04 um) and, with six taps, 75.8 um of width.
+# The flow of run 010 grew the scan netlist by 26%; the flow of runs 012 to
+# 020 places about 6,900 fewer buffers: run 020 routed 2,952.0 um2 of
+# cells against 2,600.2 um2 of scan netlist (2,417.5 synthesized and 182.7
+# of scan swap), 13.5% more, and placed 5.1% below its routed area; run
+# 015, with the same netlist, routed 2,944.7 um2 (13.2%).
+# The width stays that of the freeze, 75.762 um: the north edge keeps its
+# room for the 414 pins and the top its partition pitch and channels. The
+# height is the nearest whole number of macro steps of 2.16 um: 40 steps
+# (86.40 um) for a sized height of 87.2 um.
 export PRE_FLOORPLAN_TCL      = $(SCRIPT_DIR)/reader_floorplan.tcl
 
-# Core fixed at RTL freeze (die 80.082 x 99.360 um with the margins)
-export FLOORPLAN_CORE         = 75.762 95.040
+# Core fixed for the top's floorplan (die 80.082 x 90.720 um with the
+# margins); it replaced the freeze's 75.762 x 95.040 um core, which the
+# flow of run 012 filled to 47.5% only (specification, section 13.2)
+export FLOORPLAN_CORE         = 75.762 86.400
+export FLOORPLAN_CORE_WIDTH   = 75.762
 export FLOORPLAN_UTILIZATION  = 52
-export FLOORPLAN_GROWTH       = 26
+export FLOORPLAN_GROWTH       = 14
 export ROUTED_GROWTH          = 6
-export FLOORPLAN_ASPECT       = 1.20
 export FLOORPLAN_MARGIN       = 2.16
 export TAP_DISTANCE           = 25
 

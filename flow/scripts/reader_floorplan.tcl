@@ -4,11 +4,13 @@
 # ============================================================================
 
 # Sourced ahead of the floorplan: it sets DIE_AREA and CORE_AREA, which the
-# stock step then applies. Until RTL freeze the core was sized here from the
-# netlist: the synthesized cells after the scan swap and after the growth of
-# the clock tree and repair, the taps and the macros, at the routed
-# utilization of FLOORPLAN_UTILIZATION. Since the freeze the core is
-# FLOORPLAN_CORE, and the sizing only reports the utilization to expect.
+# stock step then applies. The core is sized here from the netlist: the
+# synthesized cells after the scan swap and after the growth of the clock
+# tree and repair, the taps and the macros, at the routed utilization of
+# FLOORPLAN_UTILIZATION, at the width of FLOORPLAN_CORE_WIDTH. The outline
+# itself is FLOORPLAN_CORE, fixed so that the top's floorplan does not move
+# with each netlist, and the sizing reports the core that the netlist asks
+# for and the utilization to expect in the fixed one.
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
@@ -52,7 +54,7 @@ foreach inst [$block getInsts] {
 
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set growth      [expr {$::env(FLOORPLAN_GROWTH) / 100.0}]
-set aspect      $::env(FLOORPLAN_ASPECT)
+set sized_w     $::env(FLOORPLAN_CORE_WIDTH)
 set margin      $::env(FLOORPLAN_MARGIN)
 set tap_pitch   $::env(TAP_DISTANCE)
 set tap_master  [$db findMaster $::env(TAP_CELL_NAME)]
@@ -61,28 +63,29 @@ set tap_area    [master_area $tap_master $dbu]
 # Placed cells at routing
 set grown_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
 
-# Taps depend on the width: an end cap at each row end, and in every
+# Taps depend on the height: an end cap at each row end, and in every
 # second row one tap each TAP_DISTANCE from the row start (one tap serves
 # the wells of two rows), so a few rounds settle the size
+set taps_per_row [expr {2.0 + floor($sized_w / $tap_pitch) / 2.0}]
 set core_area [expr {($grown_area + $macro_area) / $utilization}]
 for {set round 0} {$round < 6} {incr round} {
-    set core_w   [expr {sqrt($core_area / $aspect)}]
-    set core_h   [expr {$core_w * $aspect}]
-    set taps     [expr {($core_h / $row_h) * (2.0 + floor($core_w / $tap_pitch) / 2.0)}]
-    set tap_sum  [expr {$taps * $tap_area}]
+    set core_h   [expr {$core_area / $sized_w}]
+    set tap_sum  [expr {($core_h / $row_h) * $taps_per_row * $tap_area}]
     set core_area [expr {($grown_area + $macro_area + $tap_sum) / $utilization}]
 }
 
-# The sized core for the report; the height is a whole number of macro
-# steps (eight rows, on the M4 track pitch too), so that a macro against the
-# north edge has its pins on tracks and stays within a row of the edge
+# The sized core for the report; the height is the nearest whole number of
+# macro steps (eight rows, on the M4 track pitch too), so that a macro
+# against the north edge has its pins on tracks and stays within a row of
+# the edge
 set macro_step 2.16
-set sized_h [expr {ceil(sqrt($core_area * $aspect) / $macro_step) * $macro_step}]
-set sized_w [expr {ceil($core_area / $sized_h / $site_w) * $site_w}]
+set sized_h [expr {round($core_area / $sized_w / $macro_step) * $macro_step}]
 
-# Frozen core; a netlist that outgrows it fails the floorplan check's
+# Fixed core; a netlist that outgrows it fails the floorplan check's
 # utilization window rather than moving the outline
 lassign $::env(FLOORPLAN_CORE) core_w core_h
+set taps    [expr {($core_h / $row_h) * $taps_per_row}]
+set tap_sum [expr {$taps * $tap_area}]
 set die_w  [expr {$core_w + 2 * $margin}]
 set die_h  [expr {$core_h + 2 * $margin}]
 set routed [expr {100.0 * ($grown_area + $macro_area + $tap_sum) / ($core_w * $core_h)}]
@@ -104,6 +107,6 @@ puts [format "  %-34s %10.1f um2 (%.0f%%)" "clock tree and repair growth" \
 puts [format "  %-34s %10.1f um2 (%.0f cells)" "taps and end caps" $tap_sum $taps]
 puts [format "  %-34s %10.1f um2" "macros" $macro_area]
 puts [format "  %-34s %10.3f x %.3f um" "core sized from the netlist" $sized_w $sized_h]
-puts [format "  %-34s %10.3f x %.3f um" "core, frozen" $core_w $core_h]
+puts [format "  %-34s %10.3f x %.3f um" "core, fixed" $core_w $core_h]
 puts [format "  %-34s %10.3f x %.3f um" "die" $die_w $die_h]
 puts [format "  %-34s %10.2f %%" "expected routed utilization" $routed]

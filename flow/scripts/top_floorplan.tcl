@@ -9,13 +9,15 @@
 # its hold buffers, and a north edge that a table macro meets within a row
 # while its origin stays on the eight-row step.
 #
-# With the hardened partition of 80.082 x 99.360 um:
+# With the hardened partition of 80.082 x 90.720 um:
 #   pitch      floor((80.082 + 10) / 0.432) * 0.432 = 89.856, channel 9.774
 #   core width 3 * 89.856 + 80.082                  = 349.650, die 353.970
 #   height     353.970 / 1.8 - 2 * 2.16              = 192.330, 192.510 on
 #              rows; raised to 193.860, where less 46.8 of table leaves
-#              147.060, 0.180 above the step (die 198.180, 1.786:1)
-#   band       193.860 - 2.160 port rows - 99.360    = 92.340
+#              147.060, 0.180 above the step (die 198.180, 1.786:1); the
+#              least height, 2.160 + 90.720 + 46.800 + 5.400 = 145.080,
+#              lies below it
+#   band       193.860 - 2.160 port rows - 90.720    = 100.980
 #   keep-out   353.970 / 10                          = 35.397 square
 #   tables     origins 149.040 high (2.160 + 68 * 2.16), A at 138.834
 #              against reader 1's east end, B at 250.182 over the channel
