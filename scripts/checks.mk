@@ -93,6 +93,20 @@ flat-timing-bad:
 	    FLAT_WORK=$(FLAT_BAD_DIR) $(FLAT_READER_INPUTS) FLAT_SDC=$(FLAT_BAD_DIR)/reader.func.sdc \
 	    sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/func.slow.log)
 
+# Bad input for the interface items: the top's functional constraints with
+# the core clock at 400 ps, shorter than every path of the error broadcast
+# and the branch sums, each of which must then fail at setup
+.PHONY: flat-timing-interfaces-bad
+flat-timing-interfaces-bad:
+	@mkdir -p $(FLAT_BAD_DIR)/top
+	sed 's/^set core_period .*/set core_period      400/' constraints/bourgeon_eq.func.sdc > $(FLAT_BAD_DIR)/top/bourgeon_eq.func.sdc
+	@$(call expect_failure,$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(FLAT_BAD_DIR)/top \
+	    $(FLAT_TOP_INPUTS) FLAT_SDC=$(FLAT_BAD_DIR)/top/bourgeon_eq.func.sdc \
+	    sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/top/func.slow.log)
+	@failed=$$(grep -cE '^FAIL  u_reader[0-3] (error broadcast|branch sums) setup' $(FLAT_BAD_DIR)/top/func.slow.log); \
+	[ "$$failed" -eq 8 ] || { echo "only $$failed of 8 interface setup items failed"; exit 1; }; \
+	echo "All 8 interface setup items failed as they must"
+
 # ----------------------------------------------------------------------------
 # Clock trunk and leaf layers
 # ----------------------------------------------------------------------------
@@ -257,10 +271,32 @@ floorplan-bad: $(call results_of,reader)/3_place.def
 	    CHECK_PENDING=signoff/pending FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl,$(FLOORPLAN_BAD_DIR)/reader.log)
 
+# The floorplan and scan targets of each routed level: at the partition the
+# routed utilization against 52 +- 2 in place of the placed projection, and
+# the macros, pins and chains of both levels as routed. Sign-off reads no
+# open items, so every item counts.
+.PHONY: floorplan-routed floorplan-routed-reader floorplan-routed-top
+floorplan-routed: floorplan-routed-reader floorplan-routed-top
+
+floorplan-routed-reader: $(READER_FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) CHECK_DEF=$< CHECK_LIMITS=signoff/reader.limits.toml \
+	CHECK_PENDING= FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan/reader_routed.log 2>&1; \
+	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/reader_routed.log); exit $$status
+
+floorplan-routed-top: $(TOP_FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) CHECK_DEF=$< \
+	CHECK_LIMITS=signoff/bourgeon_eq.limits.toml CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) \
+	CHECK_PENDING= FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log 2>&1; \
+	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log); exit $$status
+
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 # The channel width between partitions is held by the floorplan check
-checks: flat-timing clock-layers slvt-share scan-shift bourgeon_eq-check
-checks-bad: flat-timing-bad clock-layers-bad slvt-share-bad scan-shift-bad floorplan-bad
+checks: flat-timing clock-layers slvt-share scan-shift bourgeon_eq-check floorplan-routed
+checks-bad: flat-timing-bad flat-timing-interfaces-bad clock-layers-bad slvt-share-bad scan-shift-bad floorplan-bad

@@ -289,6 +289,42 @@ foreach instance $instances {
     }
 }
 
+# The top's two interfaces with each partition: the error broadcast into it
+# (error_data, error_valid) and its branch sums out to the summer
+# (branch_data, branch_valid), each judged by its own worst paths
+set interfaces [list "error broadcast" {error_data* error_valid} "branch sums" {branch_data* branch_valid}]
+foreach instance $instances {
+    foreach {label ports} $interfaces {
+        set pins {}
+        foreach port $ports { lappend pins {*}[get_pins -quiet $instance/$port] }
+        foreach side {max min} check {setup hold} {
+            set item "$instance $label $check"
+            if {[llength $pins] == 0} {
+                report FAIL $item "no pins $ports"
+                continue
+            }
+            if {[catch {set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 3 \
+                                      -endpoint_path_count 1 -sort_by_slack]} message]} {
+                report FAIL $item $message
+                continue
+            }
+            if {[llength $ends] == 0} {
+                report FAIL $item "no constrained path found"
+                continue
+            }
+            set worst [get_property [lindex $ends 0] slack]
+            verdict [expr {$worst >= 0}] $item [format "%s %s -> %s" [slack_text $worst] \
+                [get_full_name [get_property [lindex $ends 0] startpoint]] \
+                [get_full_name [get_property [lindex $ends 0] endpoint]]]
+            puts $paths_out "\n$instance, $label, $check, worst [llength $ends]"
+            foreach path_end $ends {
+                puts $paths_out [format "  %10s  %s -> %s" [slack_text [get_property $path_end slack]] \
+                    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+            }
+        }
+    }
+}
+
 # Full report of the worst crossing path each way at each instance
 foreach instance $instances {
     foreach side {max min} {
