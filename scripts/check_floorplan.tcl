@@ -371,7 +371,8 @@ proc pin_verdict {item rules} {
 # ----------------------------------------------------------------------------
 
 proc is_flop {inst} { return [regexp {^SDF} [[$inst getMaster] getName]] }
-proc passes_through {inst} { return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] }
+# Clock inverters (CKINV) stand in the built tree in pairs
+proc passes_through {inst} { return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] }
 proc other_iterm {inst input} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} { continue }
@@ -381,10 +382,11 @@ proc other_iterm {inst input} {
 }
 
 # The next flop's SI, or the scan output port, on a net and the buffers it
-# drives
+# drives; after routing, a long net to a scan output takes a string of slew
+# buffers (eight from the last flop of chain 17 of the top in run 021)
 proc next_link {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
         set further {}
         foreach net $frontier {
             foreach bterm [$net getBTerms] {
@@ -648,6 +650,29 @@ if {$keepout eq ""} {
         if {$x1 > $kx0 + 1e-3 && $x0 < $kx1 - 1e-3 && $y1 > $ky0 + 1e-3 && $y0 < $ky1 - 1e-3} { incr inside }
     }
     verdict [expr {$inside == 0}] "no cell in the keep-out" $inside
+    if {$routed} {
+        # Signal wires on M1 to M7 that reach into the keep-out
+        set crossing {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+            $paths begin [$net getWire]
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $step]} {
+                    set shape [$step cget -shape]
+                    if {[$shape isVia]} { continue }
+                    if {![regexp {^M[1-7]$} [[$shape getTechLayer] getName]]} { continue }
+                    lassign [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] x0 y0 x1 y1
+                    if {$x1 > $kx0 + 1e-3 && $x0 < $kx1 - 1e-3 && $y1 > $ky0 + 1e-3 && $y0 < $ky1 - 1e-3} {
+                        lappend crossing [$net getName]
+                        break
+                    }
+                }
+            }
+        }
+        set crossing [lsort -unique $crossing]
+        verdict [expr {[llength $crossing] == 0}] "no signal wire in the keep-out" \
+            "[llength $crossing] nets [lrange $crossing 0 3]"
+    }
 }
 
 puts "Table macros"

@@ -278,14 +278,26 @@ floorplan-bad: $(call results_of,reader)/3_place.def
 .PHONY: floorplan-routed floorplan-routed-reader floorplan-routed-top
 floorplan-routed: floorplan-routed-reader floorplan-routed-top
 
-floorplan-routed-reader: $(READER_FINAL_DEF)
+# The stock flow's final DEF leaves out the routing obstructions, the
+# keep-out's among them, so the check reads a DEF of the final database
+ROUTED_CHECK_DEF = $(CHECKS_DIR)/floorplan/$(1)_final.def
+$(call ROUTED_CHECK_DEF,reader): $(CHECK_READER)/6_final.odb
+	@mkdir -p $(@D)
+	STAGE_DB=$< DEF_OUT=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl > $@.log 2>&1 \
+	    || { tail -n 5 $@.log; exit 1; }
+$(call ROUTED_CHECK_DEF,bourgeon_eq): $(CHECK_TOP)/6_final.odb
+	@mkdir -p $(@D)
+	STAGE_DB=$< DEF_OUT=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl > $@.log 2>&1 \
+	    || { tail -n 5 $@.log; exit 1; }
+
+floorplan-routed-reader: $(call ROUTED_CHECK_DEF,reader)
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) CHECK_DEF=$< CHECK_LIMITS=signoff/reader.limits.toml \
 	CHECK_PENDING= FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan/reader_routed.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/reader_routed.log); exit $$status
 
-floorplan-routed-top: $(TOP_FINAL_DEF)
+floorplan-routed-top: $(call ROUTED_CHECK_DEF,bourgeon_eq)
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) CHECK_DEF=$< \
 	CHECK_LIMITS=signoff/bourgeon_eq.limits.toml CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) \
@@ -293,10 +305,23 @@ floorplan-routed-top: $(TOP_FINAL_DEF)
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log); exit $$status
 
+# Bad input: the routed top with one M4 wire planted inside the keep-out,
+# 10 um east and 10 um north of its lower left corner
+.PHONY: floorplan-routed-bad
+floorplan-routed-bad: $(call ROUTED_CHECK_DEF,bourgeon_eq)
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	python3 scripts/plant_keepout_wire.py --def $< --out $(FLOORPLAN_BAD_DIR)/bourgeon_eq.def --x 12160 --y 170623
+	@$(call expect_failure,CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) \
+	    CHECK_DEF=$(FLOORPLAN_BAD_DIR)/bourgeon_eq.def CHECK_LIMITS=signoff/bourgeon_eq.limits.toml \
+	    CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) CHECK_PENDING= FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl,$(FLOORPLAN_BAD_DIR)/bourgeon_eq.log)
+	@grep -q '^FAIL  no signal wire in the keep-out' $(FLOORPLAN_BAD_DIR)/bourgeon_eq.log \
+	    && echo "The planted wire failed the keep-out item"
+
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 # The channel width between partitions is held by the floorplan check
 checks: flat-timing clock-layers slvt-share scan-shift bourgeon_eq-check floorplan-routed
-checks-bad: flat-timing-bad flat-timing-interfaces-bad clock-layers-bad slvt-share-bad scan-shift-bad floorplan-bad
+checks-bad: flat-timing-bad flat-timing-interfaces-bad clock-layers-bad slvt-share-bad scan-shift-bad floorplan-bad floorplan-routed-bad
