@@ -1016,8 +1016,9 @@ run 010 placed 135,905 cells and run 019 places 107,403 (4 x 21,412 +
 27,000 and the top 28% above its 17,000. Most of the top's excess is timing buffers on
 nets of high fanout (resets and selects of about 100 loads take up to 18
 buffers each) and hold buffers on the paths from the partitions' outputs
-to the top's capture registers. The partition's outline stays as frozen,
-so its utilization falls from 51.9% to 47.5% (an open item).
+to the top's capture registers. In the frozen outline the partition's
+utilization fell from 51.9% to 47.5%, and section 13.2 gives the partition
+the outline that this flow fills to 52%.
 
 12. Floorplan
 =============
@@ -1026,15 +1027,56 @@ so its utilization falls from 51.9% to 47.5% (an open item).
 --------------
 
 The partition is sized from its routed cell area so that cells, taps and
-macros fill 52% of the core. The first routed run gave 3,411 um2 of cells
-against 2,703 um2 of scan netlist, a growth of 26% for the clock tree and
-repair, which the floorplan applies to every netlist. With six taps the
-synthesized cells take 2,412.9 um2 and the scan swap adds 182.3 um2 (2,501
-flops), so with 674.8 um2 of growth, 438.4 um2 of macros and 35.1 um2 of
-taps the core needs about 7,200 um2. It is made wide and low, 75.8 by
-95.0 um, so that the top's band is tall enough at about 1.8 to 1 and the
-north edge has room for the partition's 414 pins there. The die adds a
-margin of 2.16 um a side, 80.1 by 99.4 um.
+macros fill 52% of the core. The frozen outline (section 13) was sized with
+the growth of the first routed runs, 26% from the scan netlist to routing
+(3,411 um2 of cells against 2,703 um2). The flow of runs 012 to 020 places
+about 6,900 fewer buffers (section 11.4): run 020 routed 2,952.0 um2 of
+cells against 2,600.2 um2 of scan netlist, 13.5% more, and run 015, with
+the same netlist, 2,944.7 um2 (13.2%), so that the frozen core of 7,200.4
+um2 was filled to 47.5%. The floorplan hook now applies a growth of 14% to
+the netlist: the synthesized cells take 2,417.5 um2 and the scan swap adds
+182.7 um2 (2,506 flops), so with 364.0 um2 of growth, 438.4 um2 of macros
+and 32.7 um2 of taps (1,120 cells) the core needs 6,606 um2.
+
+The width stays that of the freeze, 75.762 um, and the core is lowered to
+the nearest whole number of macro steps of 2.16 um, 40 steps or 86.40 um
+for a sized height of 87.2 um: a core of 6,545.8 um2, 52.5% by the sizing.
+The die adds a margin of 2.16 um a side, 80.082 by 90.720 um (7,265.0 um2,
+under the goal of 7,957 um2). The other shape that the data flow allows
+keeps the height of 95.04 um and narrows the core to 69.228 um, packing the
+four partitions 26 um further west. Both were taken through placement and
+global route of the partition in run 021, and the table below compares
+them.
+
+=================================== ===================== =====================
+Figure (run 021)                    75.762 x 86.400 um    69.228 x 95.040 um
+=================================== ===================== =====================
+North-edge pins                     414 in 80.08 um,      414 in 73.55 um,
+                                    0.190 um mean pitch   0.174 um mean pitch
+Logic width between the macro       61.3 um               54.8 um
+columns
+Placed utilization (projected)      50.14% (52.71%)       49.85% (52.41%)
+Overflow after global route         0                     0
+Setup at SS after global route      +28.0 ps              +14.2 ps
+(the flow's own estimate)
+=================================== ===================== =====================
+
+The wide core is chosen. Its north edge keeps the pin pitch of the freeze,
+where the narrow one is 9% denser, and its macro stack fits with room to
+spare: the two elastic-buffer macros (34.56 um with their steps) stand in
+the west column and the delay-line macro (28.0 um) in the east one, with
+the whole width of logic between them, which the narrow core cuts by 6.5 um
+and which showed in its setup after global route. At the top the wide core
+keeps every x coordinate of the frozen floorplan (partition pitch, channels,
+the clock drivers over the partitions' clock pins, the M7 straps and the
+south port places), so the error broadcast and the branch sums run as they
+did in run 020, only 8.64 um lower, and the top's band gains that height.
+The narrow core would shorten the span of the partitions' north edges by
+26 um and free a strip of that width on the east side, toward the detector
+pins; but the top's own cells fill only 5.9% of the free band (the top's
+floorplan report in run 021), so room there is not short, and the shorter
+span would save at most 13 um on the broadcast to reader 0 or 3 while it
+moves every partition and its wiring.
 
 The data flow north sets the places, as the table below lists.
 
@@ -1061,8 +1103,25 @@ raised by 1.35 um, so that a table macro's north edge lies within a row of
 the core's edge while its origin stays on the 2.16 um step, which gives a
 die of 354.0 by 198.2 um (1.786 to 1). Under the partitions a strip of
 eight rows (2.16 um) holds the buffers of the south ports, and above them
-the logic band is 92.3 um high, more than the 46.8 um of a table macro and
-its hold-buffer rows. The places in the top are listed in the table below.
+the logic band is 100.98 um high, more than the 46.8 um of a table macro and
+its hold-buffer rows. The top's outline stays as frozen when the partition
+is lowered (section 13.2), since its height follows from the aspect and
+not from the partition; the band gains the 8.64 um that the partition
+gives up.
+
+With the lowered partition, every place of the top that follows from the
+partitions' x positions stays: the pitch of 89.856 um, the channels of 9.774
+um, the south port strip, the ADC and scan pins under each partition, the
+H's drivers over the partitions' clock pins and the M7 straps over the
+whole core. What follows from the partitions' north edge moved down with
+it: the band's floor and its rows from 103.68 to 95.04 um, the H's bar,
+which stays 30 um above the partitions so that each drop to a clock pin
+keeps its length (root at 125.0 um), and the lower end of the west-edge
+scan pins and the east-edge detector pins, which take the whole height of
+the band. The monitor keep-out and the table macros stay against the north
+edge, in the places of the table below, so the keep-out now leaves 65.6 um
+of band under it (56.9 um before) for the error broadcast and the branch
+sums to pass round it on their way between reader 0 and the summer. The places in the top are listed in the table below.
 
 =========================== ===================================================
 Object                      Place
@@ -1084,8 +1143,9 @@ clk_core and rst_core_n     North edge, centre
 Scan pins                   South beside each partition for its chains; the
                             top's chains on the west edge below the keep-out
 Power grid                  The partition grids joined by M7 straps every
-                            5.4 um over the partitions, an M8 and M9 mesh every
-                            10 um over the die, fed from bumps on a 40 um grid
+                            5.4 um over the partitions, an M8 and M9 mesh over
+                            the die (M8 straps every 5 um, M9 every 10 um),
+                            fed from bumps on a 40 um grid
 =========================== ===================================================
 
 The clk_core trunk is an H of placed buffers on M6 and M7 from the entry
@@ -1143,3 +1203,26 @@ step that each sector starts with (sections 4.4 and 4.8). The cases now hold
 ``f`` in acquisition and acquire the first sector after a zone switch over
 its whole length, and every case passes. The RTL is unchanged by this, so
 the partition keeps the size of the tap update.
+
+13.2 Partition outline after the freeze
+---------------------------------------
+
+The partition's outline was changed after the freeze, and the top's was
+not. Its reason is a failing check: on the routed layouts of run 020 the
+floorplan check's utilization item failed at 47.5% routed and 47.95%
+projected from placement, against 52 +- 2, because the flow of run 012
+places about 6,900 fewer buffers in the partition than the flow that sized
+the frozen outline (the cell classes of section 11.4: timing buffers from
+8,435 to 558, hold buffers on shift paths from 745 to 83). No cell is added
+to reach the target; the core is sized again from the present flow as
+section 12.1 derives it. The RTL does not change.
+
+=============== ======================== ================== =================
+Level           Die                      Area               Core
+=============== ======================== ================== =================
+Partition, 1.0  80.082 x 99.360 um       7,956.9 um2        75.762 x 95.040
+Partition, 1.1  80.082 x 90.720 um       7,265.0 um2        75.762 x 86.400
+Top             353.970 x 198.180 um     70,149.8 um2       349.650 x 193.860
+=============== ======================== ================== =================
+
+The top keeps its frozen outline; section 12.2 says what moved inside it.

@@ -32,8 +32,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -off
 # twice as dense.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.40 -offset 1.000
 
-# Mesh for the bumps on M9; each rail's bumps stand on every fourth strap
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.00 -offset 2.000
+# Mesh for the bumps on M9; each rail's bumps stand on every fourth M9
+# strap. At a 10 um pitch of both layers the lowered partition (the same
+# current in 9% less area) dropped VSS 1.74% at reader 2 against the limit
+# of 1.7% (run 021), and M8 and M9 made 8.5 of its 12.2 mV: with their
+# resistance taken out the drop read 3.7 mV; with M8's halved, 9.8 mV, and
+# with M9's halved, 11.1 mV. M8 carries no signal and no bump, so its
+# straps are twice as dense; the pair's spacing of 0.9 um is what a 5 um
+# pitch leaves, while M9 keeps the strap places that the bumps land on.
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.900 -pitch 5.00 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.00 -offset 2.000
 
 # The stock via arrays break the cut spacing above M6: V6 needs a pitch of
