@@ -1121,7 +1121,14 @@ scan pins and the east-edge detector pins, which take the whole height of
 the band. The monitor keep-out and the table macros stay against the north
 edge, in the places of the table below, so the keep-out now leaves 65.6 um
 of band under it (56.9 um before) for the error broadcast and the branch
-sums to pass round it on their way between reader 0 and the summer. The places in the top are listed in the table below.
+sums to pass round it on their way between reader 0 and the summer.
+
+The grid's M8 straps stand every 5 um since run 022, twice as dense as
+M9's. The lowered partition draws the same current in 9% less area, and
+with both layers at 10 um the top's VSS dropped 1.74% at reader 2 against
+the limit of 1.7% (run 021), most of it in M8 and M9; with the denser M8
+the drop is 1.19% (run 022, an estimate, since the macros' power rests on
+their typical views). M9 keeps the straps that the bumps land on. The places in the top are listed in the table below.
 
 =========================== ===================================================
 Object                      Place
