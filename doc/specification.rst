@@ -1020,6 +1020,14 @@ to the top's capture registers. In the frozen outline the partition's
 utilization fell from 51.9% to 47.5%, and section 13.2 gives the partition
 the outline that this flow fills to 52%.
 
+With that outline, run 023 places 21,451 cells in the partition, each
+class within 60 cells of run 019's, and 22,867 in the top. The top's rise comes from slew,
+capacitance and length repair (1,401 cells, 708 in run 019), functional
+hold buffers (1,587, 1,365 before) and timing buffers (6,861, 6,610
+before), most of the first two placed at global route in the band, which
+is 8.6 um taller. With four partitions it places 108,671 cells (4 x 21,451
++ 22,867), 13% below the planned 125,000.
+
 12. Floorplan
 =============
 

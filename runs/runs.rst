@@ -16,7 +16,7 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 001  reader       GDS, sign-off        +31.1 ps  0     +10.9 ps 0         0     8,628      001_reader_first_pass
 002  reader       GDS, sign-off        +29.2 ps  0     +10.6 ps 0         0     8,231      002_reader_closed
-003  bourgeon_eq  placement, trial GRT -54 ps    --    --       9,478     --    50,457     003_top_first_floorplan
+003  bourgeon_eq  placement, trial GRT -54 ps    n/a   n/a      9,478     n/a   50,457     003_top_first_floorplan
 004  bourgeon_eq  GDS, sign-off        +67.9 ps  0     +8.3 ps  1         0     73,811     004_top_closed
 005  reader       sign-off, recorded   +29.2 ps  0     +10.6 ps 0         0     8,231      005_006_signoff_pass
 006  bourgeon_eq  sign-off, recorded   +67.9 ps  0     +8.3 ps  1         0     73,811     005_006_signoff_pass
@@ -26,40 +26,49 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
 009  bourgeon_eq  six taps, recorded   +71.0 ps  0     +8.6 ps  3         0     70,150     008_009_six_taps
 010  both         make signoff, clean  +26.5 ps  0     +10.3 ps 3         0     7,957      010_clean_make_signoff
                                        +71.0 ps  0     +8.6 ps  3         0     70,150
-011  both         partial sign-off     +20.5 ps  0     +10.5 ps 1         --    7,957      011_clock_layers
+011  both         partial sign-off     +20.5 ps  0     +10.5 ps 1         n/a   7,957      011_clock_layers
                                        +81.0 ps  0     +8.7 ps  1               70,150
 012  reader       routed, slack check  +33.5 ps  0     +9.3 ps  3         0     7,957      012_buffer_classes
 012  bourgeon_eq  routed, slack check  +79.6 ps  0     +10.0 ps 5         0     70,150     012_buffer_classes
-013  both         routed, flow timing  +25.6 ps  0     +9.1 ps  --        0     7,957      013_clock_transition
-                                       +72.1 ps  0     +7.7 ps  --              70,150
-014  both         partial sign-off     +22.1 ps  0     +9.7 ps  5         --    7,957      014_clock_layers_third
+013  both         routed, flow timing  +25.6 ps  0     +9.1 ps  n/a       0     7,957      013_clock_transition
+                                       +72.1 ps  0     +7.7 ps  n/a             70,150
+014  both         partial sign-off     +22.1 ps  0     +9.7 ps  5         n/a   7,957      014_clock_layers_third
                                        +90.0 ps  0     +9.6 ps  5               70,150
 015  both         sign-off, recorded   +31.4 ps  0     +10.7 ps 8         0     7,957      015_closure
                                        +69.5 ps  0     +10.0 ps 2         0     70,150
 016  both         release, clean       +31.4 ps  0     +10.7 ps 8         0     7,957      016_release
                                        +69.5 ps  0     +10.0 ps 2         0     70,150
-017  reader       electrical check     --        --    --       --        --    7,957      017_clock_transition_retry
+017  reader       electrical check     n/a       n/a   n/a      n/a       n/a   7,957      017_clock_transition_retry
 018  both         routed, flow timing  +15.8 ps  0     +9.8 ps  9         0     7,957      018_clock_layers_fourth
                                        +65.3 ps  0     +7.9 ps  1         0     70,150
 019  both         make signoff, clean  +23.0 ps  0     +11.2 ps 9         0     7,957      019_clean_make_signoff
                                        +73.7 ps  0     +9.6 ps  1         0     70,150
 020  both         make signoff, clean  +23.0 ps  0     +11.2 ps 9         0     7,957      020_clean_make_signoff
                                        +73.7 ps  0     +9.6 ps  1         0     70,150
+021  both         outline, sign-off    +35.2 ps  0     +11.1 ps 5         0     7,265      021_partition_outline
+                                       +66.0 ps  0     +8.0 ps  2         0     70,150
+022  bourgeon_eq  sign-off, recorded   +49.7 ps  0     +10.9 ps 2         0     70,150     022_top_grid
+023  both         release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      023_release
+                                       +49.7 ps  0     +10.9 ps 2         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
-Overflow is the global route's after repair; the one track of runs 004 and
-006 lies on one edge at table A's pin face, and the three tracks of runs 008
-and 009 lie one on each of three gcell edges. Detailed routing completed
-every such overflow with no violation. Run 011 reached only the sign-off
-command's slack, clocks and routing checks; its partition overflow of 1
-track is that after the first pass, which the congestion rounds cleared,
-and the top's 1 track is that at the end. Run 012 ran the sign-off
-command's slack and electrical groups alone, and run 014 its slack, clocks
-and routing checks. Run 013 gives the ECO stage's figures from the flow's
-own extraction, with the envelope of both corners for hold, and so does
-run 018. Run 017 ran the sign-off command's electrical check alone on a
-scratch copy of the constraints. Runs 001 to 007 have seven taps, runs 008
-on six, and runs 015 on have the tap update of specification section 13.1.
-The pictures of the routed levels of run 019 are ``reader_routed.png`` and
-``bourgeon_eq_routed.png``, written by the hand-off step;
-``reader_first_pass.png`` shows the partition of run 001.
+A figure that a run did not reach reads n/a. Overflow is the global route's
+after repair; the one track of runs 004 and 006 lies on one edge at table
+A's pin face, and the three tracks of runs 008 and 009 lie one on each of
+three gcell edges. Detailed routing completed every such overflow with no
+violation. Run 011 reached only the sign-off command's slack, clocks and
+routing checks; its partition overflow of 1 track is that after the first
+pass, which the congestion rounds cleared, and the top's 1 track is that at
+the end. Run 012 ran the sign-off command's slack and electrical groups
+alone, and run 014 its slack, clocks and routing checks. Run 013 gives the
+ECO stage's figures from the flow's own extraction, with the envelope of
+both corners for hold, and so does run 018. Run 017 ran the sign-off
+command's electrical check alone on a scratch copy of the constraints. Runs
+001 to 007 have seven taps, runs 008 on six, and runs 015 on have the tap
+update of specification section 13.1. Run 021's top failed the sign-off
+command's IR drop (1.74%); run 022 rebuilt the top alone with the denser M8
+grid on run 021's partition, and recorded both levels. Runs 021 on have the
+partition's outline of specification section 13.2, with its die area of
+7,265 um2. The pictures of the routed levels of run 023 are
+``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
+hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
