@@ -1,14 +1,137 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Release 1.0 of Bourgeon-EQ
+.. Releases 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
-==============================
-Bourgeon-EQ release notes, 1.0
-==============================
+==========================
+Bourgeon-EQ release notes
+==========================
 
-1. Release
-==========
+Release 1.1
+===========
+
+1.1.1 Release
+-------------
+
+Release 1.1 is the commit with the annotated tag ``v1.1``, commit 2dd6ae4.
+Run 023 took a clean checkout of that commit through ``make signoff`` and
+then ran the sign-off command with ``--release`` at both levels, and
+``make handoff-views`` wrote the hand-off views on the same build. These
+notes, the run records of runs 022 and 023, the hand-off excerpts and the
+figures of the integration notes were committed after the tag; they change
+no file that the build reads.
+
+**The design is signed off.** Both levels give SIGNOFF PASS, the release
+bars included, and every project check passes: flat timing in both modes
+at both corners, clock layers at both levels, SLVT share, scan shift
+through every chain, the floorplan and scan targets of both levels as
+placed and as routed, and the four-state reset check.
+
+1.1.2 Changes since 1.0
+-----------------------
+
+- The partition's outline: 80.082 x 90.720 um (core 75.762 x 86.400 um) in
+  place of the frozen 80.082 x 99.360 um. The floorplan hook sizes the
+  core from the netlist at the freeze's width with the growth of the
+  present flow (14%, measured 13.5% in run 020), to the nearest whole macro
+  step. Utilization 50.1% placed, 52.7% projected and 52.2% routed, against
+  52 +- 2 (47.5% routed in 1.0). The other shape, 69.228 x 95.040 um, was
+  judged at global route and not kept (specification, section 12.1).
+- The top keeps its frozen outline. What follows from the partitions' north
+  edge moved down by 8.64 um: the band's floor (band 100.98 um high), the
+  clock H's bar, still 30 um above the partitions, and the lower ends of
+  the west and east pin ranges (specification, section 12.2).
+- The top's M8 supply straps stand every 5 um (10 um in 1.0), which brought
+  the top's IR drop from 1.74% with the denser partition to 1.19%.
+- The register tree of the top is balanced to the new partition's mean
+  register latency, 220.2 ps at SS (219.6 ps in 1.0).
+- The clock-layer report passes at both levels (the top failed it in 1.0,
+  8 trunk nets): trunk pins of different nets stand a global-route cell
+  apart, and a last landing pass clears the tracks over a pin (runs 018 to
+  020).
+- Checks: the floorplan and scan check runs on both routed levels too, with
+  a new item for signal wires in the monitor keep-out; flat timing judges
+  the error broadcast and the branch sums of each partition at setup and
+  hold. CI reads the open items, so that work can land with one open.
+- The RTL and the testbench are those of release 1.0.
+
+1.1.3 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+018     Trunk pins of different nets a global-route cell apart, last landing
+        pass: clock layers pass at both levels
+019     ``make signoff`` of the trunk changes, new record
+020     ``make signoff`` from a clean clone; every check passes but the
+        partition's utilization (47.95% projected, 47.5% routed)
+021     The partition's outline sized again, two shapes judged at global
+        route; both levels through layout and sign-off; the top's IR drop
+        traced to M8 and M9
+022     The top's denser M8 grid: SIGNOFF PASS at both levels, recorded
+023     ``make signoff``, ``signoff run --release`` and the hand-off views
+        from a clean checkout of the tagged commit
+======= ======================================================================
+
+1.1.4 Open items
+----------------
+
+=========================== ====================================================
+Item                        Figure and reason
+=========================== ====================================================
+Clock transition at SS      A fault of the sign-off command: its electrical
+                            check holds clock pins to the 90 ps data limit,
+                            also with a clock-path limit of 20 ps (runs 017
+                            and 021, version 1.6d). The clock-transition item
+                            of the flat timing check stands in and passes
+                            (worst 43.6 ps against 50 ps, run 023).
+=========================== ====================================================
+
+1.1.5 Weaknesses
+----------------
+
+- Top setup at SS fell from +73.7 ps (run 020) to +49.7 ps, and the top's
+  placed cells rose from 21,755 to 22,867, mostly length and hold buffers
+  that global route put in the taller band. The partition's setup rose from
+  +23.0 to +35.2 ps.
+- The IR drop figures rest on the macros' typical views and the bump
+  places of the sign-off configuration; they are estimates. The margin at
+  the top is 0.51 points (1.19% against 1.7%).
+- The narrow partition shape was judged at the partition's global route
+  only; its effect on the top was reasoned, not laid out.
+- The top's routed floorplan check had not been run before this release;
+  it failed four items on a good layout until the check was mended (run
+  021). Of its new and mended items, only the keep-out wire item is shown
+  to fail on a bad input; the chain trace through clock inverters and long
+  buffer strings has no bad input of its own.
+- Carried over from 1.0: the zones case meets its error limit with a margin
+  of 0.23; the acquisition rule after a zone switch is the software's, with
+  no hardware to enforce it; the landing allowances are written both in the
+  clock-layer report and in the ECO stage; the trunk landing step holds
+  trunk nets through a command of the layout tool itself; the top is timed
+  in sign-off with the partition's ungraded views (flat timing covers
+  those paths); the delivered SPEF is the layout tool's extraction, with
+  more wire capacitance than the sign-off command's own.
+- The delivered DEF of each level is the stock flow's final DEF, which
+  leaves out the routing obstructions; the top's keep-out is in its
+  abstract and in the routed database.
+
+1.1.6 Hand-off
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``. They are listed, with what each holds, in the
+integration notes, section 2, with the figures of run 023. Short excerpts
+of run 023's views are in ``runs/handoff_excerpts/023_*``, beside those of
+runs 015 (release 1.0) and 020.
+
+Release 1.0
+===========
+
+
+1.0.1 Release
+-------------
 
 Release 1.0 is the commit with the annotated tag ``v1.0``. Run 016 took a
 clean checkout of that commit through ``make signoff`` and then ran the
@@ -17,12 +140,12 @@ sign-off command with ``--release`` at both levels. Its record,
 that the build reads.
 
 **The design is not signed off.** Both levels pass the sign-off command,
-but two of the project's own checks fail (section 3), so ``make signoff``
-ends with an error. The hand-off views of section 4 are taken from the
+but two of the project's own checks fail (section 1.0.3), so ``make signoff``
+ends with an error. The hand-off views of section 1.0.4 are taken from the
 closure layouts of run 015, which run 016 rebuilt with the same figures.
 
-2. Runs
-=======
+1.0.2 Runs
+----------
 
 The runs that this release rests on are listed in the table below; their
 records are in ``runs/``.
@@ -40,8 +163,8 @@ Run     Content
 016     ``make signoff`` and ``signoff run --release`` from a clean checkout
 ======= ======================================================================
 
-3. Open items
-=============
+1.0.3 Open items
+----------------
 
 The items below stay open in ``signoff/pending`` with their figures.
 
@@ -85,8 +208,8 @@ Other weaknesses, found by reasoning or by the runs, are the following.
 - The delivered SPEF is the layout tool's extraction, with 8 to 11% more
   wire capacitance than the sign-off command's own.
 
-4. Hand-off
-===========
+1.0.4 Hand-off
+--------------
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``. They are listed, with what each holds, in the
@@ -94,8 +217,8 @@ integration notes, section 2. Short excerpts of the views of run 015 are in
 ``runs/handoff_excerpts/``. The views themselves are not kept in the
 repository.
 
-5. Changes after 1.0
-====================
+1.0.5 Changes after 1.0
+-----------------------
 
 The commits after the tag are not part of the release. Runs 018 and 019
 place the trunk pins of different clock nets a global-route cell apart and

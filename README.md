@@ -14,72 +14,64 @@ hardened reader partitions and a top, with 14 SRAM macros.
 
 ## Status
 
-`make signoff` from a clean clone of commit 071dca8 (run 020) gives
-`SIGNOFF PASS reader` and `SIGNOFF PASS bourgeon_eq`, with the aging
-derates and transition limits in force, and every project check but one
-passes. The design is **not signed off**: that one check fails, and
-`make signoff` therefore ends with an error.
+**The design is signed off.** `make signoff` from a clean clone of commit
+2dd6ae4 (run 023, tag `v1.1`) gives `SIGNOFF PASS reader` and
+`SIGNOFF PASS bourgeon_eq`, with the aging derates and transition limits
+in force, and every project check passes; `signoff run --release` then
+passed at both levels on the same build. Release 1.1's notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
-- The partition's utilization is 47.5% routed against 52%. The outline
-  stays as frozen, and run 012 removed about 6,900 buffers that the flow
-  had placed without need, so the cells no longer fill it. Meeting the
-  target needs a smaller partition outline, which would change the frozen
-  outlines of both levels. CI's placed check prints this item as MISS,
-  because it stands in `signoff/pending`, and `make signoff` fails on it.
+Release 1.1 gives the partition a new outline, 80.082 by 90.720 um (core
+75.762 by 86.400 um), sized from the cells of the present flow so that
+they fill 52% of it (specification, sections 12.1 and 13.2); the frozen
+outline of 80.082 by 99.360 um held them at 47.5%. The top keeps its
+frozen outline of 353.970 by 198.180 um (1.786 to 1, 70,150 um2 of die),
+and its M8 supply straps stand twice as dense, which keeps the top's IR
+drop under its limit with the denser partition (run 021 and 022). The RTL
+is that of release 1.0.
 
-The clock-layer report passes at both levels since run 018, in which the
-trunk pins of different nets were placed apart and a last landing pass
-clears the tracks over a pin. The open items, with their figures and
-causes, are in `signoff/pending`. The sign-off command's electrical check
-does not hold clock pins to the grade's 50 ps clock limit at SS (tried
-again with its version 1.6d in run 017), so the flat timing check carries
-a clock-transition item that stands in for it (row `clock_transition_ss`).
+One item stays open in `signoff/pending`, a fault of the sign-off command:
+its electrical check does not hold clock pins to the grade's 50 ps clock
+limit at SS (tried again with its version 1.6d in runs 017 and 021), so the
+flat timing check carries a clock-transition item that stands in for it
+(row `clock_transition_ss`). The release bars of the sign-off command
+passed with it open.
 
-RTL freeze was declared at commit 6b7b140 with the partition at 80.082 by
-99.360 um and the top at 353.970 by 198.180 um (1.786 to 1, 70,150 um2 of
-die). The tap update changed after the freeze because of a failing test
-(specification, section 13.1), and both levels were taken through layout
-again in the frozen outlines.
-
-Release 1.0 (tag `v1.0`, commit acb8838, run 016) was made from the layouts
-of run 015, on which the top's clock-layer report still failed with 8 trunk
-nets (2.34 um below M6). Its notes are in
-[doc/release_notes.rst](doc/release_notes.rst), and the integration notes
-give the figures of those layouts.
+RTL freeze was declared at commit 6b7b140. The tap update changed after
+the freeze because of a failing test (specification, section 13.1), and
+the partition's outline because of a failing check (section 13.2).
+Release 1.0 (tag `v1.0`, commit acb8838, run 016) was not signed off.
 
 ## Targets and results
 
-Each figure names its run. Run 019 built both levels from a clean clone of
-commit bf37871 with `make signoff`; the sign-off command then recorded the
-top's figures (its cell area had fallen 4.3% below run 015's record), and
-run 020 repeated `make signoff` from a clean clone with that record. The
-project's own checks ran on the same layouts, which were bit-identical in
-a second build. The later commits change documents and merge repeated code of
-the landing step into procedures, after which both levels gave routed
-DEFs, netlists and SPEF equal to run 020's. Figures that involve the SRAM macros rest on their
-typical-only views and are estimates.
+Each figure names its run. Runs 021 and 022 built the layouts of release
+1.1; the sign-off command recorded their figures in `runs/signoff.csv`,
+and run 023 rebuilt both levels from a clean clone of commit 2dd6ae4 with
+`make signoff`, with the same figures. Figures that involve the SRAM macros
+rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, OCV and aging derate | >= 0 | partition +23.0 ps, top +73.7 ps, flat +16.4 ps | 019 |
-| Hold at SS and FF | >= 0 | partition +30.4 / +11.2 ps, top +25.6 / +9.6 ps, flat +26.5 / +9.4 ps | 019 |
-| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 019 |
-| Scan shift at 100 MHz | >= 0 | setup +8.91 ns (partition), +367 ps (top); every chain shifts, 0 wrong bits | 019 |
-| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 019 |
-| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 17.0 / 16.0 ps | 019 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at both levels; clock: worst clock pin 45.8 ps (flat timing) | 019 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | both pass: no trunk net below its layers | 019 |
-| SLVT share | <= 32% | partition 8.8%, top 2.9%, all 7.6% | 019 |
-| Partition utilization | 52% | **47.5%** in the frozen outline | 019 |
-| Channels between partitions | <= 10 um | 9.77 um | 019 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 019 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.47% (estimate), 1.53% (estimate) | 019 |
-| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 | 107,403 (4 x 21,412 + 21,755), 14% below; by class in specification, section 11.4 | 019 |
-| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 019 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | partition +35.2 ps, top +49.7 ps, flat +29.2 ps | 023 |
+| Hold at SS and FF | >= 0 | partition +31.5 / +11.1 ps, top +30.3 / +10.9 ps, flat +30.2 / +11.0 ps | 023 |
+| Error broadcast and branch sums at SS | >= 0 | worst +244.5 ps (reader 0's error broadcast, round the keep-out), flat timing | 023 |
+| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 023 |
+| Scan shift at 100 MHz | >= 0 | setup +8.92 ns (partition), +364 ps (top); every chain shifts, 0 wrong bits | 023 |
+| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 023 |
+| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 12.9 / 24.5 ps | 023 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at both levels; clock: worst clock pin 43.6 ps (flat timing) | 023 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | both pass: no trunk net below its layers | 023 |
+| SLVT share | <= 32% | partition 10.4%, top 2.9%, all 8.8% | 023 |
+| Partition utilization | 52% +- 2 | 50.1% placed (52.7% projected), 52.2% routed | 023 |
+| Channels between partitions | <= 10 um | 9.77 um | 023 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 023 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.34% (estimate), 1.19% (estimate) | 023 |
+| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 | 108,671 (4 x 21,451 + 22,867), 13% below; by class in specification, section 11.4 | 023 |
+| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 023 |
 | Elastic-buffer read data to eq_data | <= 14 cycles | 13 cycles (specification, section 9), compared bit for bit with the model | bench |
 | Throughput | 2 samples a clock (1.8 GS/s) | `FIGURE eq_samples_per_cycle 2.0` | bench, workload run |
-| Bench, mutants, coverage | 90% lines and branches | 12 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 019 |
-| DRC, LVS, router violations | none | pass, 0 | 019 |
+| Bench, mutants, coverage | 90% lines and branches | 12 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 023 |
+| DRC, LVS, router violations | none | pass, 0 | 023 |
 
 ## Hand-off views
 
@@ -90,9 +82,9 @@ and fast with the grade applied, the routed and the LVS netlists, SPEF, SDC
 by mode with the grade script, timing reports of each level and flat
 across the hierarchy, and the clock-layer report in full. What each view
 holds and how a chip team uses it is in
-[doc/integration.rst](doc/integration.rst), with the figures of run 020;
-short excerpts of run 020's views, and of run 015's for release 1.0, are in
-`runs/handoff_excerpts/`.
+[doc/integration.rst](doc/integration.rst), with the figures of run 023;
+short excerpts of run 023's views for release 1.1, and of run 015's for
+release 1.0, are in `runs/handoff_excerpts/` (run 020's stand beside them).
 
 ## Documents
 
@@ -139,7 +131,8 @@ rebuilds every level from the committed files to GDS (`make layout`, with
 the scripted ECO stage on the routed database), runs the
 sign-off command at the partition and then at the top, and runs the
 project's own checks (flat timing across the hierarchy, clock layers, SLVT
-share, scan shift through every chain, floorplan targets, four-state reset).
+share, scan shift through every chain, floorplan and scan targets of both
+levels as placed and as routed, four-state reset).
 
 ## Repository
 
