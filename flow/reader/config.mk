@@ -69,7 +69,7 @@ export GDS_ALLOW_EMPTY        = fake.*
 # The flow of run 010 grew the scan netlist by 26%; the flow of runs 012 to
 # 020 places about 6,900 fewer buffers: run 020 routed 2,952.0 um2 of
 # cells against 2,600.2 um2 of scan netlist (2,417.5 synthesized and 182.7
-# of scan swap), 13.5% more, and placed 5.1% below its routed area; run
+# of scan swap), 13.5% more, and placed 4.7% below its routed area; run
 # 015, with the same netlist, routed 2,944.7 um2 (13.2%).
 # The width stays that of the freeze, 75.762 um: the north edge keeps its
 # room for the 414 pins and the top its partition pitch and channels. The
