@@ -278,31 +278,35 @@ floorplan-bad: $(call results_of,reader)/3_place.def
 .PHONY: floorplan-routed floorplan-routed-reader floorplan-routed-top
 floorplan-routed: floorplan-routed-reader floorplan-routed-top
 
+# The check's inputs by level, and its command line on a DEF ($(2))
+FLOORPLAN_CHECK_reader      = CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) \
+                              CHECK_LIMITS=signoff/reader.limits.toml FLOW_HOME=$(FLOW_HOME)
+FLOORPLAN_CHECK_bourgeon_eq = CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) \
+                              CHECK_LIMITS=signoff/bourgeon_eq.limits.toml \
+                              CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) FLOW_HOME=$(FLOW_HOME)
+floorplan_check = $(FLOORPLAN_CHECK_$(1)) CHECK_DEF=$(2) CHECK_PENDING= \
+    openroad -exit -no_splash scripts/check_floorplan.tcl
+
 # The stock flow's final DEF leaves out the routing obstructions, the
 # keep-out's among them, so the check reads a DEF of the final database
 ROUTED_CHECK_DEF = $(CHECKS_DIR)/floorplan/$(1)_final.def
-$(call ROUTED_CHECK_DEF,reader): $(CHECK_READER)/6_final.odb
-	@mkdir -p $(@D)
-	STAGE_DB=$< DEF_OUT=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl > $@.log 2>&1 \
-	    || { tail -n 5 $@.log; exit 1; }
-$(call ROUTED_CHECK_DEF,bourgeon_eq): $(CHECK_TOP)/6_final.odb
-	@mkdir -p $(@D)
-	STAGE_DB=$< DEF_OUT=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl > $@.log 2>&1 \
-	    || { tail -n 5 $@.log; exit 1; }
+define routed_check_def
+$(call ROUTED_CHECK_DEF,$(1)): $(2)/6_final.odb
+	@mkdir -p $$(@D)
+	STAGE_DB=$$< DEF_OUT=$$@ $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl > $$@.log 2>&1 \
+	    || { tail -n 5 $$@.log; exit 1; }
+endef
+$(eval $(call routed_check_def,reader,$(CHECK_READER)))
+$(eval $(call routed_check_def,bourgeon_eq,$(CHECK_TOP)))
 
 floorplan-routed-reader: $(call ROUTED_CHECK_DEF,reader)
 	@mkdir -p $(CHECKS_DIR)/floorplan
-	@CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) CHECK_DEF=$< CHECK_LIMITS=signoff/reader.limits.toml \
-	CHECK_PENDING= FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan/reader_routed.log 2>&1; \
+	@$(call floorplan_check,reader,$<) > $(CHECKS_DIR)/floorplan/reader_routed.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/reader_routed.log); exit $$status
 
 floorplan-routed-top: $(call ROUTED_CHECK_DEF,bourgeon_eq)
 	@mkdir -p $(CHECKS_DIR)/floorplan
-	@CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) CHECK_DEF=$< \
-	CHECK_LIMITS=signoff/bourgeon_eq.limits.toml CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) \
-	CHECK_PENDING= FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log 2>&1; \
+	@$(call floorplan_check,bourgeon_eq,$<) > $(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log); exit $$status
 
 # Bad input: the routed top with one M4 wire planted inside the keep-out,
@@ -311,10 +315,7 @@ floorplan-routed-top: $(call ROUTED_CHECK_DEF,bourgeon_eq)
 floorplan-routed-bad: $(call ROUTED_CHECK_DEF,bourgeon_eq)
 	@mkdir -p $(FLOORPLAN_BAD_DIR)
 	python3 scripts/plant_keepout_wire.py --def $< --out $(FLOORPLAN_BAD_DIR)/bourgeon_eq.def --x 12160 --y 170623
-	@$(call expect_failure,CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) \
-	    CHECK_DEF=$(FLOORPLAN_BAD_DIR)/bourgeon_eq.def CHECK_LIMITS=signoff/bourgeon_eq.limits.toml \
-	    CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) CHECK_PENDING= FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_splash scripts/check_floorplan.tcl,$(FLOORPLAN_BAD_DIR)/bourgeon_eq.log)
+	@$(call expect_failure,$(call floorplan_check,bourgeon_eq,$(FLOORPLAN_BAD_DIR)/bourgeon_eq.def),$(FLOORPLAN_BAD_DIR)/bourgeon_eq.log)
 	@grep -q '^FAIL  no signal wire in the keep-out' $(FLOORPLAN_BAD_DIR)/bourgeon_eq.log \
 	    && echo "The planted wire failed the keep-out item"
 
