@@ -260,32 +260,38 @@ set report_file [file join $work $mode.$corner.paths.rpt]
 set paths_out [open $report_file w]
 puts $paths_out "Paths across partition boundaries, mode $mode, corner $corner"
 
-proc boundary_paths {instance side count} {
-    set pins [get_pins -quiet $instance/*]
-    if {[llength $pins] == 0} { return {} }
-    return [find_timing_paths -through $pins -path_delay $side -group_path_count $count \
-                -endpoint_path_count 1 -sort_by_slack]
+# The verdict on the worst path through some pins on one side, and the worst
+# paths under a heading in the paths report; no pin or no path fails
+proc judge_through {item heading pins side count} {
+    global paths_out
+    if {[llength $pins] == 0} {
+        report FAIL $item "no pins"
+        return
+    }
+    if {[catch {set ends [find_timing_paths -through $pins -path_delay $side -group_path_count $count \
+                              -endpoint_path_count 1 -sort_by_slack]} message]} {
+        report FAIL $item $message
+        return
+    }
+    if {[llength $ends] == 0} {
+        report FAIL $item "no constrained path found"
+        return
+    }
+    set worst [get_property [lindex $ends 0] slack]
+    set start [get_full_name [get_property [lindex $ends 0] startpoint]]
+    set end   [get_full_name [get_property [lindex $ends 0] endpoint]]
+    verdict [expr {$worst >= 0}] $item "[slack_text $worst] $start -> $end"
+    puts $paths_out "\n$heading, worst [llength $ends]"
+    foreach path_end $ends {
+        puts $paths_out [format "  %10s  %s -> %s" [slack_text [get_property $path_end slack]] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
 }
 
 foreach instance $instances {
     foreach side {max min} check {setup hold} {
-        if {[catch {set ends [boundary_paths $instance $side 5]} message]} {
-            report FAIL "$instance $check across boundary" $message
-            continue
-        }
-        if {[llength $ends] == 0} {
-            report FAIL "$instance $check across boundary" "no constrained path found"
-            continue
-        }
-        set worst [get_property [lindex $ends 0] slack]
-        set start [get_full_name [get_property [lindex $ends 0] startpoint]]
-        set end   [get_full_name [get_property [lindex $ends 0] endpoint]]
-        verdict [expr {$worst >= 0}] "$instance $check across boundary" "[slack_text $worst] $start -> $end"
-        puts $paths_out "\n$instance, $check, worst [llength $ends]"
-        foreach path_end $ends {
-            puts $paths_out [format "  %10s  %s -> %s" [slack_text [get_property $path_end slack]] \
-                [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-        }
+        judge_through "$instance $check across boundary" "$instance, $check" \
+            [get_pins -quiet $instance/*] $side 5
     }
 }
 
@@ -298,29 +304,7 @@ foreach instance $instances {
         set pins {}
         foreach port $ports { lappend pins {*}[get_pins -quiet $instance/$port] }
         foreach side {max min} check {setup hold} {
-            set item "$instance $label $check"
-            if {[llength $pins] == 0} {
-                report FAIL $item "no pins $ports"
-                continue
-            }
-            if {[catch {set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 3 \
-                                      -endpoint_path_count 1 -sort_by_slack]} message]} {
-                report FAIL $item $message
-                continue
-            }
-            if {[llength $ends] == 0} {
-                report FAIL $item "no constrained path found"
-                continue
-            }
-            set worst [get_property [lindex $ends 0] slack]
-            verdict [expr {$worst >= 0}] $item [format "%s %s -> %s" [slack_text $worst] \
-                [get_full_name [get_property [lindex $ends 0] startpoint]] \
-                [get_full_name [get_property [lindex $ends 0] endpoint]]]
-            puts $paths_out "\n$instance, $label, $check, worst [llength $ends]"
-            foreach path_end $ends {
-                puts $paths_out [format "  %10s  %s -> %s" [slack_text [get_property $path_end slack]] \
-                    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-            }
+            judge_through "$instance $label $check" "$instance, $label, $check" $pins $side 3
         }
     }
 }
