@@ -81,7 +81,6 @@ export PRE_FLOORPLAN_TCL      = $(SCRIPT_DIR)/reader_floorplan.tcl
 # margins); it replaced the freeze's 75.762 x 95.040 um core, which the
 # flow of run 012 filled to 47.5% only (specification, section 13.2)
 export FLOORPLAN_CORE         = 75.762 86.400
-export FLOORPLAN_CORE_WIDTH   = 75.762
 export FLOORPLAN_UTILIZATION  = 52
 export FLOORPLAN_GROWTH       = 14
 export ROUTED_GROWTH          = 6

@@ -7,10 +7,10 @@
 # stock step then applies. The core is sized here from the netlist: the
 # synthesized cells after the scan swap and after the growth of the clock
 # tree and repair, the taps and the macros, at the routed utilization of
-# FLOORPLAN_UTILIZATION, at the width of FLOORPLAN_CORE_WIDTH. The outline
-# itself is FLOORPLAN_CORE, fixed so that the top's floorplan does not move
-# with each netlist, and the sizing reports the core that the netlist asks
-# for and the utilization to expect in the fixed one.
+# FLOORPLAN_UTILIZATION, at the width of the fixed core. The outline itself
+# is FLOORPLAN_CORE, fixed so that the top's floorplan does not move with
+# each netlist, and the sizing reports the height that the netlist asks for
+# and the utilization to expect in the fixed core.
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set growth      [expr {$::env(FLOORPLAN_GROWTH) / 100.0}]
-set sized_w     $::env(FLOORPLAN_CORE_WIDTH)
+set sized_w     [lindex $::env(FLOORPLAN_CORE) 0]
 set margin      $::env(FLOORPLAN_MARGIN)
 set tap_pitch   $::env(TAP_DISTANCE)
 set tap_master  [$db findMaster $::env(TAP_CELL_NAME)]
