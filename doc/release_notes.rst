@@ -19,9 +19,11 @@ then ran the sign-off command with ``--release`` at both levels, and
 ``make handoff-views`` wrote the hand-off views on the same build. These
 notes, the run records of runs 022 and 023, the hand-off excerpts and the
 figures of the integration notes were committed after the tag. The other
-commits after it change one comment of the partition's settings (the
-partition rebuilt from it gives run 023's routed DEF) and merge near copies
-in the project's checks (which give run 023's verdicts again).
+commits after it change one comment of the partition's settings and read
+the floorplan hook's sizing width from the fixed core in place of a setting
+that repeated it (the partition rebuilt after them gives run 023's routed
+DEF), and merge near copies in the project's checks (which give run 023's
+verdicts again).
 
 **The design is signed off.** Both levels give SIGNOFF PASS, the release
 bars included, and every project check passes: flat timing in both modes

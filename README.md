@@ -20,10 +20,11 @@ hardened reader partitions and a top, with 14 SRAM macros.
 in force, and every project check passes; `signoff run --release` then
 passed at both levels on the same build. Release 1.1's notes are in
 [doc/release_notes.rst](doc/release_notes.rst). The commits after the tag
-change documents, the tools notes, one comment in the partition's settings
-and the make rules and one procedure of the project's checks; the partition
-rebuilt after that comment gave a routed DEF equal to run 023's, and the
-changed checks gave run 023's verdicts again.
+change documents, the tools notes, one comment and one repeated setting of
+the partition's floorplan (its sizing width, now read from the core) and the
+make rules and one procedure of the project's checks; the partition rebuilt
+after those changes gave a routed DEF equal to run 023's, and the changed
+checks gave run 023's verdicts again.
 
 Release 1.1 gives the partition a new outline, 80.082 by 90.720 um (core
 75.762 by 86.400 um), sized from the cells of the present flow so that
