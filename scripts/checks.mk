@@ -240,17 +240,62 @@ cell-classes:
 # Bad input: the partition's synthesized database with one cell added under
 # a name that no step of the flow gives
 CLASS_BAD_DIR = $(CLASSES_DIR)/bad
-cell-classes-bad:
-	@mkdir -p $(CLASS_BAD_DIR)
+define plant_unnamed_cell
 	printf '%s\n' 'read_db $(CHECK_READER)/1_synth.odb' \
 	    'set block [ord::get_db_block]' \
 	    'set inst [odb::dbInst_create $$block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] spare_buffer_1]' \
-	    'write_db $(CLASS_BAD_DIR)/reader.odb' > $(CLASS_BAD_DIR)/make_bad.tcl
-	$(LAYOUT_TOOL) -exit -no_splash $(CLASS_BAD_DIR)/make_bad.tcl > $(CLASS_BAD_DIR)/make_bad.log 2>&1
+	    'write_db $(1)/reader.odb' > $(1)/make_bad.tcl
+	$(LAYOUT_TOOL) -exit -no_splash $(1)/make_bad.tcl > $(1)/make_bad.log 2>&1
+endef
+cell-classes-bad:
+	@mkdir -p $(CLASS_BAD_DIR)
+	$(call plant_unnamed_cell,$(CLASS_BAD_DIR))
 	@if CLASS_DB=$(CLASS_BAD_DIR)/reader.odb CLASS_STAGE=bad CLASS_OUT=$(CLASS_BAD_DIR)/reader.tsv \
 	        $(LAYOUT_TOOL) -exit -no_splash scripts/cell_classes.tcl > $(CLASS_BAD_DIR)/reader.log 2>&1; then \
 	    echo "Cell classes passed a bad input: $(CLASS_BAD_DIR)/reader.log"; exit 1; \
 	fi; grep -E 'Unknown class|FLW-0930' $(CLASS_BAD_DIR)/reader.log && echo "Bad input failed as it must"
+
+# ----------------------------------------------------------------------------
+# Repair and hold buffers by net
+# ----------------------------------------------------------------------------
+
+# Not a pass or fail check either: the timing buffers and the slew repair
+# of each stage by root net, the functional hold buffers by end register and
+# the buffer trees of high-fanout nets. A cell of no known class or a
+# missing database stops it.
+REPAIR_DIR     = $(CHECKS_DIR)/repair_report
+REPAIR_STAGES ?= 3_place 4_cts 5_1_grt 6_final
+
+define repair_report
+	@mkdir -p $(REPAIR_DIR)
+	@for stage in $(REPAIR_STAGES); do \
+	    [ -f $(2)/$$stage.odb ] || continue; \
+	    REPORT_DB=$(2)/$$stage.odb REPORT_OUT=$(REPAIR_DIR)/$(1).$$stage.txt \
+	        $(LAYOUT_TOOL) -exit -no_splash scripts/repair_report.tcl > $(REPAIR_DIR)/$(1).$$stage.log 2>&1 \
+	        || { tail -n 12 $(REPAIR_DIR)/$(1).$$stage.log; exit 1; }; \
+	    echo "$(REPAIR_DIR)/$(1).$$stage.txt"; \
+	done
+endef
+
+.PHONY: repair-report repair-report-bad
+repair-report:
+	$(call repair_report,reader,$(CHECK_READER))
+	$(call repair_report,bourgeon_eq,$(CHECK_TOP))
+
+# Bad inputs: a database that does not exist, and the partition's
+# synthesized database with the unnamed cell of cell-classes-bad
+REPAIR_BAD_DIR = $(REPAIR_DIR)/bad
+repair_bad_run = REPORT_DB=$(1) REPORT_OUT=$(REPAIR_BAD_DIR)/$(2).txt \
+    $(LAYOUT_TOOL) -exit -no_splash scripts/repair_report.tcl > $(REPAIR_BAD_DIR)/$(2).log 2>&1
+repair-report-bad:
+	@mkdir -p $(REPAIR_BAD_DIR)
+	@rm -f $(REPAIR_BAD_DIR)/missing.odb
+	$(call plant_unnamed_cell,$(REPAIR_BAD_DIR))
+	@for case in missing reader; do \
+	    if $(call repair_bad_run,$(REPAIR_BAD_DIR)/$$case.odb,$$case); then \
+	        echo "Repair report passed a bad input: $(REPAIR_BAD_DIR)/$$case.log"; exit 1; \
+	    fi; grep -E 'FLW-094[03]' $(REPAIR_BAD_DIR)/$$case.log || exit 1; \
+	done; echo "Both bad inputs failed as they must"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check against its open items
