@@ -29,7 +29,7 @@ top_supply_layer = "M6"
 fakeregfile_32x46 = 2.0
 fakeregfile_64x64 = 3.0
 
-# Outline fixed at RTL freeze: 80.082 x 99.360 um
+# Outline of release 1.1, sized for 52% utilization: 80.082 x 90.720 um
 [[goal]]
 figure = "die_area_um2"
-max = 7957
+max = 7266
