@@ -23,6 +23,10 @@ TOOL_THREADS   ?= 4
 # nets to their layers; the global-route hooks source it where it is set
 export CLOCK_TRUNK_ROUTING_TCL ?= $(CURDIR)/tools/clock_trunk_routing.tcl
 
+# Layout hook with the layout tool's own repair options, which hold timing
+# repair at the top to the ends that miss; the top's hooks source it
+export REPAIR_FOCUS_TCL ?= $(CURDIR)/tools/repair_focus.tcl
+
 BUILD          ?= build
 SYNTH_DIR      := $(BUILD)/syn
 EQCHECK_DIR    := $(BUILD)/eqcheck
