@@ -92,6 +92,7 @@ module bourgeon_eq
   logic [7:0]   target1;
   logic [7:0]   target2;
   logic [5:0]   dec_latency;
+  logic [5:0]   read_distance;
   logic [15:0]  acq_length;
   logic [15:0]  sector_length;
 
@@ -331,20 +332,20 @@ module bourgeon_eq
   );
 
   top_error u_error (
-    .clk_core    (clk_core),
-    .reset_n     (core_reset_n),
-    .scan_en     (scan_en),
-    .eq_data     (eq_data),
-    .eq_valid    (eq_valid),
-    .eq_ta       (eq_ta),
-    .dec_data    (dec_data),
-    .dec_valid   (dec_valid),
-    .target0     (target0),
-    .target1     (target1),
-    .target2     (target2),
-    .dec_latency (dec_latency),
-    .error_data  (error_data),
-    .error_valid (error_valid)
+    .clk_core      (clk_core),
+    .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
+    .eq_data       (eq_data),
+    .eq_valid      (eq_valid),
+    .eq_ta         (eq_ta),
+    .dec_data      (dec_data),
+    .dec_valid     (dec_valid),
+    .target0       (target0),
+    .target1       (target1),
+    .target2       (target2),
+    .read_distance (read_distance),
+    .error_data    (error_data),
+    .error_valid   (error_valid)
   );
 
   top_reference u_reference (
@@ -380,6 +381,7 @@ module bourgeon_eq
     .target1          (target1),
     .target2          (target2),
     .dec_latency      (dec_latency),
+    .read_distance    (read_distance),
     .acq_length       (acq_length),
     .sector_length    (sector_length)
   );

@@ -22,7 +22,7 @@ module top_error
   input  logic [7:0]  target0,
   input  logic [7:0]  target1,
   input  logic [7:0]  target2,
-  input  logic [5:0]  dec_latency,
+  input  logic [5:0]  read_distance,
 
   // Broadcast to every partition
   output logic [19:0] error_data,
@@ -39,7 +39,6 @@ module top_error
   logic signed [9:0]      target [2];
   logic                   target_valid;
 
-  logic [5:0]             latency;
   logic [5:0]             write_index;
   logic [5:0]             write_index_next;
   logic [5:0]             read_index;
@@ -104,16 +103,14 @@ module top_error
   // Eq delay line
   // ==========================================================================
 
-  // Values above DEC_LATENCY_MAX act as DEC_LATENCY_MAX
-  assign latency = dec_latency > 6'(DEC_LATENCY_MAX) ? 6'(DEC_LATENCY_MAX) : dec_latency;
-
   // A ring of EQ_LINE_DEPTH entries, which equals a shift line of
   // DEC_LATENCY + 2 stages. The ring is read DEC_LATENCY + 1 entries behind
-  // the write into an output register, the last of those stages, so that the
+  // the write (read_distance, with DEC_LATENCY limited to DEC_LATENCY_MAX)
+  // into an output register, the last of those stages, so that the
   // 51-way read and the error subtraction lie in different cycles. Each
   // entry is clocked only in its write cycle.
   assign write_index_next = write_index == 6'(EQ_LINE_DEPTH - 1) ? 6'd0 : write_index + 6'd1;
-  assign read_offset      = 8'(signed'({2'b00, write_index})) - 8'(signed'({2'b00, latency})) - 8'sd1;
+  assign read_offset      = 8'(signed'({2'b00, write_index})) - 8'(signed'({2'b00, read_distance}));
   assign read_index       = read_offset < 8'sd0 ? 6'(read_offset + 8'(EQ_LINE_DEPTH)) : read_offset[5:0];
 
   always_ff @(posedge clk_core) begin

@@ -2,7 +2,9 @@
 // top_registers.sv
 // Control and status registers of the top
 // ============================================================================
-module top_registers (
+module top_registers
+  import eq_pkg::*;
+(
   input  logic        clk_core,
   input  logic        reset_n,
 
@@ -27,6 +29,7 @@ module top_registers (
   output logic [7:0]  target1,
   output logic [7:0]  target2,
   output logic [5:0]  dec_latency,
+  output logic [5:0]  read_distance,
   output logic [15:0] acq_length,
   output logic [15:0] sector_length
 );
@@ -43,6 +46,7 @@ module top_registers (
   localparam logic [6:0] ADDRESS_ZONE          = 7'h08;
   localparam logic [6:0] ADDRESS_SECTOR_COUNT  = 7'h09;
 
+  logic [5:0] latency_limited;
   logic [2:0] sticky;
   logic [2:0] sticky_set;
   logic [2:0] sticky_clear;
@@ -51,6 +55,12 @@ module top_registers (
   // Read-write registers
   // ==========================================================================
 
+  // The eq delay line is read DEC_LATENCY + 1 entries behind its write, with
+  // values above DEC_LATENCY_MAX taken as DEC_LATENCY_MAX. That distance is
+  // stored when the latency is written, so that the line's read index does
+  // not pass through the limit and the extra step every cycle.
+  assign latency_limited = write_data[5:0] > 6'(DEC_LATENCY_MAX) ? 6'(DEC_LATENCY_MAX) : write_data[5:0];
+
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       ref_select    <= 2'd0;
@@ -58,6 +68,7 @@ module top_registers (
       target1       <= 8'd0;
       target2       <= 8'd0;
       dec_latency   <= 6'd0;
+      read_distance <= 6'd1;
       acq_length    <= 16'd0;
       sector_length <= 16'd0;
     end else if (write_strobe) begin
@@ -75,7 +86,8 @@ module top_registers (
           target2 <= write_data[7:0];
         end
         ADDRESS_DEC_LATENCY: begin
-          dec_latency <= write_data[5:0];
+          dec_latency   <= write_data[5:0];
+          read_distance <= latency_limited + 6'd1;
         end
         ADDRESS_ACQ_LENGTH: begin
           acq_length <= write_data;
