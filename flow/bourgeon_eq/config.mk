@@ -108,6 +108,11 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Timing-driven placement keeps its net weights and none of its repair,
+# which ran on overlapping cells and left 7,430 buffers; slew and load are
+# repaired on the finished placement and setup after the tree
+export GPL_KEEP_OVERFLOW      = 0
+
 # Scan chains 16 to 19 over the top's own flops, and the scan enable tree
 export POST_GLOBAL_PLACE_TCL  = $(SCRIPT_DIR)/top_scan.tcl
 export SCAN_FIRST_CHAIN       = 16
