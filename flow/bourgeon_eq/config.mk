@@ -89,8 +89,12 @@ export MACRO_PLACE_HALO       = 2 2
 export MACRO_ROWS_HALO_X      = 2.16
 export MACRO_ROWS_HALO_Y      = 0.54
 
-# Room in front of each table's pin face kept clear by global placement
+# Room in front of each table's pin face kept clear by global placement,
+# and the distance between the two faces. With the faces 81 um apart the
+# tables' read data took 1,327 repair buffers on 368 nets of 102 um; at
+# 40 um, 437 on 127 nets.
 export TABLE_FACE_CLEARANCE   = 4.0
+export TABLE_FACE_GAP         = 40
 
 # Taps and power grid
 export TAPCELL_TCL            = $(SCRIPT_DIR)/tapcell.tcl

@@ -71,16 +71,14 @@ proc top_geometry {} {
     set kx0     $core_x0
     dict set geometry keepout [list $kx0 [expr {$core_y1 - $side}] [expr {$kx0 + $side}] $core_y1]
 
-    # Table macros against the north edge: A at the east end of reader 1,
-    # B over the channel between readers 2 and 3, facing each other
+    # Table macros against the north edge, facing each other: A at the east
+    # end of reader 1, B with its pin face TABLE_FACE_GAP east of A's
     lassign [master_size fakeram7_64x256] table_w table_h
     set ty [expr {$core_y0 + [top_floor [expr {$core_y1 - $core_y0 - $table_h}] $top_step_y]}]
     lassign [dict get $geometry u_reader1] r1x0 r1y0 r1x1
     set ax0 [top_floor [expr {$r1x1 - $table_w}] $top_site_w]
     dict set geometry table_a [list $ax0 $ty [expr {$ax0 + $table_w}] [expr {$ty + $table_h}]]
-    lassign [dict get $geometry u_reader2] r2x0 r2y0 r2x1
-    lassign [dict get $geometry u_reader3] r3x0
-    set bx0 [top_floor [expr {($r2x1 + $r3x0 - $table_w) / 2}] $top_site_w]
+    set bx0 [top_floor [expr {$ax0 + $table_w + $::env(TABLE_FACE_GAP)}] $top_site_w]
     dict set geometry table_b [list $bx0 $ty [expr {$bx0 + $table_w}] [expr {$ty + $table_h}]]
     return $geometry
 }
