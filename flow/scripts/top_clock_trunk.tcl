@@ -269,4 +269,11 @@ detailed_placement
 # Macro leaves, constraints and repair
 # ----------------------------------------------------------------------------
 
+# Repair held to what the failing ends need, by the layout tool's own
+# options where the tool has them: setup repair after the tree sizes cells
+# and adds no buffers
+set ::setup_repair_buffers 0
+if {[info exists ::env(REPAIR_FOCUS_TCL)] && $::env(REPAIR_FOCUS_TCL) ne ""} {
+    source $::env(REPAIR_FOCUS_TCL)
+}
 source [file join [file dirname [info script]] post_cts.tcl]

@@ -27,3 +27,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {[info exists ::env(CLOCK_TRUNK_ROUTING_TCL)] && $::env(CLOCK_TRUNK_ROUTING_TCL) ne ""} {
     source $::env(CLOCK_TRUNK_ROUTING_TCL)
 }
+
+# Hold repair after the global route held to the ends that miss, as after
+# the tree; setup repair keeps every move here
+set ::setup_repair_buffers 1
+if {[info exists ::env(REPAIR_FOCUS_TCL)] && $::env(REPAIR_FOCUS_TCL) ne ""} {
+    source $::env(REPAIR_FOCUS_TCL)
+}
