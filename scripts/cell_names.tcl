@@ -14,6 +14,7 @@ set name_classes {
     {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW|FILLER)_}        physical
     {^(clkbuf_|clock_leaf_|clk_core_h_|clk_core_register_delay_)} clock_tree
     {^(scan_en_tree_|scan_out_buf_)}                  scan
+    {^fanout_tree_[0-9]+$}                            planned_tree
     {^(input|output)[0-9]+$}                          port_buffer
     {^hold[0-9]+$}                                    hold
     {^(load_slew|max_cap|max_length|fanout)[0-9]+$}   slew_cap_repair

@@ -23,7 +23,7 @@ source [file join [file dirname [info script]] cell_names.tcl]
 # ----------------------------------------------------------------------------
 
 # Added by the flow: the cells that a walk from a root net passes through
-set added_classes {timing_buffer slew_cap_repair hold}
+set added_classes {timing_buffer slew_cap_repair hold planned_tree}
 
 set unknown {}
 set partitions {}
@@ -427,8 +427,8 @@ set fanout_rows {}
 dict for {root nets} $fanout_roots {
     lassign [net_tree $root gate_buffer] cells loads
     lassign [driver_name $root] driver master
-    set figures [list $nets [cell_count $cells synthesized] [cell_count $cells timing_buffer] \
-        [cell_count $cells slew_cap_repair] [cell_count $cells hold] [llength $loads]]
+    set figures [list $nets [cell_count $cells synthesized] [cell_count $cells planned_tree] \
+        [cell_count $cells timing_buffer] [cell_count $cells slew_cap_repair] [cell_count $cells hold] [llength $loads]]
     if {[dict exists $fanout_rows $driver]} {
         set figures [lmap old [lrange [dict get $fanout_rows $driver] 1 end] new $figures { expr {$old + $new} }]
     }
@@ -437,13 +437,14 @@ dict for {root nets} $fanout_roots {
 line "Root drivers: %d" [dict size $fanout_rows]
 line ""
 line "By root driver: its nets over 50 loads, the synthesized inverters and"
-line "buffers and the added cells by class in its tree, and the tree's loads."
-line "%5s %7s %7s %7s %7s %7s  %-24s %s" nets "inv/buf" timing repair hold loads master "root driver"
+line "buffers, the planned tree's cells and the added cells by class in its"
+line "tree, and the tree's loads."
+line "%5s %7s %7s %7s %7s %7s %7s  %-24s %s" nets "inv/buf" planned timing repair hold loads master "root driver"
 set rows {}
 dict for {driver figures} $fanout_rows { lappend rows [list $driver {*}$figures] }
 foreach row [lsort -integer -decreasing -index end $rows] {
-    lassign $row driver master nets synthesized timing repair hold loads
-    line "%5d %7d %7d %7d %7d %7d  %-24s %s" $nets $synthesized $timing $repair $hold $loads $master $driver
+    lassign $row driver master nets synthesized planned timing repair hold loads
+    line "%5d %7d %7d %7d %7d %7d %7d  %-24s %s" $nets $synthesized $planned $timing $repair $hold $loads $master $driver
 }
 
 # ----------------------------------------------------------------------------
