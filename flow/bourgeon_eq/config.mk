@@ -125,6 +125,16 @@ export SCAN_CHAIN_COUNT       = 4
 # Flops of the synchronizer wrappers, by register name
 export SCAN_SYNC_PATTERN      = *first_stage* *second_stage*
 
+# Resets and selects of over 50 loads through synthesized inverters and
+# buffers get a placed tree a polarity instead: leaves of 20 loads within
+# 30 um, upper levels of 20
+export FANOUT_TREE_MIN_LOADS    = 50
+export FANOUT_TREE_LEAF_LOADS   = 20
+export FANOUT_TREE_DIAMETER     = 30
+export FANOUT_TREE_LEAF_BUFFER  = BUFx4f_ASAP7_75t_L
+export FANOUT_TREE_UPPER_BUFFER = BUFx6f_ASAP7_75t_L
+export FANOUT_TREE_INVERTER     = INVx6_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
