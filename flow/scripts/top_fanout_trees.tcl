@@ -349,12 +349,20 @@ foreach net [$::block getNets] {
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
-# The trees with what repair added, kept from later repair. The root nets
-# and any net with a scan input on it stay free, since the clock tree step
-# orders the chains anew and moves scan inputs between register outputs.
+# The trees with what repair added, kept from later repair. The root nets,
+# every net from which a scan input is reached and the cells that drive such
+# nets stay free, since the clock tree step orders the chains anew, moves
+# scan inputs between register outputs and removes a repair cell left
+# without loads.
 proc has_scan_load {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_scan_load $iterm]} { return 1 }
+        if {![$iterm isInputSignal]} { continue }
+        if {[is_scan_load $iterm]} { return 1 }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set output [output_iterm $inst]
+            if {$output ne "" && [$output getNet] ne "NULL" && [has_scan_load [$output getNet]]} { return 1 }
+        }
     }
     return 0
 }
@@ -363,8 +371,14 @@ set kept_cells 0
 set kept_nets  0
 foreach root $roots {
     lassign [root_tree [lindex $root 0]] cells nets
-    foreach cell $cells { $cell setDoNotTouch 1 }
-    incr kept_cells [llength $cells]
+    foreach cell $cells {
+        set output [lindex [lmap iterm [$cell getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
+        }] 0]
+        if {$output ne "" && $output ne "NULL" && [has_scan_load $output]} { continue }
+        $cell setDoNotTouch 1
+        incr kept_cells
+    }
     foreach net [lrange $nets 1 end] {
         if {[has_scan_load $net]} { continue }
         $net setDoNotTouch 1
