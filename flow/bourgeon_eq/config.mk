@@ -51,8 +51,11 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTIT
 
 # The platform sets this list itself, so it is overridden here. Added to the
 # platform's bars: every sequential cell without a scan twin of the same
-# polarity, the set and reset flop, and latches.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+# polarity, the set and reset flop, latches and the falling-edge scan
+# flops. The rising-edge scan flops stay free, so that repair can size a
+# swapped flop: barred, 461 repair buffers stood on flop outputs at global
+# route; free, 193, and repair sized 1,610 flops up.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
                                  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
                                  DFFASRHQNx1_ASAP7_75t_* DHL*_ASAP7_75t_* \
                                  DLL*_ASAP7_75t_*
