@@ -219,12 +219,14 @@ proc split_groups {items fanout span} {
                    [split_groups [lrange $sorted $half end] $fanout $span]]
 }
 
-# One cell at the centre of its group, driving the group's terminals
+# One cell at the centre of its group, driving the group's terminals. The
+# net takes a name of its own: a netlist reader refuses a cell and a net of
+# one name.
 proc tree_cell {master group} {
     set name "fanout_tree_$::tree_index"
     incr ::tree_index
     set inst [odb::dbInst_create $::block $master $name]
-    set net  [odb::dbNet_create $::block $name]
+    set net  [odb::dbNet_create $::block "${name}_net"]
     [output_iterm $inst] connect $net
     set sum_x 0.0
     set sum_y 0.0
