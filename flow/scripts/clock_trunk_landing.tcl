@@ -172,16 +172,19 @@ proc nearest_box {boxes x0 y0 x1 y1} {
 # Each pass blocks what the last one left, so that a jog moved to the next
 # track is blocked in turn. A block runs from the outline across the whole
 # height or width of the cell; on the layers where other cells' pins lie
-# under it, it covers the stretch alone.
+# under it, it covers the stretch alone. Six passes: the top of run 023
+# closed at the fourth, and a later top left one clock gate's net (0.92 um
+# to its first buffer) low after it.
 set blocks {}
 set first_count 0
 set ::row_pins {}
-for {set pass 1} {$pass <= 4} {incr pass} {
+set last_pass 6
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
     set low_nets [low_trunk_nets]
     if {$pass == 1} { set first_count [dict size $low_nets] }
     puts "Clock trunk landings, pass $pass: [dict size $low_nets] trunk nets with wire below their layers"
     if {[dict size $low_nets] == 0} { break }
-    if {$pass == 4} { break }
+    if {$pass == $last_pass} { break }
     if {$pass == 1} { index_pins }
 
     global_route -start_incremental
