@@ -132,11 +132,22 @@ $(addprefix $(1)-,$(STAGES)): $(1)-%: $(call results_of,$(1))/1_2_yosys.v $(call
 # ----------------------------------------------------------------------------
 
 # The databases are read by the same tool that wrote them; DEF carries the
-# layout to the check and the pictures
+# layout to the checks, the pictures and chip integration
 $(call results_of,$(1))/%.def: $(call results_of,$(1))/%.odb
-	STAGE_DB=$$< DEF_OUT=$$@ $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl \
-	    > $$@.log 2>&1 || { tail -n 5 $$@.log; exit 1; }
+	$$(call database_def,$$<,$$@)
+
+# The delivered DEF is written from the final database, because the stock
+# flow's 6_final.def leaves out the routing obstructions (the top's keep-out
+# among them). Sign-off and the routed checks read this same file.
+HANDOFF_DEF_$(1) := $(BUILD)/handoff/$(1)/$(1).def
+$$(HANDOFF_DEF_$(1)): $(call results_of,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	$$(call database_def,$$<,$$@)
 endef
+
+# DEF of database $(1) into $(2), with its log beside it
+database_def = STAGE_DB=$(1) DEF_OUT=$(2) $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl \
+	    > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -197,12 +208,11 @@ HANDOFF_reader := $(BUILD)/handoff/reader
 VIEW_CORNERS   := slow typical fast
 
 .PHONY: reader-handoff reader-views
-reader-handoff: $(call results_of,reader)/6_final.def $(call results_of,reader)/6_final.gds
+reader-handoff: $(HANDOFF_DEF_reader) $(call results_of,reader)/6_final.gds
 	mkdir -p $(HANDOFF_reader)
-	cp $(call results_of,reader)/6_final.def $(HANDOFF_reader)/reader.def
 	cp $(call results_of,reader)/6_final.gds $(HANDOFF_reader)/reader.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_RESOLUTION=0.23 \
-	DEF=$(HANDOFF_reader)/reader.def IMAGE=$(HANDOFF_reader)/reader.png \
+	DEF=$(HANDOFF_DEF_reader) IMAGE=$(HANDOFF_reader)/reader.png \
 	    openroad -exit -no_splash flow/scripts/routed_picture.tcl > $(HANDOFF_reader)/picture.log 2>&1 \
 	    || { tail -n 5 $(HANDOFF_reader)/picture.log; exit 1; }
 
@@ -228,12 +238,11 @@ reader-views: $(call results_of,reader)/6_final.odb $(call results_of,reader)/6_
 HANDOFF_bourgeon_eq := $(BUILD)/handoff/bourgeon_eq
 
 .PHONY: bourgeon_eq-handoff
-bourgeon_eq-handoff: $(call results_of,bourgeon_eq)/6_final.def $(call results_of,bourgeon_eq)/6_final.gds
+bourgeon_eq-handoff: $(HANDOFF_DEF_bourgeon_eq) $(call results_of,bourgeon_eq)/6_final.gds
 	mkdir -p $(HANDOFF_bourgeon_eq)
-	cp $(call results_of,bourgeon_eq)/6_final.def $(HANDOFF_bourgeon_eq)/bourgeon_eq.def
 	cp $(call results_of,bourgeon_eq)/6_final.gds $(HANDOFF_bourgeon_eq)/bourgeon_eq.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
-	DEF=$(HANDOFF_bourgeon_eq)/bourgeon_eq.def IMAGE=$(HANDOFF_bourgeon_eq)/bourgeon_eq.png \
+	DEF=$(HANDOFF_DEF_bourgeon_eq) IMAGE=$(HANDOFF_bourgeon_eq)/bourgeon_eq.png \
 	    openroad -exit -no_splash flow/scripts/routed_picture.tcl > $(HANDOFF_bourgeon_eq)/picture.log 2>&1 \
 	    || { tail -n 5 $(HANDOFF_bourgeon_eq)/picture.log; exit 1; }
 

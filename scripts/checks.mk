@@ -12,14 +12,15 @@ CHECKS_DIR        ?= $(BUILD)/checks
 CHECK_THREADS     ?= 4
 CHECK_FLOW_HOME   ?= $(FLOW_HOME)
 
-# Final layouts of both levels from the flow
+# Final layouts of both levels from the flow. The DEF is the delivered one,
+# with the routing obstructions, as sign-off reads it.
 CHECK_READER      ?= $(call results_of,reader)
 CHECK_TOP         ?= $(call results_of,bourgeon_eq)
 READER_FINAL_V    ?= $(CHECK_READER)/6_final.v
-READER_FINAL_DEF  ?= $(CHECK_READER)/6_final.def
+READER_FINAL_DEF  ?= $(HANDOFF_DEF_reader)
 READER_FINAL_SPEF ?= $(CHECK_READER)/6_final.spef
 TOP_FINAL_V       ?= $(CHECK_TOP)/6_final.v
-TOP_FINAL_DEF     ?= $(CHECK_TOP)/6_final.def
+TOP_FINAL_DEF     ?= $(HANDOFF_DEF_bourgeon_eq)
 TOP_FINAL_SPEF    ?= $(CHECK_TOP)/6_final.spef
 CHECK_PARTITION_LEF ?= $(PARTITION_LEF)
 
@@ -116,13 +117,13 @@ CLOCK_DIR = $(CHECKS_DIR)/clock_layers
 .PHONY: clock-layers clock-layers-reader clock-layers-top clock-layers-bad
 clock-layers: clock-layers-reader clock-layers-top
 
-clock-layers-reader:
+clock-layers-reader: $(READER_FINAL_DEF)
 	@mkdir -p $(CLOCK_DIR)
 	@CLOCK_LEVEL=reader CLOCK_DEF=$(READER_FINAL_DEF) CLOCK_REPORT=$(CLOCK_DIR)/reader.txt FLOW_HOME=$(CHECK_FLOW_HOME) \
 	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_layers.tcl > $(CLOCK_DIR)/reader.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CLOCK_DIR)/reader.log); exit $$status
 
-clock-layers-top:
+clock-layers-top: $(TOP_FINAL_DEF)
 	@mkdir -p $(CLOCK_DIR)
 	@CLOCK_LEVEL=bourgeon_eq CLOCK_DEF=$(TOP_FINAL_DEF) CLOCK_REPORT=$(CLOCK_DIR)/bourgeon_eq.txt \
 	CLOCK_PARTITION_LEF=$(CHECK_PARTITION_LEF) FLOW_HOME=$(CHECK_FLOW_HOME) \
@@ -142,7 +143,7 @@ CLOCK_BAD_RUN      = CLOCK_LEVEL=reader FLOW_HOME=$(CHECK_FLOW_HOME) \
                          openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_layers.tcl
 clock_low          = $$(awk '$$1 == "trunk" && $$2 == "$(CLOCK_BAD_NET)" { print $$7 }' $(1))
 
-clock-layers-bad:
+clock-layers-bad: $(READER_FINAL_DEF)
 	@mkdir -p $(CLOCK_DIR)/bad
 	@CLOCK_DEF=$(READER_FINAL_DEF) CLOCK_REPORT=$(CLOCK_DIR)/bad/reader_clean.txt $(CLOCK_BAD_RUN) \
 	    > $(CLOCK_DIR)/bad/reader_clean.log 2>&1 || true
@@ -166,13 +167,13 @@ clock-layers-bad:
 SLVT_DIR = $(CHECKS_DIR)/slvt_share
 
 .PHONY: slvt-share slvt-share-bad
-slvt-share:
+slvt-share: $(READER_FINAL_DEF) $(TOP_FINAL_DEF)
 	@mkdir -p $(SLVT_DIR)
 	@python3 scripts/slvt_share.py --partition $(READER_FINAL_DEF) --top $(TOP_FINAL_DEF) > $(SLVT_DIR)/share.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(SLVT_DIR)/share.log); exit $$status
 
 # Bad input: the partition with every RVT cell swapped for its SLVT twin
-slvt-share-bad:
+slvt-share-bad: $(READER_FINAL_DEF)
 	@mkdir -p $(SLVT_DIR)/bad
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(READER_FINAL_DEF) > $(SLVT_DIR)/bad/reader.def
 	@$(call expect_failure,python3 scripts/slvt_share.py --partition $(SLVT_DIR)/bad/reader.def,$(SLVT_DIR)/bad/share.log)
@@ -332,24 +333,12 @@ FLOORPLAN_CHECK_bourgeon_eq = CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bour
 floorplan_check = $(FLOORPLAN_CHECK_$(1)) CHECK_DEF=$(2) CHECK_PENDING= \
     openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# The stock flow's final DEF leaves out the routing obstructions, the
-# keep-out's among them, so the check reads a DEF of the final database
-ROUTED_CHECK_DEF = $(CHECKS_DIR)/floorplan/$(1)_final.def
-define routed_check_def
-$(call ROUTED_CHECK_DEF,$(1)): $(2)/6_final.odb
-	@mkdir -p $$(@D)
-	STAGE_DB=$$< DEF_OUT=$$@ $(LAYOUT_TOOL) -exit -no_splash -no_init flow/scripts/write_views.tcl > $$@.log 2>&1 \
-	    || { tail -n 5 $$@.log; exit 1; }
-endef
-$(eval $(call routed_check_def,reader,$(CHECK_READER)))
-$(eval $(call routed_check_def,bourgeon_eq,$(CHECK_TOP)))
-
-floorplan-routed-reader: $(call ROUTED_CHECK_DEF,reader)
+floorplan-routed-reader: $(READER_FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@$(call floorplan_check,reader,$<) > $(CHECKS_DIR)/floorplan/reader_routed.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/reader_routed.log); exit $$status
 
-floorplan-routed-top: $(call ROUTED_CHECK_DEF,bourgeon_eq)
+floorplan-routed-top: $(TOP_FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@$(call floorplan_check,bourgeon_eq,$<) > $(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(CHECKS_DIR)/floorplan/bourgeon_eq_routed.log); exit $$status
@@ -357,7 +346,7 @@ floorplan-routed-top: $(call ROUTED_CHECK_DEF,bourgeon_eq)
 # Bad input: the routed top with one M4 wire planted inside the keep-out,
 # 10 um east and 10 um north of its lower left corner
 .PHONY: floorplan-routed-bad
-floorplan-routed-bad: $(call ROUTED_CHECK_DEF,bourgeon_eq)
+floorplan-routed-bad: $(TOP_FINAL_DEF)
 	@mkdir -p $(FLOORPLAN_BAD_DIR)
 	python3 scripts/plant_keepout_wire.py --def $< --out $(FLOORPLAN_BAD_DIR)/bourgeon_eq.def --x 12160 --y 170623
 	@$(call expect_failure,$(call floorplan_check,bourgeon_eq,$(FLOORPLAN_BAD_DIR)/bourgeon_eq.def),$(FLOORPLAN_BAD_DIR)/bourgeon_eq.log)
