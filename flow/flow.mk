@@ -300,6 +300,13 @@ ABSTRACT_ENV_reader      :=
 ABSTRACT_ENV_bourgeon_eq := KEEPOUT_LAYERS="M1 M2 M3 M4 M5 M6 M7" SUPPLY_LAYER=M9 \
                             LEF_OUT=$(abspath $(HANDOFF_bourgeon_eq))/bourgeon_eq.lef
 
+# Slack table of level $(1) at SS under constraints $(2), written to $(3);
+# the recipe sets the shell variable libs first
+readback_session = STAGE_DB=$(FINAL_$(1)).odb SPEF=$(FINAL_$(1)).spef LIBS="$$libs" SDC=$(2) TABLE=$(3) \
+	    CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints REPORT_WORK=$(HANDOFF_WORK)/$(1) \
+	    $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/sdc_readback.tcl \
+	    > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }
+
 # Fails naming each listed file that is missing or empty
 require_views = for required in $(1); do \
 	    [ -s $$required ] || { echo "hand-off view missing or empty: $$required"; exit 1; }; \
@@ -427,9 +434,54 @@ $(1)-handoff-clock-layers:
 	cp $$(CHECKS_DIR)/clock_layers/$(1).log $$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.log
 	@$$(call require_views,$$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.txt $$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.log)
 
+# The delivered functional constraints read back into the routed level in
+# place of the project's, at SS with the grade. The worst slacks, the 20
+# worst paths of each check and the worst slack at each port must agree
+# within 0.1 ps. The project's table is kept until its inputs change.
+READBACK_TABLE_$(1) := $(HANDOFF_WORK)/readback/$(1)/project.txt
+READBACK_DIR_$(1)   ?= $(HANDOFF_WORK)/readback/$(1)
+READBACK_SDC_$(1)   ?= $$(HANDOFF_FOLDER_$(1))/$(1).func.sdc
+
+.PHONY: $(1)-sdc-readback
+$$(READBACK_TABLE_$(1)): $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef $(wildcard constraints/$(1).*.sdc) \
+                         constraints/grade.tcl flow/scripts/sdc_readback.tcl
+	mkdir -p $$(@D)
+	@echo "Slacks of $(1) under the project's functional constraints"
+	@corner=slow; $(call corner_libs,$(1)); \
+	$$(call readback_session,$(1),$(SDC_$(1)),$$@)
+
+$(1)-sdc-readback: $$(READBACK_TABLE_$(1))
+	mkdir -p $$(READBACK_DIR_$(1))
+	@echo "Slacks of $(1) under $$(READBACK_SDC_$(1))"
+	@corner=slow; $(call corner_libs,$(1)); \
+	$$(call readback_session,$(1),$$(READBACK_SDC_$(1)),$$(READBACK_DIR_$(1))/delivered.txt)
+	@tclsh scripts/compare_slacks.tcl $(1) $$< $$(READBACK_DIR_$(1))/delivered.txt \
+	    > $$(READBACK_DIR_$(1))/compare.log 2>&1; \
+	status=$$$$?; $$(call show_verdicts,$$(READBACK_DIR_$(1))/compare.log); exit $$$$status
+
+# The read-back runs once the constraints and the timing reports are written
 $(1)-handoff-views: $(1)-handoff-abstract $(1)-handoff-netlists $(1)-handoff-spef $(1)-handoff-liberty \
                     $(1)-handoff-sdc $(1)-handoff-timing $(1)-handoff-clock-layers
 	@$$(call require_views,$$(addprefix $$(HANDOFF_FOLDER_$(1))/$(1),.gds .def .lef))
+	$(MAKE) $(1)-sdc-readback
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Read-back at both levels
+.PHONY: sdc-readback sdc-readback-bad
+sdc-readback: $(addsuffix -sdc-readback,$(LEVELS))
+
+# Bad input: the top's delivered functional constraints with the decisions'
+# input budget at 600 ps in place of 445, which must fail the read-back
+READBACK_BAD_DIR = $(HANDOFF_WORK)/readback/bad
+READBACK_BAD_RUN = $(MAKE) --no-print-directory bourgeon_eq-sdc-readback READBACK_DIR_bourgeon_eq=$(READBACK_BAD_DIR) \
+                   READBACK_SDC_bourgeon_eq=$(READBACK_BAD_DIR)/bourgeon_eq.func.sdc
+sdc-readback-bad:
+	@mkdir -p $(READBACK_BAD_DIR)
+	cp $(HANDOFF_FOLDER_bourgeon_eq)/grade.tcl $(READBACK_BAD_DIR)/grade.tcl
+	sed '/ -max .*get_ports {dec_/s/^set_input_delay 445\.000 /set_input_delay 600.000 /' \
+	    $(READBACK_SDC_bourgeon_eq) > $(READBACK_BAD_DIR)/bourgeon_eq.func.sdc
+	@changed=$$(grep -c '^set_input_delay 600\.000 .*get_ports {dec_' $(READBACK_BAD_DIR)/bourgeon_eq.func.sdc); \
+	[ "$$changed" -eq 3 ] || { echo "$$changed decision budgets changed, not 3"; exit 1; }
+	@$(call expect_failure,$(READBACK_BAD_RUN),$(READBACK_BAD_DIR)/readback.log)
