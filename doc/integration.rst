@@ -48,7 +48,8 @@ below, with the rule that writes them (``L`` stands for the level's name).
 View                     Files                            Rule                        Content
 ======================== ================================ =========================== ====================================
 Layout                   ``L.gds``, ``L.def``             ``L-handoff``               Routed level. The top's GDS holds
-                                                                                      the partition's GDS merged.
+                                                                                      the partition's GDS merged, and its
+                                                                                      DEF the keep-out's obstructions.
 Abstract                 ``L.lef``, ``L_pins.txt``        ``reader-views``,           Outline, pins, supply pins and
                                                           ``L-handoff-abstract``      obstructions; pin map by edge
 Timing views             ``L_CORNER_graded.lib``,         ``L-handoff-liberty``       Slow, typical and fast, with the
@@ -369,7 +370,25 @@ read without the sign-off command's port-reference procedures, and they source
 units of the ASAP7 libraries. Read into the routed top of run 015 in place
 of the project's functional constraints, the delivered functional file gave
 the same paths and slacks at SS as that run's level report (+61.8 ps setup
-and +17.5 ps hold). That comparison was not repeated on runs 020 and 023.
+and +17.5 ps hold).
+
+``make sdc-readback``, the last step of ``make handoff-views``, repeats that
+comparison at both levels. Each routed level is timed at SS with the grade,
+once with the project's functional constraints and once with the delivered
+file, and the worst setup and hold slacks, the endpoints and slacks of the
+20 worst paths of each check and the worst slack through each port must
+agree within 0.1 ps. The port items are needed because a changed budget on
+a port with a large margin leaves the worst paths as they were
+(``make sdc-readback-bad`` raises the decisions' budget to 600 ps, and only
+the setup item of the ports fails). On run 023's databases the two sessions
+agree exactly, as the table below lists.
+
+=========== ============= ============ ============================ =====
+Level       Setup at SS   Hold at SS   Ports compared               Run
+=========== ============= ============ ============================ =====
+reader      +29.0 ps      +32.2 ps     440                          023
+bourgeon_eq +44.8 ps      +30.2 ps     177                          023
+=========== ============= ============ ============================ =====
 
 ====== ======================================== ======================================
 Mode   Clocks                                   Other
@@ -465,6 +484,8 @@ Passing over     The ``VDD`` and ``VSS`` mesh on M8 and M9
 
 The layout holds no cell and no supply shape on M1 to M7 inside the
 keep-out, and the floorplan's obstructions keep signal routing out of it.
+The delivered DEF carries those obstructions, one routing blockage a layer
+from M1 to M7, beside the placement blockage of the same box.
 The abstract therefore leaves those layers open there, so that the monitor
 and its connections can be placed in it. M8 and M9 stay obstructed
 over it. The top's scan pins of chains 16 to 19 stand below it on the west

@@ -23,7 +23,10 @@ commits after it change one comment of the partition's settings and read
 the floorplan hook's sizing width from the fixed core in place of a setting
 that repeated it (the partition rebuilt after them gives run 023's routed
 DEF), and merge near copies in the project's checks (which give run 023's
-verdicts again).
+verdicts again). The latest write the delivered DEF of each level from its
+final database, so that the top's DEF carries the keep-out's routing
+blockages, and add the read-back of the delivered functional constraints
+(``make sdc-readback``) to the hand-off views.
 
 **The design is signed off.** Both levels give SIGNOFF PASS, the release
 bars included, and every project check passes: flat timing in both modes
@@ -119,7 +122,8 @@ Clock transition at SS      A fault of the sign-off command: its electrical
   more wire capacitance than the sign-off command's own.
 - The delivered DEF of each level is the stock flow's final DEF, which
   leaves out the routing obstructions; the top's keep-out is in its
-  abstract and in the routed database.
+  abstract and in the routed database. The commits after the tag deliver
+  the DEF written from the final database in its place.
 
 1.1.6 Hand-off
 --------------

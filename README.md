@@ -24,7 +24,10 @@ change documents, the tools notes, one comment and one repeated setting of
 the partition's floorplan (its sizing width, now read from the core) and the
 make rules and one procedure of the project's checks; the partition rebuilt
 after those changes gave a routed DEF equal to run 023's, and the changed
-checks gave run 023's verdicts again.
+checks gave run 023's verdicts again. The latest deliver each level's DEF
+written from its final database, with the routing obstructions that the
+stock final DEF leaves out, and read the delivered functional constraints
+back into both routed levels (`make sdc-readback`).
 
 Release 1.1 gives the partition a new outline, 80.082 by 90.720 um (core
 75.762 by 86.400 um), sized from the cells of the present flow so that
