@@ -1,19 +1,19 @@
 name,figure,value
 bourgeon_eq,bench_cycles,68961
 bourgeon_eq,bench_eq_samples_per_cycle,2
-bourgeon_eq,cell_area_um2,3174.5
+bourgeon_eq,cell_area_um2,2935.74
 bourgeon_eq,core_area_um2,67783.1
 bourgeon_eq,die_area_um2,70149.8
 bourgeon_eq,excepted_endpoints,504
 bourgeon_eq,exceptions,14
-bourgeon_eq,hold_slack_ns,0.010946
+bourgeon_eq,hold_slack_ns,0.007871
 bourgeon_eq,max_delays_ns,1.111
 bourgeon_eq,period_ns,1.111
-bourgeon_eq,power_mw,148.885
-bourgeon_eq,setup_slack_ns,0.049679
-bourgeon_eq,synth_cells,11701
-bourgeon_eq,timed_endpoints,17750
-bourgeon_eq,wire_length_um,308690
+bourgeon_eq,power_mw,148.766
+bourgeon_eq,setup_slack_ns,0.153545
+bourgeon_eq,synth_cells,11455
+bourgeon_eq,timed_endpoints,17774
+bourgeon_eq,wire_length_um,294593
 reader,bench_cycles,68961
 reader,bench_eq_samples_per_cycle,2
 reader,cell_area_um2,2951.09
