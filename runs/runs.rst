@@ -50,6 +50,11 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
 022  bourgeon_eq  sign-off, recorded   +49.7 ps  0     +10.9 ps 2         0     70,150     022_top_grid
 023  both         release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      023_release
                                        +49.7 ps  0     +10.9 ps 2         0     70,150
+024  bourgeon_eq  tries, routed trial  +153.5 ps 0     +7.9 ps  1         0     70,150     024_top_recovery
+025  both         sign-off, recorded   +35.2 ps  0     +11.1 ps 5         0     7,265      025_record
+                                       +153.5 ps 0     +7.9 ps  1         0     70,150
+026  both         release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      026_release
+                                       +153.5 ps 0     +7.9 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -69,6 +74,10 @@ update of specification section 13.1. Run 021's top failed the sign-off
 command's IR drop (1.74%); run 022 rebuilt the top alone with the denser M8
 grid on run 021's partition, and recorded both levels. Runs 021 on have the
 partition's outline of specification section 13.2, with its die area of
-7,265 um2. The pictures of the routed levels of run 023 are
+7,265 um2. Run 024 judged each try at the top's global route and gives
+the figures of its last routed trial, with the sign-off command's slack,
+electrical, clocks, power, routing and DRC groups alone; its top has the
+changes of release 1.2, on run 023's partition. The pictures of the routed
+levels of run 026 are
 ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
 hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
