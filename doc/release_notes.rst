@@ -1,11 +1,175 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.1 and 1.0 of Bourgeon-EQ
+.. Releases 1.2, 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
 ==========================
 Bourgeon-EQ release notes
 ==========================
+
+Release 1.2
+===========
+
+1.2.1 Release
+-------------
+
+Release 1.2 is the commit with the annotated tag ``v1.2``, commit 8c70e79,
+which carries the sign-off record of run 025. Run 026 took a clean
+checkout of that commit through ``make signoff`` and then ran the sign-off
+command with ``--release`` at both levels, and ``make handoff-views`` wrote
+the hand-off views on the same build. These notes, the run records of runs
+025 and 026, the hand-off excerpts, the README and the figures of the
+integration notes were committed after the tag, with the open item's
+reason, which names run 025.
+
+**The design is signed off.** Both levels give SIGNOFF PASS, the release
+bars included, and every project check passes: flat timing in both modes
+at both corners, clock layers at both levels, SLVT share, scan shift
+through every chain, the floorplan and scan targets of both levels as
+placed and as routed, the four-state reset check and the read-back of the
+delivered functional constraints.
+
+1.2.2 Changes since 1.1
+-----------------------
+
+The top's area and power were recovered at the causes that the flow's own
+reports name (run 024). The partition is that of release 1.1.
+
+- Placement at the top keeps none of the buffering of timing-driven
+  placement (7,430 buffers on overlapping cells in 1.1), as the partition's
+  has since run 012.
+- The eq delay line stores its read distance when the decision latency is
+  written, so that its read index takes one subtraction; the first
+  placement missed the clock on ``u_error.line_output`` by 65.8 ps before
+  and 21.4 ps after. This is an RTL change after the freeze with the same
+  function at the ports (specification, section 13.3).
+- Hold repair at the top pads only the ends below its 5 ps margin, and
+  setup repair after the tree sizes cells without buffering (a hook of the
+  layout tool, ``tools/repair_focus.tcl``). The hold buffers on the
+  partitions' outputs fall from 1,334 to 66: those capture registers'
+  clock arrives within 5 to 8 ps of the partitions' own registers, and the
+  1.1 buffers were padding beyond the margin.
+- The core reset and the selects of over 50 loads get placed trees a
+  polarity, bounded at 20 loads a leaf, in place of synthesis's inverter
+  trees and the buffers that repair added to them (the core reset: 274
+  cells, now 186).
+- Table macro B's pin face stands 40 um east of table A's (81 um before),
+  which takes the tables' read data from 1,327 repair cells to 462.
+- The rising-edge scan flops may be sized by repair.
+- The trunk landing step takes up to six passes; the top closes at the
+  fifth.
+- Hand-off: each level's DEF is written from its final database, so the
+  top's DEF carries the keep-out's routing blockages, and ``make
+  sdc-readback`` reads the delivered functional constraints back into both
+  routed levels. ``make repair-report`` tables each stage's repair cells by
+  the net they repair.
+- The planned sizes are corrected to those that this design places with
+  six taps (specification, section 11.1).
+
+1.2.3 Before and after
+----------------------
+
+The figures of release 1.1 (run 023) and release 1.2 (run 026) are given
+in the table below; the partition's are unchanged.
+
+====================================== ======================== ========================
+Figure                                 Run 023                  Run 026
+====================================== ======================== ========================
+Top placed cells                       22,867                   18,434
+Block placed cells (4 partitions)      108,671                  104,238
+Top timing buffers                     6,861                    0
+Top slew, capacitance, length repair   1,401                    5,281
+Top planned fanout trees               0                        442
+Top hold buffers, functional / shift   1,587 / 418              263 / 97
+Top synthesized cells                  11,701                   11,455
+Top power_mw (partitions, tables in)   148.885                  148.766
+Top's own logic power                  5.064 mW                 4.945 mW
+Own logic: clock / sequential / comb.  1.165 / 1.941 / 1.958    1.085 / 2.060 / 1.800
+Partition power_mw                     31.680                   31.680
+Top setup at SS                        +49.7 ps                 +153.5 ps
+Top hold at SS / FF                    +30.3 / +10.9 ps         +24.2 / +7.9 ps
+Partition setup, hold SS / FF          +35.2, +31.5 / +11.1 ps  +35.2, +31.5 / +11.1 ps
+Flat setup, hold SS / FF               +29.2, +30.2 / +11.0 ps  +29.2, +23.4 / +8.1 ps
+Worst interface item (flat, SS)        +244.5 ps                +323.9 ps
+Worst clock pin at SS                  43.6 ps                  47.3 ps
+Top port skew (clk_core, SS)           24.5 ps                  17.9 ps
+Top IR drop VSS (estimate)             1.19%                    1.19%
+Top wire length                        308,690 um               294,593 um
+Top SLVT share                         2.9%                     2.3%
+====================================== ======================== ========================
+
+The top's setup rose by 104 ps, with the sizing after the tree and no
+buffering pass after it (run 024); the flat setup figure is the
+partition's own path. Hold margins fell by 3 to 7 ps, since the padding
+beyond the margin is gone; they stay positive at every corner, in both
+modes and in flat timing.
+
+1.2.4 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+024     Baseline of run 023; causes read and fixed at the top, each fix
+        judged at global route; routed trials with partial sign-off
+025     Both levels through sign-off, recorded
+026     ``make signoff``, ``signoff run --release`` and the hand-off views
+        from a clean checkout of the tagged commit
+======= ======================================================================
+
+1.2.5 Open items
+----------------
+
+=========================== ====================================================
+Item                        Figure and reason
+=========================== ====================================================
+Clock transition at SS      A fault of the sign-off command: its electrical
+                            check holds clock pins to the 90 ps data limit,
+                            also with a clock-path limit of 20 ps (runs 017,
+                            021 and 025, version 1.6d). The clock-transition
+                            item of the flat timing check stands in and
+                            passes (worst 47.3 ps against 50 ps, run 026).
+=========================== ====================================================
+
+1.2.6 Weaknesses
+----------------
+
+- The top places 18,434 cells against the plan's 17,000, 8.4% over, after
+  three attempts (run 024). Repeaters on wires that the floorplan makes
+  long take most of the rest: nets from readers 0 and 3 to the top's logic
+  (114 and 108 um, 1,040 cells), the broadcasts to all four partitions
+  (280 um, 708 cells), and a buffer that the layout tool adds at the global
+  route on about 1,200 nets into the partitions. The partition's port
+  buffers were not changed.
+- The flow times its sessions with the envelope of the slow and fast
+  derates (``constraints/grade.tcl``), so hold at FF is judged with the
+  slow corner's late derate on the capture clock. Most of the 188 hold
+  buffers at the table macros' write data rest on that pessimism; sign-off,
+  one corner a session, does not see it.
+- Hold margins are smaller than in 1.1 (top +7.9 ps at FF, flat +8.1 ps).
+- ``make sim`` does not compile: the locked testbench imports both
+  ``eq_pkg`` and ``bench_pkg``, which both define ``DEC_LATENCY_MAX``, and
+  the simulator refuses the name. It fails the same way at release 1.1. The
+  sign-off command's bench group, in Verilator, passes the same bench.
+- This checkout holds no ``v1.0`` or ``v1.1`` tag; they were not set again.
+- Carried over from 1.1: the narrow partition shape was judged at global
+  route only; the chain trace through clock inverters and long buffer
+  strings has no bad input of its own; the zones case meets its error limit
+  with a margin of 0.23; the acquisition rule after a zone switch is the
+  software's; the landing allowances are written both in the clock-layer
+  report and in the ECO stage; the trunk landing step and the repair focus
+  use commands of the layout tool itself; the top is timed in sign-off with
+  the partition's ungraded views (flat timing covers those paths); the
+  delivered SPEF is the layout tool's extraction.
+
+1.2.7 Hand-off
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``. They are listed, with what each holds, in the
+integration notes, section 2, with the figures of run 026. Short excerpts
+of run 026's views are in ``runs/handoff_excerpts/026_*``, beside those of
+runs 015, 020 and 023.
 
 Release 1.1
 ===========

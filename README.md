@@ -15,71 +15,71 @@ hardened reader partitions and a top, with 14 SRAM macros.
 ## Status
 
 **The design is signed off.** `make signoff` from a clean clone of commit
-2dd6ae4 (run 023, tag `v1.1`) gives `SIGNOFF PASS reader` and
+8c70e79 (run 026, tag `v1.2`) gives `SIGNOFF PASS reader` and
 `SIGNOFF PASS bourgeon_eq`, with the aging derates and transition limits
 in force, and every project check passes; `signoff run --release` then
-passed at both levels on the same build. Release 1.1's notes are in
-[doc/release_notes.rst](doc/release_notes.rst). The commits after the tag
-change documents, the tools notes, one comment and one repeated setting of
-the partition's floorplan (its sizing width, now read from the core) and the
-make rules and one procedure of the project's checks; the partition rebuilt
-after those changes gave a routed DEF equal to run 023's, and the changed
-checks gave run 023's verdicts again. The latest deliver each level's DEF
-written from its final database, with the routing obstructions that the
-stock final DEF leaves out, and read the delivered functional constraints
-back into both routed levels (`make sdc-readback`).
+passed at both levels on the same build. Release 1.2's notes are in
+[doc/release_notes.rst](doc/release_notes.rst); the commits after the tag
+change documents and the open item's reason only.
 
-Release 1.1 gives the partition a new outline, 80.082 by 90.720 um (core
-75.762 by 86.400 um), sized from the cells of the present flow so that
-they fill 52% of it (specification, sections 12.1 and 13.2); the frozen
-outline of 80.082 by 99.360 um held them at 47.5%. The top keeps its
-frozen outline of 353.970 by 198.180 um (1.786 to 1, 70,150 um2 of die),
-and its M8 supply straps stand twice as dense, which keeps the top's IR
-drop under its limit with the denser partition (run 021 and 022). The RTL
-is that of release 1.0.
+Release 1.2 recovers the top's area and power at their causes (run 024):
+its placement keeps none of the buffering of timing-driven placement, hold
+repair pads only the ends below the margin, the core reset and the wide
+selects get placed trees, the two table macros face each other 40 um
+apart, and the eq delay line stores its read distance, an RTL change after
+the freeze with the same function at the ports (specification, section
+13.3). The top places 18,434 cells in place of 22,867, against the plan's
+17,000; what limits it is in the specification, section 11.4. The partition
+and both outlines are those of release 1.1: the partition 80.082 by 90.720
+um, sized so that its cells fill 52% of the core, and the top 353.970 by
+198.180 um (1.786 to 1).
 
 One item stays open in `signoff/pending`, a fault of the sign-off command:
 its electrical check does not hold clock pins to the grade's 50 ps clock
-limit at SS (tried again with its version 1.6d in runs 017 and 021), so the
-flat timing check carries a clock-transition item that stands in for it
-(row `clock_transition_ss`). The release bars of the sign-off command
-passed with it open.
+limit at SS (tried again with its version 1.6d in runs 017, 021 and 025),
+so the flat timing check carries a clock-transition item that stands in
+for it (row `clock_transition_ss`). The release bars of the sign-off
+command passed with it open.
 
 RTL freeze was declared at commit 6b7b140. The tap update changed after
-the freeze because of a failing test (specification, section 13.1), and
-the partition's outline because of a failing check (section 13.2).
-Release 1.0 (tag `v1.0`, commit acb8838, run 016) was not signed off.
+the freeze because of a failing test (specification, section 13.1), the
+partition's outline because of a failing check (section 13.2), and the eq
+delay line because of a timing report (section 13.3). Release 1.1 (run
+023, commit 2dd6ae4) was signed off; release 1.0 (commit acb8838, run 016)
+was not. This checkout holds no tags of those releases.
 
 ## Targets and results
 
-Each figure names its run. Runs 021 and 022 built the layouts of release
-1.1; the sign-off command recorded their figures in `runs/signoff.csv`,
-and run 023 rebuilt both levels from a clean clone of commit 2dd6ae4 with
-`make signoff`, with the same figures. Figures that involve the SRAM macros
-rest on their typical-only views and are estimates.
+Each figure names its run. Run 025 took both levels through sign-off and
+recorded their figures in `runs/signoff.csv`; run 026 rebuilt both levels
+from a clean clone of commit 8c70e79 with `make signoff`, with the same
+figures. Figures that involve the SRAM macros rest on their typical-only
+views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, OCV and aging derate | >= 0 | partition +35.2 ps, top +49.7 ps, flat +29.2 ps | 023 |
-| Hold at SS and FF | >= 0 | partition +31.5 / +11.1 ps, top +30.3 / +10.9 ps, flat +30.2 / +11.0 ps | 023 |
-| Error broadcast and branch sums at SS | >= 0 | worst +244.5 ps (reader 0's error broadcast, round the keep-out), flat timing | 023 |
-| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 023 |
-| Scan shift at 100 MHz | >= 0 | setup +8.92 ns (partition), +364 ps (top); every chain shifts, 0 wrong bits | 023 |
-| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 023 |
-| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 12.9 / 24.5 ps | 023 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at both levels; clock: worst clock pin 43.6 ps (flat timing) | 023 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | both pass: no trunk net below its layers | 023 |
-| SLVT share | <= 32% | partition 10.4%, top 2.9%, all 8.8% | 023 |
-| Partition utilization | 52% +- 2 | 50.1% placed (52.7% projected), 52.2% routed | 023 |
-| Channels between partitions | <= 10 um | 9.77 um | 023 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 023 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.34% (estimate), 1.19% (estimate) | 023 |
-| Placed cells in all | about 125,000: partition 27,000 placed four times, top 17,000 | 108,671 (4 x 21,451 + 22,867), 13% below; by class in specification, section 11.4 | 023 |
-| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 023 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | partition +35.2 ps, top +153.5 ps, flat +29.2 ps | 026 |
+| Hold at SS and FF | >= 0 | partition +31.5 / +11.1 ps, top +24.2 / +7.9 ps, flat +23.4 / +8.1 ps | 026 |
+| Error broadcast and branch sums at SS | >= 0 | worst +323.9 ps (reader 0's error broadcast, round the keep-out), flat timing | 026 |
+| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 026 |
+| Scan shift at 100 MHz | >= 0 | setup +8.92 ns (partition), +380 ps (top); every chain shifts, 0 wrong bits | 026 |
+| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 026 |
+| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes; port skew 12.9 / 17.9 ps | 026 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at both levels; clock: worst clock pin 47.3 ps (flat timing) | 026 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | both pass: no trunk net below its layers | 026 |
+| SLVT share | <= 32% | partition 10.4%, top 2.3%, all 8.9% | 026 |
+| Partition utilization | 52% +- 2 | 50.1% placed (52.7% projected), 52.2% routed | 026 |
+| Channels between partitions | <= 10 um | 9.77 um | 026 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | 026 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.34% (estimate), 1.19% (estimate) | 026 |
+| Power, sign-off workload | at or below release 1.1 | partition 31.680 mW (31.680), top 148.766 mW (148.885), the top's own logic 4.945 mW (5.064) | 026 |
+| Placed cells, top | 17,000 planned | 18,434, 8.4% over (22,867 in release 1.1); by class in specification, section 11.4 | 026 |
+| Placed cells in all | about 125,000 (requirement); 104,500 planned for this design | 104,238 (4 x 21,451 + 18,434) | 026 |
+| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 026 |
 | Elastic-buffer read data to eq_data | <= 14 cycles | 13 cycles (specification, section 9), compared bit for bit with the model | bench |
 | Throughput | 2 samples a clock (1.8 GS/s) | `FIGURE eq_samples_per_cycle 2.0` | bench, workload run |
-| Bench, mutants, coverage | 90% lines and branches | 12 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 023 |
-| DRC, LVS, router violations | none | pass, 0 | 023 |
+| Bench, mutants, coverage | 90% lines and branches | 12 runs pass; mutants 96.7% / 80% (top), 96.7% / 95% (partition); lines 97.8%, branches 97.1% (top) | 026 |
+| DRC, LVS, router violations | none | pass, 0 | 026 |
 
 ## Hand-off views
 
@@ -90,9 +90,12 @@ and fast with the grade applied, the routed and the LVS netlists, SPEF, SDC
 by mode with the grade script, timing reports of each level and flat
 across the hierarchy, and the clock-layer report in full. What each view
 holds and how a chip team uses it is in
-[doc/integration.rst](doc/integration.rst), with the figures of run 023;
-short excerpts of run 023's views for release 1.1, and of run 015's for
-release 1.0, are in `runs/handoff_excerpts/` (run 020's stand beside them).
+[doc/integration.rst](doc/integration.rst), with the figures of run 026;
+short excerpts of run 026's views for release 1.2, of run 023's for 1.1
+and of run 015's for 1.0 are in `runs/handoff_excerpts/` (run 020's stand
+beside them). `make sdc-readback` reads the delivered functional
+constraints back into each routed level and compares its timing with the
+level's own.
 
 ## Documents
 
