@@ -62,8 +62,8 @@ STEP_INPUTS_bourgeon_eq := \
     2_2_floorplan_macro:$(SCRIPTS)/top_macros.tcl \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/top_pdn.tcl \
-    3_3_place_gp:$(SCRIPTS)/scan_stitch.tcl,$(SCRIPTS)/top_scan.tcl,$(SCRIPTS)/top_fanout_trees.tcl,$(SCRIPTS)/top_scan_enable.tcl \
-    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/clock_strap_clearance.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,tools/repair_focus.tcl \
+    3_3_place_gp:$(SCRIPTS)/scan_stitch.tcl,$(SCRIPTS)/top_scan.tcl,$(SCRIPTS)/top_fanout_trees.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/repair_alone.tcl \
+    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/repair_alone.tcl,$(SCRIPTS)/clock_strap_clearance.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,tools/repair_focus.tcl \
     5_1_grt:$(SCRIPTS)/top_global_route.tcl,tools/clock_trunk_routing.tcl,tools/repair_focus.tcl \
     5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
 

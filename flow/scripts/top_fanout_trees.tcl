@@ -336,20 +336,9 @@ foreach root $roots {
     foreach net $nets { dict set tree_nets $net 1 }
 }
 
-# Every other net is held for the repair, which aims a fifth under the limits
-# as the scan enable tree's does, since the trees are judged on extracted
-# wires and repaired on placement estimates. The hold lasts through the scan
-# enable tree's repair too: once the trees are built, a repair takes up every
-# net of the design, which would then be repaired here at these margins
-# instead of at the resize step.
-set ::fanout_tree_held {}
-foreach net [$::block getNets] {
-    if {[dict exists $tree_nets $net] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} { continue }
-    $net setDoNotTouch 1
-    lappend ::fanout_tree_held $net
-}
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+# The trees are repaired alone, as the scan enable tree is
+source [file join [file dirname [info script]] repair_alone.tcl]
+repair_nets_alone [lmap net [dict keys $tree_nets] { $net getName }]
 
 # The trees with what repair added, kept from later repair. The root nets,
 # every net from which a scan input is reached and the cells that drive such

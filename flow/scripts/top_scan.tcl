@@ -7,6 +7,3 @@ set script_dir [file dirname [info script]]
 source [file join $script_dir scan_stitch.tcl]
 source [file join $script_dir top_fanout_trees.tcl]
 source [file join $script_dir top_scan_enable.tcl]
-
-# Nets held since the fanout trees' repair
-foreach net $::fanout_tree_held { $net setDoNotTouch 0 }

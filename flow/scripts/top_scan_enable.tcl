@@ -38,23 +38,11 @@ lassign [scan_enable_network] tree_cells tree_nets
 if {[llength $tree_cells] > 0} { unset_dont_touch [get_cells $tree_cells] }
 unset_dont_touch [get_nets $tree_nets]
 
-# The margins are meant for the tree alone: over the whole top they put
-# 3,887 buffers on nets that met their limits with up to a fifth to spare,
-# so every other net is held while the tree is repaired
-set held_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isDoNotTouch] && [lsearch -exact $tree_nets [$net getName]] < 0} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-
+source [file join [file dirname [info script]] repair_alone.tcl]
 set scan_en_held [expr {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)}]
 if {$scan_en_held} { unset_case_analysis [get_ports scan_en] }
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_nets_alone $tree_nets
 if {$scan_en_held} { set_case_analysis 0 [get_ports scan_en] }
-foreach net $held_nets { $net setDoNotTouch 0 }
 
 # Every buffer from the port to the sinks, the tree's and those that repair
 # added, is kept with its net: setup repair later took out the added ones
