@@ -19,15 +19,17 @@ sequencer, the zone table and the sequencer link. The ports and registers
 are specified in the interface datasheet, and the function in the
 specification.
 
-Every figure below names the run that made it. The figures of run 023 come
+Every figure below names the run that made it. The figures of run 026 come
 from the hand-off views and reports of that run's routed databases, built
-from a clean clone of the commit of release 1.1 (tag ``v1.1``) by
+from a clean clone of commit 8c70e79 of release 1.2 (tag ``v1.2``) by
 ``make signoff`` and then ``make handoff-views``, and from its sign-off
 reports, in which both levels give SIGNOFF PASS, the release bars
-included. Release 1.1 has the partition's outline of the specification,
-section 13.2; release 1.0 was handed off from the layouts of run 015, in the
-frozen outline. The figures change with each layout run, and the tables are
-kept so that they can be refreshed in place.
+included. Releases 1.1 and 1.2 have the partition's outline of the
+specification, section 13.2, and release 1.0 was handed off from the
+layouts of run 015, in the frozen outline. The partition of release 1.2 is
+that of release 1.1, so its figures equal those of run 023, and only the
+top's have changed. The figures change with each layout run, and the tables
+are kept so that they can be refreshed in place.
 
 The memory macros (eight 32x46 and four 64x64 in the partitions, two 64x256
 in the top) are the kit's abstract models with typical timing only, and they
@@ -121,29 +123,30 @@ applied by the grade script and without uncertainty
 (``scripts/liberty_arcs.py``). A difference of more than 3 ps on the
 optimistic side or 10 ps on the pessimistic side fails. The partition's
 ungraded slow view, checked against the graded figures, fails on all eight
-arcs (``make liberty-arcs-bad``), as it must. On run 023 every one of the
-48 arcs of the six views passes, and the ungraded slow view fails on all
-eight, by 15.1 to 38.3 ps. The largest differences of run 023 are listed in
-the table below (view minus routed, the larger of the rising and falling
-arcs).
+arcs (``make liberty-arcs-bad``), as it must. On run 026 every one of the
+48 arcs of the six views passes. The ungraded slow view failed on all eight
+by 15.1 to 38.3 ps in run 023, and the partition's views of run 026 are the
+same files. The largest differences of run 026 are listed in the table
+below (view minus routed, the larger of the rising and falling arcs).
 
 =========== ======= ================= ========================= ==================== =====
 Level       Corner  Arcs              Input (setup, hold)       Output (late, early) Run
 =========== ======= ================= ========================= ==================== =====
-reader      slow    adc_valid,        -0.38, +0.48 ps           +1.27, +0.18 ps      023
+reader      slow    adc_valid,        -0.38, +0.48 ps           +1.27, +0.18 ps      026
                     branch_valid
-reader      typical                   -0.54, -0.58 ps           -0.06, +0.33 ps      023
-reader      fast                      +3.42, -0.74 ps           -0.29, -3.60 ps      023
-bourgeon_eq slow    dec_valid,        -0.66, -0.26 ps           +1.44, +0.81 ps      023
+reader      typical                   -0.54, -0.58 ps           -0.06, +0.33 ps      026
+reader      fast                      +3.42, -0.74 ps           -0.29, -3.60 ps      026
+bourgeon_eq slow    dec_valid,        -0.29, +0.17 ps           +1.19, +0.61 ps      026
                     eq_valid
-bourgeon_eq typical                   -1.51, -1.47 ps           -1.00, +1.35 ps      023
-bourgeon_eq fast                      +5.69, -1.63 ps           -1.15, -5.71 ps      023
+bourgeon_eq typical                   -1.34, -1.20 ps           -1.31, +1.20 ps      026
+bourgeon_eq fast                      +5.83, -1.37 ps           -1.45, -6.15 ps      026
 =========== ======= ================= ========================= ==================== =====
 
-The differences of 3.4 to 5.7 ps at FF, on the setup arc and on the early
+The differences of 3.4 to 6.2 ps at FF, on the setup arc and on the early
 output arc, are the early clock factor of section 2.1 and lie on the safe
-side. The rest is within 1.7 ps. The checks of run 023 are kept in
-``runs/handoff_excerpts/023_liberty.txt``.
+side. The rest is within 1.5 ps. The partition's rows equal those of run
+023. The checks of run 026 are kept in
+``runs/handoff_excerpts/026_liberty.txt``.
 
 2.3 Parasitics
 --------------
@@ -160,8 +163,8 @@ every net in each file.
 =========== ======================= ======================== =====
 Level       Delivered SPEF          Sign-off extraction      Run
 =========== ======================= ======================== =====
-reader      13.46 pF in 24,039 nets 12.08 pF in 24,028 nets  023
-bourgeon_eq 51.98 pF in 24,456 nets 48.05 pF in 24,456 nets  023
+reader      13.46 pF in 24,039 nets 12.08 pF in 24,028 nets  026
+bourgeon_eq 49.60 pF in 20,027 nets 45.92 pF in 20,027 nets  026
 =========== ======================= ======================== =====
 
 3. Outline and pins
@@ -180,7 +183,7 @@ reader      80.082 x 90.720 um       7,265.0 um2  ``VDD``, ``VSS`` straps on M6
 bourgeon_eq 353.970 x 198.180 um     70,149.8 um2 ``VDD``, ``VSS`` straps on M9
 =========== ======================== ============ ================================
 
-The cells placed in each level in run 023 are listed in the table below,
+The cells placed in each level in run 026 are listed in the table below,
 without the memory macros and the partition instances, with the routed
 utilization of the sign-off command (cells, taps and macros over the core).
 The partition meets its target of 52% +- 2.
@@ -188,8 +191,8 @@ The partition meets its target of 52% +- 2.
 =========== ============ ============ ============== =====
 Level       Placed cells Utilization  Target         Run
 =========== ============ ============ ============== =====
-reader      21,451       52.2%        52% +- 2       023
-bourgeon_eq 22,867       52.3%        No target      023
+reader      21,451       52.2%        52% +- 2       026
+bourgeon_eq 18,434       52.0%        No target      026
 =========== ============ ============ ============== =====
 
 The top's abstract obstructs every layer from M1 to M9 over the die, except
@@ -202,61 +205,65 @@ partition obstructs M1 to M6 over the die.
 
 The top's pins are listed by edge in the table below, in order along the
 edge (west to east on the south and north edges, south to north on the
-east and west edges). The coordinates are those of run 023, read from
+east and west edges). The coordinates are those of run 026, read from
 ``bourgeon_eq_pins.txt``, which lists every pin.
 
 ====== ======================================== ===== ======================= =====
 Edge   Pins                                     Layer Place (um)              Run
 ====== ======================================== ===== ======================= =====
-South  ``adc0_*`` (18), under reader 0          M5    x 14.7 to 20.0          023
-South  ``scan_in``, ``scan_out`` bits 0 to 3    M5    x 46.3 to 47.2          023
-South  ``adc1_*`` (18), under reader 1          M5    x 104.5 to 109.9        023
-South  ``scan_in``, ``scan_out`` bits 4 to 7    M5    x 136.2 to 137.1        023
-South  ``adc2_*`` (18), under reader 2          M5    x 194.4 to 199.7        023
-South  ``scan_in``, ``scan_out`` bits 8 to 11   M5    x 226.0 to 226.9        023
-South  ``adc3_*`` (18), under reader 3          M5    x 284.2 to 289.6        023
-South  ``scan_in``, ``scan_out`` bits 12 to 15  M5    x 315.9 to 316.8        023
-West   ``scan_out`` bits 16 to 19               M4    y 99.0 to 100.7         023
-West   ``scan_en``                              M4    y 123.9                 023
-West   ``scan_in`` bits 16 to 19                M4    y 159.1 to 159.6        023
-North  ``seq_out_*``, ``clk_seq``               M5    x 149.3 to 158.9,       023
-                                                      ``clk_seq`` x 149.6
-North  ``rst_seq_n``                            M5    x 176.1                 023
-North  ``rst_core_n``, ``clk_core``             M5    x 176.2, 178.9          023
-North  ``seq_in_*``                             M5    x 178.2 to 186.7        023
-East   ``eq_data``, ``eq_valid``, ``eq_ta``     M4    y 100.2 to 108.3        023
-East   ``dec_data``, ``dec_valid``              M4    y 114.7 to 122.5        023
+South  ``adc0_*`` (18), under reader 0          M5    x 14.7 to 20.0          026
+South  ``scan_in``, ``scan_out`` bits 0 to 3    M5    x 46.3 to 47.2          026
+South  ``adc1_*`` (18), under reader 1          M5    x 104.5 to 109.9        026
+South  ``scan_in``, ``scan_out`` bits 4 to 7    M5    x 136.2 to 137.1        026
+South  ``adc2_*`` (18), under reader 2          M5    x 194.4 to 199.7        026
+South  ``scan_in``, ``scan_out`` bits 8 to 11   M5    x 226.0 to 226.9        026
+South  ``adc3_*`` (18), under reader 3          M5    x 284.2 to 289.6        026
+South  ``scan_in``, ``scan_out`` bits 12 to 15  M5    x 315.9 to 316.8        026
+West   ``scan_out`` bits 16 to 19               M4    y 98.7 to 100.5         026
+West   ``scan_en``                              M4    y 122.7                 026
+West   ``scan_in`` bits 16 to 19                M4    y 159.1 to 159.6        026
+North  ``seq_in_*``, ``clk_seq``                M5    x 121.5 to 128.5,       026
+                                                      ``clk_seq`` x 128.4
+North  ``rst_seq_n``                            M5    x 128.8                 026
+North  ``seq_out_*``                            M5    x 131.6 to 136.5        026
+North  ``rst_core_n``, ``clk_core``             M5    x 177.4, 178.9          026
+East   ``dec_valid``                            M4    y 98.8                  026
+East   ``eq_data``, ``eq_valid``, ``eq_ta``     M4    y 101.1 to 113.1        026
+East   ``dec_data``                             M4    y 115.8 to 116.0        026
 ====== ======================================== ===== ======================= =====
 
 Reader R takes the ADC pins ``adcR_*`` directly below it, so the readers
 stand in reader order from west to east. The scan pins of chains 4R to 4R+3
-stand in the east half of the same partition's span. The sequencer link is
-split about the core clock pin: the outputs and ``clk_seq`` lie west of it,
-and the inputs run east from just beside it.
+stand in the east half of the same partition's span. The whole sequencer
+link lies west of the core clock pin, with the inputs, ``clk_seq`` and
+``rst_seq_n`` at its west end and the outputs east of them. On the east
+edge ``dec_valid`` stands below the equalized outputs and ``dec_data``
+above them.
 
 3.2 Partition pin map
 ---------------------
 
 The partition has its ADC beat and scan pins on the south edge and every
-other pin on the north edge, as the table below lists for run 023
-(``reader_pins.txt``); the north edge lies at y 90.72 um.
+other pin on the north edge, as the table below lists for run 026
+(``reader_pins.txt``, equal to that of run 023). The north edge lies at
+y 90.72 um.
 
 ====== ============================================== ===== ======================= =====
 Edge   Pins                                           Layer Place (um)              Run
 ====== ============================================== ===== ======================= =====
-South  ``adc_data``, ``adc_valid``, ``adc_ta``        M5    x 12.5 to 17.9          023
-South  ``scan_out``, ``scan_en``, ``scan_in``         M5    x 44.1 to 45.1          023
-North  ``zone_state_in``, ``zone_state_out``          M5    x 0.7 to 79.2           023
-North  ``branch_ta``, ``branch_valid``,               M5    x 7.5 to 29.3,          023
+South  ``adc_data``, ``adc_valid``, ``adc_ta``        M5    x 12.5 to 17.9          026
+South  ``scan_out``, ``scan_en``, ``scan_in``         M5    x 44.1 to 45.1          026
+North  ``zone_state_in``, ``zone_state_out``          M5    x 0.7 to 79.2           026
+North  ``branch_ta``, ``branch_valid``,               M5    x 7.5 to 29.3,          026
        ``lane_valid``, ``status``, ``reg_*``,               ``reg_write_data[15]``
        ``loop_state``, ``recentre*``, ``zone_load``,        x 79.3
        ``rst_n``, ``error_valid``,
        ``reference_valid``
-North  ``lane_data``                                  M5    x 29.1 to 37.8          023
-North  ``branch_data`` bits 16 and 18 to 31           M5    x 38.6 to 49.2          023
-North  ``clk_core``                                   M5    x 39.7                  023
-North  ``error_data``, ``reference_data``             M5    x 54.7 to 65.7          023
-North  ``branch_data`` bits 0 to 15 and 17            M5    x 61.1 to 67.2          023
+North  ``lane_data``                                  M5    x 29.1 to 37.8          026
+North  ``branch_data`` bits 16 and 18 to 31           M5    x 38.6 to 49.2          026
+North  ``clk_core``                                   M5    x 39.7                  026
+North  ``error_data``, ``reference_data``             M5    x 54.7 to 65.7          026
+North  ``branch_data`` bits 0 to 15 and 17            M5    x 61.1 to 67.2          026
 ====== ============================================== ===== ======================= =====
 
 4. Clocks
@@ -274,7 +281,7 @@ Clock      func       shift         Uncertainty    Entry                        
 ========== ========== ============= ============== ============================ ==========================
 clk_core   1,111 ps   10 ns         33 ps setup,   North edge, x 178.9 um, then Both levels, all but the
                                     8 ps hold      an H of buffers on M6, M7    link
-clk_seq    2,500 ps   10 ns         33 ps setup,   North edge, x 134.3 um       Link parser, responder and
+clk_seq    2,500 ps   10 ns         33 ps setup,   North edge, x 128.4 um       Link parser, responder and
                                     8 ps hold                                   their FIFO sides
 ========== ========== ============= ============== ============================ ==========================
 
@@ -282,7 +289,7 @@ The ``clk_core`` trunk runs from the north-centre pin as an H of placed
 buffers to the clock pin at the north edge of each partition (x 39.7 um in
 the partition), around the keep-out. Inside a partition the trunk runs on
 M5 and M6, and only leaf nets may use M4 and below. The clock-layer report
-is delivered in full, and its summary for run 023 is in the table below.
+is delivered in full, and its summary for run 026 is in the table below.
 Both levels pass. In run 015 the top failed with 8 trunk nets and 2.34 um
 below M6, beside the pins of gated-subtree roots that shared a global-route
 cell (run 018).
@@ -290,9 +297,9 @@ cell (run 018).
 =========== ================= ================================================ =====
 Level       Trunk layers      Clock-layer report                               Run
 =========== ================= ================================================ =====
-reader      M5 and M6         Passes: 25 trunk and 103 leaf nets, no trunk     023
+reader      M5 and M6         Passes: 25 trunk and 103 leaf nets, no trunk     026
                               wire below M5
-bourgeon_eq M6 and M7         Passes: 180 trunk and 355 leaf nets, no trunk    023
+bourgeon_eq M6 and M7         Passes: 173 trunk and 392 leaf nets, no trunk    026
                               wire below M6
 =========== ================= ================================================ =====
 
@@ -307,16 +314,16 @@ worst at a register clock pin at TT.
 Level       Mean arrival            Skew      Port skew  Clock slew Run
             SS / TT / FF
 =========== ======================= ========= ========== ========== =====
-reader      219 / 150 / 115 ps      24.8 ps   12.9 ps    27.7 ps    023
-bourgeon_eq 384 / 277 / 224 ps      37.5 ps   24.5 ps    26.0 ps    023
+reader      219 / 150 / 115 ps      24.8 ps   12.9 ps    27.7 ps    026
+bourgeon_eq 385 / 275 / 220 ps      36.4 ps   17.9 ps    30.7 ps    026
 =========== ======================= ========= ========== ========== =====
 
-At the top ``clk_seq`` arrives at 128, 93 and 76 ps at SS, TT and FF, with a
-port skew of 2.6 ps at SS (run 023). The grade's clock transition limit of
-50 ps at SS is checked by the flat timing check over the 15,814 clock pins
+At the top ``clk_seq`` arrives at 120, 87 and 71 ps at SS, TT and FF, with a
+port skew of 2.0 ps at SS (run 026). The grade's clock transition limit of
+50 ps at SS is checked by the flat timing check over the 15,880 clock pins
 of the whole block, because the sign-off command's electrical check holds
-clock pins to the data limit (``signoff/pending``). The worst is 43.6 ps at
-``u_reader0/clkbuf_leaf_2_clk_core/A`` (run 023).
+clock pins to the data limit (``signoff/pending``). The worst is 47.3 ps at
+the top's ``clkbuf_leaf_7_clk_core/A`` (run 026).
 
 The chip sees the block's insertion delay as the clock-tree-path arcs of the
 graded views, which are listed in the table below at a clock slew of 20 ps.
@@ -327,9 +334,9 @@ maximum the larger of the rising and falling maximum arcs.
 Level       Clock      View slow     View typical  View fast     Run
                        min / max     min / max     min / max
 =========== ========== ============= ============= ============= =====
-reader      clk_core   146 / 260 ps  108 / 172 ps  83 / 133 ps   023
-bourgeon_eq clk_core   271 / 445 ps  205 / 306 ps  161 / 246 ps  023
-bourgeon_eq clk_seq    97 / 129 ps   75 / 95 ps    61 / 81 ps    023
+reader      clk_core   146 / 260 ps  108 / 172 ps  83 / 133 ps   026
+bourgeon_eq clk_core   272 / 460 ps  205 / 313 ps  161 / 247 ps  026
+bourgeon_eq clk_seq    104 / 142 ps  80 / 99 ps    63 / 81 ps    026
 =========== ========== ============= ============= ============= =====
 
 A view's minimum is taken over every clock pin of the level, the macros'
@@ -380,14 +387,14 @@ file, and the worst setup and hold slacks, the endpoints and slacks of the
 agree within 0.1 ps. The port items are needed because a changed budget on
 a port with a large margin leaves the worst paths as they were
 (``make sdc-readback-bad`` raises the decisions' budget to 600 ps, and only
-the setup item of the ports fails). On run 023's databases the two sessions
-agree exactly, as the table below lists.
+the setup item of the ports fails). On run 026's databases the two sessions
+agree exactly at both levels, as the table below lists.
 
 =========== ============= ============ ============================ =====
 Level       Setup at SS   Hold at SS   Ports compared               Run
 =========== ============= ============ ============================ =====
-reader      +29.0 ps      +32.2 ps     440                          023
-bourgeon_eq +44.8 ps      +30.2 ps     177                          023
+reader      +29.0 ps      +32.2 ps     440                          026
+bourgeon_eq +145.1 ps     +23.4 ps     177                          026
 =========== ============= ============ ============================ =====
 
 ====== ======================================== ======================================
@@ -452,14 +459,15 @@ in the table below, with the worse rail in the drop column.
 =========== ========= ========= ============ ============ ============== =====
 Level       Limit     Drop      VDD          VSS          Note           Run
 =========== ========= ========= ============ ============ ============== =====
-reader      0.8%      0.34%     0.32%        0.34%        Estimate       023
-bourgeon_eq 1.7%      1.19%     0.96%        1.19%        Estimate       023
+reader      0.8%      0.34%     0.32%        0.34%        Estimate       026
+bourgeon_eq 1.7%      1.19%     0.96%        1.19%        Estimate       026
 =========== ========= ========= ============ ============ ============== =====
 
 The drops are estimates, because the SRAM macros have typical-only views and
 are taken at the powers of the specification (2 mW for each 32x46, 3 mW for
 each 64x64 and 6 mW for each 64x256), not at figures of a characterized
-view. The two drops of run 023 add to 1.53%, within the 2.5% of a rail.
+view. The two drops of run 026 add to 1.53%, within the 2.5% of a rail,
+as in run 023.
 The top's M8 straps are twice as dense as in release 1.0: with the lowered
 partition and both layers at 10 um, the top's ``VSS`` dropped 1.74% (run
 021).
@@ -475,9 +483,9 @@ is listed in the table below.
 ================ ============================================ =====
 Item             Value                                        Run
 ================ ============================================ =====
-Lower left       x 2.160 um, y 160.623 um                     023
-Upper right      x 37.557 um, y 196.020 um                    023
-Side             35.397 um                                    023
+Lower left       x 2.160 um, y 160.623 um                     026
+Upper right      x 37.557 um, y 196.020 um                    026
+Side             35.397 um                                    026
 Blocked          Cells and signal routing on M1 to M7
 Passing over     The ``VDD`` and ``VSS`` mesh on M8 and M9
 ================ ============================================ =====
@@ -498,24 +506,24 @@ Scan is full. Every register is a scan register, swapped after the
 floorplan, and the chains are stitched by location after global placement,
 so the delivered netlists, not the RTL, hold the chains. The chains are
 listed in the table below, with their lengths in the scan-shift check of run
-023. That check traced and shifted every chain of the routed netlists, the
+026. That check traced and shifted every chain of the routed netlists, the
 four of the partition alone with all its 2,506 registers and all twenty of
 the top, and every bit came out as expected.
 
 ========== ========================= ============ ============== =====
 Chains     Through                   Clock        Registers      Run
 ========== ========================= ============ ============== =====
-4R to 4R+3 Reader R                  clk_core     627, 626, 627, 023
+4R to 4R+3 Reader R                  clk_core     627, 626, 627, 026
                                                   626
-16 to 18   The top's own registers   clk_core     1,134 each     023
-19         The top's own registers   clk_seq      280            023
+16 to 18   The top's own registers   clk_core     1,136 each     026
+19         The top's own registers   clk_seq      280            026
 ========== ========================= ============ ============== =====
 
 No chain crosses between clock domains, and none ends on a synchronizer's
 first stage. ``scan_en`` is on the test enable of every clock gate. In the
 shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Chains
 4R+1, 4R+3 and 16 to 19 deliver each bit at ``scan_out`` as it entered, and
-chains 4R and 4R+2 deliver it inverted (run 023). The inversion follows the
+chains 4R and 4R+2 deliver it inverted (run 026). The inversion follows the
 stitching and can change with each layout run.
 
 10. Resets
@@ -543,46 +551,47 @@ the command FIFO are out of reset, and no port accepts a transfer before.
 11. Timing at hand-off
 ======================
 
-The worst slacks of the delivered reports of run 023 are listed in the table
+The worst slacks of the delivered reports of run 026 are listed in the table
 below. The level reports time each level alone on its routed database and
 delivered parasitics, the top with the partition's ungraded views. The flat
 reports time both netlists together. Sign-off reads its own extraction, and
-its figures are given for comparison. Every report of run 023 meets its
+its figures are given for comparison. Every report of run 026 meets its
 targets, and the worst path of each group, mode and corner is kept in
-``runs/handoff_excerpts/023_timing.txt``.
+``runs/handoff_excerpts/026_timing.txt``. The partition's rows equal those
+of run 023.
 
 =================== ========= =========== =========== =========== =====
 Report              Mode      Setup SS    Hold SS     Hold FF     Run
 =================== ========= =========== =========== =========== =====
-reader, level       func      +29.0 ps    +32.2 ps    +11.5 ps    023
-reader, level       shift     +8,918 ps   +32.2 ps    +11.5 ps    023
-bourgeon_eq, level  func      +44.8 ps    +30.2 ps    +11.0 ps    023
-bourgeon_eq, level  shift     +354.8 ps   +30.2 ps    +11.0 ps    023
-Flat                func      +29.2 ps    +30.2 ps    +11.0 ps    023
-Flat                shift     +356.1 ps   +30.2 ps    +11.0 ps    023
-reader, sign-off    func      +35.2 ps    +31.5 ps    +11.1 ps    023
-reader, sign-off    shift     +8,924 ps   +31.5 ps    +11.1 ps    023
-bourgeon_eq,        func      +49.7 ps    +30.3 ps    +10.9 ps    023
+reader, level       func      +29.0 ps    +32.2 ps    +11.5 ps    026
+reader, level       shift     +8,918 ps   +32.2 ps    +11.5 ps    026
+bourgeon_eq, level  func      +145.1 ps   +23.4 ps    +8.1 ps     026
+bourgeon_eq, level  shift     +373.8 ps   +23.4 ps    +8.1 ps     026
+Flat                func      +29.2 ps    +23.4 ps    +8.1 ps     026
+Flat                shift     +374.9 ps   +23.4 ps    +8.1 ps     026
+reader, sign-off    func      +35.2 ps    +31.5 ps    +11.1 ps    026
+reader, sign-off    shift     +8,924 ps   +31.5 ps    +11.1 ps    026
+bourgeon_eq,        func      +153.5 ps   +24.2 ps    +7.9 ps     026
 sign-off
-bourgeon_eq,        shift     +363.6 ps   +30.3 ps    +10.9 ps    023
+bourgeon_eq,        shift     +380.2 ps   +24.2 ps    +7.9 ps     026
 sign-off
 =================== ========= =========== =========== =========== =====
 
 The top's worst setup in shift mode is a bounded crossing path (``path
-delay`` group, ``u_response_fifo`` to ``u_responder``), with 354.8 ps of
+delay`` group, ``u_response_fifo`` to ``u_responder``), with 373.8 ps of
 slack against its 1,111 ps bound. The top's level timing reads the
 partition's ungraded views, whose setup and hold checks carry no derate, so
 at the partition's pins it is optimistic by the derate of the partition's
 own delay. At ``adc_valid`` that is up to 30.6 ps on setup and 33.5 ps on
 hold at SS (the ungraded against the graded slow view, the larger of the
-rising and falling arcs, run 023). The flat reports therefore bound the
-paths across the boundary. Across the boundary of each partition the flat
-reports of run 023 leave at least 153.1 ps of setup slack at SS and 27.9 ps
-of hold slack at FF. The top's two interfaces with each partition are
-judged there by their own worst paths: the error broadcast into the
-partitions closes at SS with at least 244.5 ps (reader 0, whose paths run
-round the monitor keep-out) and the branch sums into the summer with at
-least 548.6 ps.
+rising and falling arcs, run 026, as in run 023). The flat reports
+therefore bound the paths across the boundary. Across the boundary of each
+partition the flat reports of run 026 leave at least 209.7 ps of setup
+slack at SS and 16.6 ps of hold slack at FF. The top's two interfaces with
+each partition are judged there by their own worst paths: the error
+broadcast into the partitions closes at SS with at least 323.9 ps (reader
+0, whose paths run round the monitor keep-out) and the branch sums into the
+summer with at least 404.4 ps (reader 0).
 
 12. Estimates
 =============
@@ -596,12 +605,12 @@ estimates:
 - the graded views' arcs that pass through a macro (none of the four
   checked arcs does);
 - the static IR drops of section 7 (0.34% in the partition and 1.19% in the
-  top, run 023), taken at the specification's macro powers;
+  top, run 026), taken at the specification's macro powers;
 - the clock-tree-path minimum of each view in section 4, which includes the
   macros' clock pins.
 
-The worst path of every group, mode and corner of the reports of run 023,
-as listed in ``runs/handoff_excerpts/023_timing.txt``, starts and ends at
+The worst path of every group, mode and corner of the reports of run 026,
+as listed in ``runs/handoff_excerpts/026_timing.txt``, starts and ends at
 registers or ports, and so does the worst path of each of the sign-off
-command's setup and hold reports of run 023. The worst slacks of section 11 therefore do not rest on the macro
+command's setup and hold reports of run 026. The worst slacks of section 11 therefore do not rest on the macro
 views, though paths through the macros with more slack do.
