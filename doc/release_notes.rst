@@ -20,7 +20,10 @@ command with ``--release`` at both levels, and ``make handoff-views`` wrote
 the hand-off views on the same build. These notes, the run records of runs
 025 and 026, the hand-off excerpts, the README and the figures of the
 integration notes were committed after the tag, with the open item's
-reason, which names run 025.
+reason, which names run 025. One commit after the tag changes the build:
+the fanout trees and the scan enable tree share one procedure for their
+repair in place of two copies of its loop, and the top rebuilt after it
+gives run 025's layout again.
 
 **The design is signed off.** Both levels give SIGNOFF PASS, the release
 bars included, and every project check passes: flat timing in both modes
@@ -63,6 +66,10 @@ reports name (run 024). The partition is that of release 1.1.
   sdc-readback`` reads the delivered functional constraints back into both
   routed levels. ``make repair-report`` tables each stage's repair cells by
   the net they repair.
+- The top's link, reset, detector and west-edge scan-enable pins stand in
+  new places within their edge ranges, where the pin placer put them for
+  the moved logic (integration notes, section 3.1); the south pins and the
+  partition's pins are unchanged.
 - The planned sizes are corrected to those that this design places with
   six taps (specification, section 11.1).
 

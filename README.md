@@ -19,8 +19,11 @@ hardened reader partitions and a top, with 14 SRAM macros.
 `SIGNOFF PASS bourgeon_eq`, with the aging derates and transition limits
 in force, and every project check passes; `signoff run --release` then
 passed at both levels on the same build. Release 1.2's notes are in
-[doc/release_notes.rst](doc/release_notes.rst); the commits after the tag
-change documents and the open item's reason only.
+[doc/release_notes.rst](doc/release_notes.rst). The commits after the tag
+change documents, the open item's reason, and the top's placement hooks,
+where one procedure now serves the two trees' repairs in place of two
+copies of its loop; the top rebuilt after that change gives run 025's
+layout again (run 026 record).
 
 Release 1.2 recovers the top's area and power at their causes (run 024):
 its placement keeps none of the buffering of timing-driven placement, hold
