@@ -91,6 +91,11 @@ the integration notes carry the figures of these views. The partition's
 routed picture is byte for byte run 023's; the top's picture
 (``runs/bourgeon_eq_routed.png``) is new.
 
+After the tag, the two trees' repair loops were merged into one procedure
+(commit c890ab6). The top rebuilt from placement with it gave a global
+route DEF equal to run 025's and a routed SPEF equal to run 026's, byte for
+byte; the sign-off command was not run again on that rebuild.
+
 What this run did not do: the top still places 1,434 cells more than the
 planned 17,000 (specification, section 11.4), and the shift-mode
 constraints and the fast corner are not read back.
