@@ -23,6 +23,17 @@ proc gate_arc_copy {source} {
     return $copy
 }
 
+# A routed level: the libraries of LIBS, the kit's sequential ones as their
+# run-time copies, then the database of STAGE_DB and the parasitics of SPEF
+proc read_routed_level {} {
+    foreach library $::env(LIBS) {
+        if {[string match *_SEQ_* [file tail $library]]} { set library [gate_arc_copy $library] }
+        read_liberty $library
+    }
+    read_db $::env(STAGE_DB)
+    read_spef $::env(SPEF)
+}
+
 # Worst endpoints of every path group, then the worst paths in full with
 # their clock paths
 proc write_group_reports {file title sides {endpoints 10} {paths 3}} {

@@ -12,12 +12,7 @@
 set work $::env(REPORT_WORK)
 source [file join [file dirname [info script]] ../../scripts/timing_reports.tcl]
 
-foreach library $::env(LIBS) {
-    if {[string match *_SEQ_* [file tail $library]]} { set library [gate_arc_copy $library] }
-    read_liberty $library
-}
-read_db $::env(STAGE_DB)
-read_spef $::env(SPEF)
+read_routed_level
 
 set ::env(SIGNOFF_ROLE) $::env(CORNER_NAME)
 set ::clock_tree_built 1
