@@ -48,8 +48,10 @@ package eq_pkg;
   localparam int DELAY_LSB       = 20;
   localparam int DELAY_WIDTH     = 9;
 
-  // Detector latency and the eq delay line
-  localparam int DEC_LATENCY_MAX = 49;
-  localparam int EQ_LINE_DEPTH   = DEC_LATENCY_MAX + 2;
+  // Detector latency and the eq delay line. The limit is named apart from
+  // the testbench's DEC_LATENCY_MAX, because the bench imports this package
+  // and its own with wildcards, and a name that both give is ambiguous there.
+  localparam int DEC_LATENCY_LIMIT = 49;
+  localparam int EQ_LINE_DEPTH     = DEC_LATENCY_LIMIT + 2;
 
 endpackage

@@ -105,7 +105,7 @@ module top_error
 
   // A ring of EQ_LINE_DEPTH entries, which equals a shift line of
   // DEC_LATENCY + 2 stages. The ring is read DEC_LATENCY + 1 entries behind
-  // the write (read_distance, with DEC_LATENCY limited to DEC_LATENCY_MAX)
+  // the write (read_distance, with DEC_LATENCY limited to DEC_LATENCY_LIMIT)
   // into an output register, the last of those stages, so that the
   // 51-way read and the error subtraction lie in different cycles. Each
   // entry is clocked only in its write cycle.

@@ -56,10 +56,10 @@ module top_registers
   // ==========================================================================
 
   // The eq delay line is read DEC_LATENCY + 1 entries behind its write, with
-  // values above DEC_LATENCY_MAX taken as DEC_LATENCY_MAX. That distance is
+  // values above DEC_LATENCY_LIMIT taken as DEC_LATENCY_LIMIT. That distance is
   // stored when the latency is written, so that the line's read index does
   // not pass through the limit and the extra step every cycle.
-  assign latency_limited = write_data[5:0] > 6'(DEC_LATENCY_MAX) ? 6'(DEC_LATENCY_MAX) : write_data[5:0];
+  assign latency_limited = write_data[5:0] > 6'(DEC_LATENCY_LIMIT) ? 6'(DEC_LATENCY_LIMIT) : write_data[5:0];
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
