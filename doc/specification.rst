@@ -55,13 +55,15 @@ width is stated.
 The package ``eq_pkg`` holds the sizes that the RTL, the model and the
 testbench share, as the table below lists.
 
-=============== ======= ===================================================
-Name            Value   Meaning
-=============== ======= ===================================================
-``FIR_TAPS``    6       Taps per sample in each branch (accepted 4 to 7)
-``MAIN_TAP``    2       ``(FIR_TAPS - 1) / 2``, the fixed main tap
-``LINK_ID``     0x5     Link destination of this block
-=============== ======= ===================================================
+===================== ======= ===================================================
+Name                  Value   Meaning
+===================== ======= ===================================================
+``FIR_TAPS``          6       Taps per sample in each branch (accepted 4 to 7)
+``MAIN_TAP``          2       ``(FIR_TAPS - 1) / 2``, the fixed main tap
+``LINK_ID``           0x5     Link destination of this block
+``DEC_LATENCY_LIMIT`` 49      Largest decision latency that ``DEC_LATENCY`` acts
+                              as (interface datasheet, section 3.3)
+===================== ======= ===================================================
 
 Section 11.3 records how ``FIR_TAPS`` was chosen from the first synthesis.
 
@@ -362,7 +364,9 @@ the load of another zone starts from a phase saved sectors before, up to
 half a bit away, and is acquired over its whole length (``ACQ_LENGTH`` not
 below ``SECTOR_LENGTH``). So is a sector after a gap of more than 2,500
 cycles, over which 100 ppm moves the data by half a sample (case ``gap``).
-With ``f`` held, acquisition is a first-order
+From release 1.3 the sequencer keeps this rule itself, whatever
+``ACQ_LENGTH`` holds (section 5.4). Release 1.2's top leaves it to the
+software. With ``f`` held, acquisition is a first-order
 loop, and tracking learns the offset that a zone record's ``f`` misses
 (case ``workload``, records with ``f`` = 0 at 100 ppm).
 
@@ -662,6 +666,55 @@ When ``ACQ_LENGTH`` is not below ``SECTOR_LENGTH`` the whole sector is in
 acquisition. Length registers written during a sector act from the next
 SECTOR command. ``SECTOR_COUNT`` advances, modulo ``2**16``, at the end of
 every sector. A sector without a save passes through SETTLE to IDLE.
+
+**Whole-sector acquisition.** From release 1.3 the sequencer acquires a
+sector over its whole length, as if ``ACQ_LENGTH`` were not below
+``SECTOR_LENGTH``, in two cases:
+
+- it is the first sector with acquire or track cycles since a zone load
+  that loaded a row;
+- its gap is more than 2,500 cycles.
+
+The gap is counted at the partitions' loop state. It is the number of hold
+cycles from the first hold cycle after the previous sector
+(``k' + 14 + SECTOR_LENGTH'`` for a sector that started at beat ``k'``) to
+the cycle before the sector's first acquire cycle (``k + 13``), both
+included, that is ``k - k' - SECTOR_LENGTH'``. A gap of 2,500 cycles keeps
+the programmed ``ACQ_LENGTH``, and one of 2,501 is acquired whole.
+
+The sequencer keeps the gap in a 12-bit count, cleared in every ACQUIRE or
+TRACK cycle and raised by one in each cycle outside those two states until
+it holds 2,499, where it stays. In the cycle before a sector begins the
+count holds 2,499 exactly when the gap is more than 2,500, since the ARMED
+cycle in which the sector begins and the partitions' own register add the
+last two hold cycles. A second register is set in the cycle in which a zone load sets
+``STATUS.LOADED`` and is cleared in the first ACQUIRE or TRACK cycle. In
+every cycle outside ACQUIRE and TRACK in which either condition holds, the
+sector's copy of the acquisition length is set to 65,535, so the rule is
+decided again until the cycle in which the sector begins. A sector that
+waits in ARMED for its first valid beat until its gap passes 2,500 is
+therefore acquired whole.
+
+Only acquire and track cycles end a gap or use up a zone load:
+
+- A refused zone load loads nothing, so it neither sets the rule nor clears
+  the count. ``STATUS.LOADED`` and ``ZONE`` keep the earlier load.
+- A zone load in ARMED cancels the armed sector and sets the rule again.
+- A SECTOR in ARMED arms again from the first cycle. The cancelled sector
+  had no acquire or track cycle, so the rule and the count carry over.
+- A sector with ``SECTOR_LENGTH`` of zero has no acquire or track cycle. It
+  ends at once and advances ``SECTOR_COUNT``, but neither uses up the zone
+  load nor ends the gap.
+- ``rst_core_n`` clears both registers and ``STATUS.LOADED`` (section 8.1). A
+  SECTOR is refused until a zone load follows the reset, so the first sector
+  after a reset is acquired whole. A reset within a forced sector ends it as
+  it ends any sector.
+
+Nothing else changes. ``ACQ_LENGTH`` reads back as written, a forced sector
+shows ACQUIRE in ``STATUS`` from the cycle after it begins to its end, and
+the partition loop states of the table above hold with ``SECTOR_LENGTH`` in
+place of ``ACQ_LENGTH``. A sector for which neither condition holds runs exactly as
+in release 1.2.
 
 **Save.** A SECTOR command with its save bit set ends in SAVE. Eight cycles
 after the partitions enter hold, when their state no longer moves, the top
@@ -1284,7 +1337,7 @@ on 19 endpoints, all from ``u_registers.dec_latency`` to
 ``u_error.line_output``, by up to 65.8 ps (run 024). Each cycle the read
 index took the latency through its limit, then two subtractions and the
 wrap before the 51-way read. The register block now stores the read
-distance, the latency limited to ``DEC_LATENCY_MAX`` plus one, in the same
+distance, the latency limited to ``DEC_LATENCY_LIMIT`` plus one, in the same
 write and from the same reset as the latency itself (reset value 1), and
 the read index takes one subtraction of it. The register that is read back
 keeps the value written, and the distance always equals the limited
