@@ -25,6 +25,9 @@ Integration notes      ``integration.rst``      Delivered views, port budgets by
 Verification plan      ``verification.rst``     Reference model, case files and the
                                                 bench runs with the findings that each
                                                 covers.
+ECO plan               ``eco.rst``              The acquisition-rule ECO of release
+                                                1.3: patches, cells, layout stage,
+                                                frozen table, goals and tests.
 Design review          ``design_review.rst``    Faults found in the plan and the
                                                 specification, with their fixes and the
                                                 runs that cover them.
