@@ -156,13 +156,15 @@ MACRO_MODELS   := $(sort $(wildcard rtl/macros/*.v))
 BENCH_SOURCES  := $(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
 SIM_TOP        ?= bourgeon_eq_tb
 SIM_SEED       ?= 1
-SIM_DIR        := $(BUILD)/sim
+SIM_DIR        ?= $(BUILD)/sim
+SIM_DESIGN     ?= design.json
+SIM_INCLUDE    ?= tb
 # The table macro powers up with unknown contents, and a TABLE_READ of a
 # word never written returns them (specification 5.5), which the resets run
 # does. Its model's array starts from random two-state bits, as a real
 # macro holds defined ones; every other state starts unknown.
 SIM_STATES     ?= --two-state=random:$(SIM_SEED) --two-state-module fakeram7_64x256
-SIM_PERIOD_NS  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_PERIOD_NS   = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
 # Every run of the bench that design.json lists, or the one in SIM_ARGS. A
 # run passes when poppy exits 0, its last line is BENCH PASS and no line
@@ -171,12 +173,12 @@ SIM_PERIOD_NS  := $(shell python3 -c 'import json; print(json.load(open("design.
 sim:
 	@mkdir -p $(SIM_DIR); rm -f $(SIM_DIR)/*.log
 	@if [ -n "$(SIM_ARGS)" ]; then echo "$(SIM_ARGS)"; else \
-	    python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]'; \
+	    python3 -c 'import json; [print(run) for run in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]'; \
 	fi > $(SIM_DIR)/runs.txt || { echo "SIM FAIL: no list of runs"; exit 1; }
 	@[ -s $(SIM_DIR)/runs.txt ] || { echo "SIM FAIL: no list of runs"; exit 1; }
 	@failed=0; runs=0; while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g'); runs=$$((runs + 1)); \
-	    $(POPPY) sim -I tb $(TOP_SOURCES) $(MACRO_MODELS) $(BENCH_SOURCES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_STATES) \
+	    $(POPPY) sim -I $(SIM_INCLUDE) $(TOP_SOURCES) $(MACRO_MODELS) $(BENCH_SOURCES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_STATES) \
 	        $$plusargs +period_ns=$(SIM_PERIOD_NS) < /dev/null > $(SIM_DIR)/$$name.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ] \
 	        && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; then \
