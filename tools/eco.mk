@@ -35,13 +35,14 @@ eco-synth: $(ECO_TOP_V) $(ECO_CELLS_V)
 # The ECO's routed netlist against the changed RTL, in functional mode with
 # scan_en held at 0 and the scan outputs taken off both sides; the
 # partitions are black boxes
-ECO_EQ_DIR := $(EQCHECK_DIR)/eco
+ECO_EQ_DIR     ?= $(EQCHECK_DIR)/eco
+ECO_EQ_NETLIST ?= $(ECO_FINAL).v
 
-.PHONY: equivalence-eco
-equivalence-eco: $(ECO_FINAL).v $(ECO_TOP_V)
+.PHONY: equivalence-eco equivalence-eco-bad
+equivalence-eco: $(ECO_EQ_NETLIST) $(ECO_TOP_V)
 	rm -rf $(ECO_EQ_DIR)
 	mkdir -p $(ECO_EQ_DIR)/in
-	python3 scripts/drop_scan_outputs.py $(ECO_FINAL).v $(ECO_EQ_DIR)/in/synth.v
+	python3 scripts/drop_scan_outputs.py $(ECO_EQ_NETLIST) $(ECO_EQ_DIR)/in/synth.v
 	$(GATESYN) ref --top bourgeon_eq $$(sed "s/^/--lib /" $(ECO_DIR)/syn/bourgeon_eq/libs.txt) --blackbox reader \
 	    --remove-port scan_out --findings $(ECO_EQ_DIR)/in/ref.findings -o $(ECO_EQ_DIR)/in/ref.v $(ECO_TOP_SOURCES) \
 	    > $(ECO_EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO_EQ_DIR)/ref.log; exit 1; }
@@ -49,6 +50,14 @@ equivalence-eco: $(ECO_FINAL).v $(ECO_TOP_V)
 	tclsh tools/eqcheck_job.tcl $(ECO_EQ_DIR)/eco.yaml bourgeon_eq in $(EQCHECK_CLOCKS_bourgeon_eq) scan_en=0 \
 	    $$(cat $(ECO_DIR)/syn/bourgeon_eq/libs.txt)
 	cd $$(realpath $(ECO_EQ_DIR)) && $(EQCHECK) --config eco.yaml
+
+# Bad input: release 1.2's routed top, which lacks the rule, against the
+# changed RTL must not be proved equal
+equivalence-eco-bad: $(ECO_START).v $(ECO_TOP_V)
+	@if $(MAKE) equivalence-eco ECO_EQ_NETLIST=$(ECO_START).v ECO_EQ_DIR=$(EQCHECK_DIR)/eco_bad \
+	    > $(EQCHECK_DIR)/eco_bad.log 2>&1; then \
+	    echo "equivalence-eco passed a bad input"; exit 1; \
+	fi; grep "Verdict" $(EQCHECK_DIR)/eco_bad.log | head -n 1; echo "Bad input failed as it must: $(EQCHECK_DIR)/eco_bad.log"
 
 # ----------------------------------------------------------------------------
 # Simulation

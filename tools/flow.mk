@@ -177,7 +177,7 @@ sim:
 	fi > $(SIM_DIR)/runs.txt || { echo "SIM FAIL: no list of runs"; exit 1; }
 	@[ -s $(SIM_DIR)/runs.txt ] || { echo "SIM FAIL: no list of runs"; exit 1; }
 	@failed=0; runs=0; while read -r plusargs; do \
-	    name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g'); runs=$$((runs + 1)); \
+	    name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g; s|/|_|g'); runs=$$((runs + 1)); \
 	    $(POPPY) sim -I $(SIM_INCLUDE) $(TOP_SOURCES) $(MACRO_MODELS) $(BENCH_SOURCES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_STATES) \
 	        $$plusargs +period_ns=$(SIM_PERIOD_NS) < /dev/null > $(SIM_DIR)/$$name.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ] \
