@@ -5,12 +5,13 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
 SO_DIR      := $(BUILD)/so
 
-.PHONY: all ci test vectors check-vectors function function-top function-reader \
+.PHONY: all ci test vectors check-vectors function function-top function-reader function-eco ci-eco signoff-eco \
         early early-reader early-top placed-checks layout handoff handoff-views handoff-flat-timing \
         handoff-excerpts liberty-arcs-bad signoff signoff-reader signoff-top clean
 
@@ -39,6 +40,16 @@ function-reader:
 	$(SIGNOFF) run signoff/reader.toml --only $(FUNCTION_CHECKS) --out $(SO_DIR)/function_reader
 
 function: function-top function-reader
+
+# The ECO's configuration on the patched copy of the sources
+function-eco: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/bourgeon_eq_eco.toml --only $(FUNCTION_CHECKS) --out $(SO_DIR)/function_eco
+
+# Continuous integration's share of it: the patches apply, and the lock,
+# design and bench checks pass on the copy
+ci-eco:
+	$(MAKE) function-eco FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) eco-sim
 
 # ----------------------------------------------------------------------------
 # Early sign-off: constraints and taps before routing
@@ -79,7 +90,7 @@ reader-placed-checks: $(READER_PLACED_DEF)
 # equivalence of its placed netlist with the RTL
 placed-checks: reader-place reader-check reader-placed-checks equivalence-placed-reader
 
-CI_STEPS := tools-present check-vectors function synth placed-checks early xcheck
+CI_STEPS := tools-present check-vectors sim function ci-eco synth placed-checks early xcheck
 
 # Every step runs, and within a step every target that does not depend on a
 # failed one (-k); the target then fails with the list of failed steps. An
@@ -103,20 +114,22 @@ test: ci
 # Layout to GDS, hand-off views and the whole sign-off
 # ----------------------------------------------------------------------------
 
-# The partition is hardened first: its routed views are the top's macro
+# The partition is hardened first: its routed views are the top's macro.
+# The ECO then starts from the routed top.
 layout:
 	$(MAKE) synth
 	$(MAKE) reader-finish
 	$(MAKE) reader-handoff reader-views
 	$(MAKE) bourgeon_eq-finish
 	$(MAKE) bourgeon_eq-handoff
+	$(MAKE) eco eco-synth
 
 # The views that chip integration receives, written after the layout
 handoff:
 	$(MAKE) layout
 	$(MAKE) handoff-views
 
-HANDOFF_VIEWS := reader-handoff-views bourgeon_eq-handoff-views handoff-flat-timing
+HANDOFF_VIEWS := reader-handoff-views bourgeon_eq-handoff-views handoff-flat-timing eco-handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -155,6 +168,9 @@ signoff-reader:
 signoff-top:
 	$(SIGNOFF) run signoff/bourgeon_eq.toml --out $(SO_DIR)/bourgeon_eq
 
+signoff-eco:
+	$(SIGNOFF) run signoff/bourgeon_eq_eco.toml --out $(SO_DIR)/bourgeon_eq_eco
+
 # Every level from the committed files to GDS, the command at each level in
 # turn (the top's levels check reads the partition's run), then the
 # project's own checks. The checks all run, even after one fails (-k), and
@@ -162,7 +178,8 @@ signoff-top:
 signoff: layout
 	$(MAKE) signoff-reader
 	$(MAKE) signoff-top
-	$(MAKE) -k checks reader-check xcheck
+	$(MAKE) signoff-eco
+	$(MAKE) -k checks reader-check xcheck eco-checks eco-xcheck equivalence-eco
 
 clean:
 	rm -rf $(BUILD)/*
