@@ -252,10 +252,10 @@ Addr   Name          Acc  Fields
 0x83   TARGET2       RW   [7:0] ``T2``, signed
 0x84   DEC_LATENCY   RW   [5:0] ``L``; values above 49 act as 49
 0x85   ACQ_LENGTH    RW   [15:0] cycles of acquisition; from release 1.3
-                          the first sector after a zone load that loaded a
-                          row, and a sector after a gap of more than 2,500
-                          cycles, are acquired whole whatever it holds
-                          (specification 5.4)
+                          the first sector with acquire or track cycles after
+                          a zone load that loaded a row, and a sector after a
+                          gap of more than 2,500 cycles, are acquired whole
+                          whatever it holds (specification 5.4)
 0x86   SECTOR_LENGTH RW   [15:0] cycles of a sector
 0x87   STATUS        RW1C [0] LOAD_REFUSED, [1] SAVE_BLOCKED, [2] REFUSED
                           (sticky, cleared by writing 1); [3] LOADED,
@@ -469,10 +469,15 @@ Sequencer        SECTOR while no zone is    Refused, and STATUS.REFUSED is set. 
                  loaded
 Sequencer        ``ACQ_LENGTH`` below       From release 1.3 the sector is         Specification 5.4
                  ``SECTOR_LENGTH`` for the  acquired over its whole length and
-                 first sector after a zone  STATUS shows ACQUIRE throughout.
-                 load that loaded a row,    Release 1.2 acquires it for
-                 or after a gap of more     ``ACQ_LENGTH`` cycles. A refused load
-                 than 2,500 cycles          changes nothing.
+                 first sector with acquire  STATUS shows ACQUIRE throughout.
+                 or track cycles after a    Release 1.2 acquires it for
+                 zone load that loaded a    ``ACQ_LENGTH`` cycles. A refused load
+                 row, or after a gap of     changes nothing.
+                 more than 2,500 cycles
+Sequencer        ZONE_LOAD or SECTOR in the The command is executed and the        Specification 5.4
+                 ARMED cycle in which the   sector does not begin.
+                 first valid beat would
+                 begin the sector
 Malformed count  A LINK_STATUS among        The response carries the count as it   Section 4.3
                  malformed packets          stood when the LINK_STATUS check word
                                             passed.

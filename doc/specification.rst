@@ -365,7 +365,8 @@ half a bit away, and is acquired over its whole length (``ACQ_LENGTH`` not
 below ``SECTOR_LENGTH``). So is a sector after a gap of more than 2,500
 cycles, over which 100 ppm moves the data by half a sample (case ``gap``).
 From release 1.3 the sequencer keeps this rule itself, whatever
-``ACQ_LENGTH`` holds (section 5.4). Release 1.2's top leaves it to the
+``ACQ_LENGTH`` holds, and applies it after every zone load that loaded a
+row, whichever zone (section 5.4). Release 1.2's top leaves it to the
 software. With ``f`` held, acquisition is a first-order
 loop, and tracking learns the offset that a zone record's ``f`` misses
 (case ``workload``, records with ``f`` = 0 at 100 ppm).
@@ -657,7 +658,7 @@ acquire from cycle ``k + 14`` for ``ACQ_LENGTH`` cycles and track until
 =============================== ===========================================
 Partition loop state            Cycles
 =============================== ===========================================
-Acquire                         ``k + 14`` to ``k + 13 + ACQ_LENGTH``
+Acquire                         ``k + 14`` to ``k + 13 + min(ACQ_LENGTH, SECTOR_LENGTH)``
 Track                           ``k + 14 + ACQ_LENGTH`` to ``k + 13 + SECTOR_LENGTH``
 Hold                            from ``k + 14 + SECTOR_LENGTH``
 =============================== ===========================================
@@ -676,24 +677,30 @@ sector over its whole length, as if ``ACQ_LENGTH`` were not below
 - its gap is more than 2,500 cycles.
 
 The gap is counted at the partitions' loop state. It is the number of hold
-cycles from the first hold cycle after the previous sector
-(``k' + 14 + SECTOR_LENGTH'`` for a sector that started at beat ``k'``) to
-the cycle before the sector's first acquire cycle (``k + 13``), both
-included, that is ``k - k' - SECTOR_LENGTH'``. A gap of 2,500 cycles keeps
-the programmed ``ACQ_LENGTH``, and one of 2,501 is acquired whole.
+cycles from the first hold cycle after the previous sector with acquire or
+track cycles (``k' + 14 + SECTOR_LENGTH'`` for a sector that started at
+beat ``k'``) to the cycle before the sector's first acquire cycle
+(``k + 13``), both included, that is ``k - k' - SECTOR_LENGTH'``. A gap of
+2,500 cycles keeps the programmed ``ACQ_LENGTH``, and one of 2,501 is
+acquired whole.
 
-The sequencer keeps the gap in a 12-bit count, cleared in every ACQUIRE or
-TRACK cycle and raised by one in each cycle outside those two states until
-it holds 2,499, where it stays. In the cycle before a sector begins the
-count holds 2,499 exactly when the gap is more than 2,500, since the ARMED
-cycle in which the sector begins and the partitions' own register add the
-last two hold cycles. A second register is set in the cycle in which a zone load sets
-``STATUS.LOADED`` and is cleared in the first ACQUIRE or TRACK cycle. In
-every cycle outside ACQUIRE and TRACK in which either condition holds, the
-sector's copy of the acquisition length is set to 65,535, so the rule is
-decided again until the cycle in which the sector begins. A sector that
-waits in ARMED for its first valid beat until its gap passes 2,500 is
-therefore acquired whole.
+The sequencer sees beat ``k`` in the ARMED cycle ``k + 12``, in which the
+sector begins; it is in ACQUIRE or TRACK in cycles ``k + 13`` to
+``k + 12 + SECTOR_LENGTH``, one cycle ahead of the partitions. It keeps the
+gap in a 12-bit count, cleared in every ACQUIRE or TRACK cycle and raised
+by one in each cycle outside those two states until it holds 2,499, where
+it stays. In cycle ``k + 11`` the count therefore holds the gap less two
+(cycles ``k + 12`` and ``k + 13`` are the last two hold cycles at the
+partitions), and 2,499 exactly when the gap is more than 2,500. A second
+register is set in the cycle in which a zone load sets ``STATUS.LOADED`` and
+is cleared in the first ACQUIRE or TRACK cycle. In every cycle outside
+ACQUIRE and TRACK in which either condition holds, the sector's copy of the
+acquisition length is set to 65,535, except in an ARMED cycle in which the
+sector can begin (its 32 cycles past and ``eq_valid`` at the rounded stage),
+where the count may just have reached 2,499. The rule is thus decided in
+the cycle before the sector begins, and the copy is not changed again
+until the sector ends. A sector that waits in ARMED for its first valid
+beat until its gap passes 2,500 is acquired whole.
 
 Only acquire and track cycles end a gap or use up a zone load:
 
@@ -702,13 +709,18 @@ Only acquire and track cycles end a gap or use up a zone load:
 - A zone load in ARMED cancels the armed sector and sets the rule again.
 - A SECTOR in ARMED arms again from the first cycle. The cancelled sector
   had no acquire or track cycle, so the rule and the count carry over.
-- A sector with ``SECTOR_LENGTH`` of zero has no acquire or track cycle. It
-  ends at once and advances ``SECTOR_COUNT``, but neither uses up the zone
-  load nor ends the gap.
-- ``rst_core_n`` clears both registers and ``STATUS.LOADED`` (section 8.1). A
-  SECTOR is refused until a zone load follows the reset, so the first sector
-  after a reset is acquired whole. A reset within a forced sector ends it as
-  it ends any sector.
+- A ZONE_LOAD or SECTOR in the ARMED cycle in which the sector would begin
+  is executed, and the sector does not begin (as in release 1.2).
+- A sector with ``SECTOR_LENGTH`` of zero is armed, re-centres and waits for
+  its first valid beat like any other. It ends in the cycle in which it
+  begins, advances ``SECTOR_COUNT`` and saves if its save bit is set, but it
+  has no acquire or track cycle, so it neither uses up the zone load nor
+  ends the gap.
+- ``rst_core_n`` clears both registers, ``STATUS.LOADED`` and
+  ``SECTOR_COUNT`` (section 8.1). A sector in progress is abandoned: no save
+  is made and ``SECTOR_COUNT`` reads 0. A SECTOR is refused until a zone load
+  follows the reset, so the first sector after a reset is acquired whole.
+  ``rst_seq_n`` alone touches neither register.
 
 Nothing else changes. ``ACQ_LENGTH`` reads back as written, a forced sector
 shows ACQUIRE in ``STATUS`` from the cycle after it begins to its end, and
