@@ -147,3 +147,70 @@ RS-8  Minor    Outcomes were open for length and latency   Each outcome is state
                link resets of waiting commands and
                LINK_STATUS order.
 ===== ======== =========================================== ============================================== ======================
+
+4. Findings against the ECO plan of release 1.3
+===============================================
+
+The acquisition rule (specification 5.4) and the ECO plan (``eco.rst``)
+were reviewed before the ECO's tests and sign-off, by a reviewer who had no
+part in them and who got only the requirements, the changed sections and
+the plan. Each finding below was fixed in the specification, the RTL patch
+or the plan, or is answered in the last column. The bench runs are those of
+the ECO's configuration ``bourgeon_eq_eco``.
+
+====== ======== =========================================== ============================================== ======================
+Id     Severity Failing case                                Fix                                            Covered by
+====== ======== =========================================== ============================================== ======================
+ECO-1  Serious  A gap of exactly 2,500 cycles was acquired  The rule is left out in an ARMED cycle in      Case eco/whole_edges
+                whole: the OR acted in the begin cycle too, which the sector can begin, so it is decided  (sectors 1 and 2:
+                where the count already held 2,499, and the in the cycle before; 5.4 gives the sequencer's gaps of 2,500 and
+                sequencer reads its copy again from the     cycles and the arithmetic. The case failed on  2,501), which failed
+                next cycle on.                              the first RTL and passes on the fixed one.     on the first RTL
+ECO-2  Moderate A zero-length sector's sequence, re-centre, Stated in 5.4: armed, re-centred and begun     Case eco/whole_edges
+                SECTOR_COUNT and save were open, and "the   like any sector, it ends in its begin cycle,   (sectors 10 and 12);
+                previous sector" of the gap undefined.      counts and saves, but neither uses up a load   run sequencer
+                                                            nor ends a gap; the gap counts from the last
+                                                            sector with acquire or track cycles.
+ECO-3  Moderate A clock-gated copy of the acquisition       None needed: the copy and the registers that   Sign-off equiv of
+                length, or a new flop on a gated leaf,      the rule reads are not gated (their clock      bourgeon_eq_eco: every
+                would take the rule only in command cycles  pins sit on clk_core's tree leaves). The ECO   register's clock
+                and stop the count.                         script now takes only leaves that reach the    proved equal to the
+                                                            clock port through buffers and inverters.      changed RTL's
+ECO-4  Moderate A command in the ARMED cycle in which the   Stated in 5.4 and the datasheet's section 6:   Release 1.2's logic,
+                first valid beat arrives had no stated      the command is executed and the sector does    unchanged; run
+                outcome.                                    not begin (release 1.2's behaviour).           sequencer
+ECO-5  Moderate cells_added of 100 was below the plan's own The count is 14 hops, the cells 90 with the    Sign-off goals of
+                sum: 13 flops make 14 scan hops.            begin-cycle term; the goal is 110 with the     bourgeon_eq_eco
+                                                            allowances listed in the plan.
+ECO-6  Moderate nets_rerouted of 200 was below the plan's   Recomputed: 154 nets of the change and its     Sign-off goals of
+                own 137 plus half again, and contradicted   repair, 30% for neighbours that the router     bourgeon_eq_eco
+                "every sound wire kept".                    moves (it keeps sound wires but may move
+                                                            them); the goal stays 200.
+ECO-7  Moderate Fillers removed and placed again in the     Sign-off's frozen check counts no filler: the  Sign-off frozen and
+                window could count as removed and added     first trial removed 323 and refilled the       goals of
+                cells.                                      window with cells_removed 0. Said in the plan. bourgeon_eq_eco
+ECO-8  Minor    New sinks on existing clock and scan-enable At most three new loads a leaf; an existing    Sign-off slack,
+                leaves shift existing paths, which the      path that the change makes fail is the         clocks and electrical
+                plan's repair could not touch.              change's to repair. None failed.               of bourgeon_eq_eco
+ECO-9  Moderate Reset cases were missing: rst_seq_n within  Added to the acquisition checks of the ECO's    Run sequencer (its
+                a forced sector, rst_core_n in ARMED, both  bench: each reset alone and both together      acquisition part)
+                together, a SECTOR in the first cycle after within a forced sector or in ARMED, a SECTOR
+                a reset.                                    in the first cycle after rst_core_n.
+ECO-10 Moderate The plan did not say how its checks run.    make signoff builds the ECO and runs its       Runs 028 and 029
+                                                            configuration, eco-checks, eco-xcheck and
+                                                            equivalence-eco; CI runs lock, design and
+                                                            bench of bourgeon_eq_eco and the patched
+                                                            model's check is eco-check-vectors.
+ECO-11 Minor    Three wordings of the load trigger (4.8,    One wording, 5.4's, in 4.8 and both datasheet  --
+                5.4, datasheet), and the loop-state table's rows; the table's acquire row ends at
+                acquire row overlapped hold when ACQ_LENGTH ``min(ACQ_LENGTH, SECTOR_LENGTH)``.
+                exceeded SECTOR_LENGTH.
+ECO-12 Minor    A reset within a forced sector could read   Stated in 5.4: the sector is abandoned, no     Run sequencer
+                as ending it, with SECTOR_COUNT 1 and a     save is made and SECTOR_COUNT reads 0.
+                save.
+====== ======== =========================================== ============================================== ======================
+
+The reviewer found no fault in the count's width and saturation, the first
+sector after a reset, refused and back-to-back loads, cancels in ARMED,
+lengths written in a sector and the save path, and estimated the rule's
+logic at about eight gate levels, well inside the period at SS.

@@ -51,10 +51,12 @@ of the change alone. ``eco/rule_cells.sv`` wraps the new module as the
 routed top receives it: its inputs are the sequencer registers' QN outputs
 (the only polarity that the scan flops give), and each bit of the sector's
 acquisition length passes through an OR with the rule on its way to the
-flop's data input, with the synchronous reset keeping priority. Synthesis
-with the top's script and libraries (``eco/rule_cells.sdc``) maps it to 81
-cells: the 13 flops of the gap count and the zone-load flag, and 68 gates,
-16 of them the ORs. The flops keep the names that synthesis of the whole
+flop's data input, with the synchronous reset keeping priority. The rule
+reads the sequencer's state, load, settle-step and armed-count registers
+and the rounded stage's valid flag, because it is left out in a cycle in
+which the sector can begin. Synthesis with the top's script and libraries
+(``eco/rule_cells.sdc``) maps it to 90 cells: the 13 flops of the gap count
+and the zone-load flag, and 77 gates, 16 of them the ORs. The flops keep the names that synthesis of the whole
 changed RTL gives them (``u_sequencer.u_acquisition_rule.*``), so that
 sign-off pairs them by name; gates and nets take the prefix
 ``eco_acquisition_``.
@@ -83,7 +85,9 @@ Step            Work
                 times the change's area; the new cells are legalized there
                 with every other cell locked. Each new flop hangs on the
                 nearest existing leaf of the clock tree that clocks those
-                registers, at most three a leaf. The new flops become scan
+                registers, at most three a leaf, and only a leaf that
+                reaches the clock port through buffers and inverters, since
+                a gated leaf would stop the count. The new flops become scan
                 flops, enter the chain ahead of ``u_sequencer.state[1]``,
                 one clock leaf after another, and take the scan enable from
                 the nearest leaves of its tree, at most three a leaf. The
@@ -93,9 +97,13 @@ Step            Work
                 held; the existing nets that the change joined lose their
                 wires, and the global route is updated for them. Hold (with
                 the flow's 5 ps margin) and setup are then repaired on the
-                change's nets alone, setup by sizing only.
-``eco_2_route`` Detailed routing of what the edits left open; every sound
-                wire of the start database is kept.
+                change's nets alone, setup by sizing only. An existing path
+                that the change's loads make fail would be the change's to
+                repair too; sign-off's slack check on the routed ECO shows
+                whether one does.
+``eco_2_route`` Detailed routing of what the edits left open. The router
+                keeps every sound wire of the start database, but may move
+                a neighbour's wire to make way.
 ``eco_3_fill``  Filler cells back into the free sites of the window.
 Final report    The stock flow's final report and GDS merge, then the
 and GDS         hand-off views of the top's rules written into
@@ -125,19 +133,22 @@ netlist         no      As for logic.
 base_layers     no      New cells stand on the first layers.
 =============== ======= ====================================================
 
+Filler cells are physical only, and sign-off's frozen check counts none of
+them, so the window's fillers may be removed and placed again.
+
 The goals of ``bourgeon_eq_eco`` follow from the change's structure:
 
 - ``cells_moved`` and ``cells_removed`` 0, because the change only adds.
-- ``cells_added`` at most 100: the 81 cells of section 2, and up to 19
-  repair cells, one for the rule's output, which drives 16 ORs and the
-  gap count's own logic, and one hold buffer for each of the 13 scan hops
-  and the 5 clock leaves between which the flops may be split.
-- ``nets_rerouted`` at most 200: the 81 new nets of the cells, 37 existing
-  nets that the change joins (8 register outputs, 16 former data nets of
+- ``cells_added`` at most 110: the 90 cells of section 2, and up to 20
+  repair cells, one for the rule's output, which drives 16 ORs, one hold
+  buffer for each of the 14 scan hops that the 13 flops make in the chain,
+  and up to 5 for paths between the clock leaves that the flops are split
+  over (13 flops at most three a leaf).
+- ``nets_rerouted`` at most 200: the 90 new nets of the cells, 44 existing
+  nets that the change joins (15 register outputs, 16 former data nets of
   the acquisition length, the reset, up to 5 scan-enable leaves, the chain
-  link and up to 6 clock leaves) and up to 19 nets of repair cells, 137 in
-  all, with half as many again for neighbours that the detailed router
-  moves to make way.
+  link and up to 6 clock leaves) and up to 20 nets of repair cells, 154 in
+  all, with 30% more for neighbours whose wires the detailed router moves.
 
 5. Targets
 ==========
@@ -160,12 +171,31 @@ of ``signoff/bourgeon_eq.limits.toml`` in force:
 6. Tests
 ========
 
-The ECO's tests run in the changed bench (``eco/bench.patch``) from the
-cases of ``tests/cases/eco/``. A case in which the software breaks the rule
-fails on the frozen RTL and passes on the changed RTL and on the ECO's
-netlist. Further cases and runs cover the gap's edge (gaps of 2,500 and
-2,501 cycles), a refused load, a SECTOR cancelled in ARMED, back-to-back
-zone loads, a zero-length sector and a reset within a forced sector.
-Sign-off's mutants of ``bourgeon_eq_eco`` are drawn over the changed RTL,
-the new module included. Continuous integration applies the patches and
-runs the lock, design and bench checks of ``bourgeon_eq_eco``.
+The ECO's tests run in the changed bench from the cases of
+``tests/cases/eco/`` (verification plan, section 5). A case in which the
+software breaks the rule (``eco/whole_sector``) fails on the frozen RTL and
+passes on the changed RTL and on the ECO's netlist. ``eco/whole_edges``
+covers the gap's edge (gaps of 2,500 and 2,501 cycles), refused loads, a
+SECTOR cancelled in ARMED, back-to-back zone loads and zero-length sectors.
+The sequencer run's acquisition checks cover a reset within a forced
+sector and in ARMED, each reset alone and both together. Sign-off's
+mutants of ``bourgeon_eq_eco`` are drawn over the changed RTL, the new
+module included.
+
+7. Runs of the checks
+=====================
+
+``make signoff`` builds release 1.2's layout, then the ECO, and runs the
+sign-off command on ``reader``, ``bourgeon_eq`` and ``bourgeon_eq_eco`` in
+turn, then the project's checks on both tops (``checks`` and
+``eco-checks``), the four-state reset check of both RTLs (``xcheck`` and
+``eco-xcheck``) and the equivalence tool on the ECO's routed netlist
+(``equivalence-eco``; ``equivalence-eco-bad`` holds release 1.2's routed
+top against the changed RTL, which must not be proved). ``make
+eco-check-vectors`` runs the patched generator's check of the ECO's cases.
+Continuous integration applies the patches and runs the lock, design and
+bench checks of ``bourgeon_eq_eco`` and the four-state bench runs of the
+changed RTL (``make ci-eco``). The ECO's mutants, coverage and
+``signoff run --early`` stay out of continuous integration for its time;
+``make signoff`` runs the first two in the whole sign-off of
+``bourgeon_eq_eco``.

@@ -214,3 +214,66 @@ Register without its reset     Its input                         Its reader
                                the fill count restarts at zero
 ``east_ta`` (summer)           ``round_ta``                      ``eq_ta``
 ============================== ================================= ====================
+
+5. Runs of release 1.3
+======================
+
+Release 1.3's acquisition rule (specification 5.4) is an ECO on release
+1.2's routed top, and its bench is a patched copy of this one
+(``eco/bench.patch``, applied by ``make eco-source``). The copy keeps
+every check of the locked bench. Its changes are listed below.
+
+- A case run may name several cases (``+case=A,B,C``). They are played in
+  turn, each from the bench's initial reset and its own core cycle 0, and
+  the run fails if any of them fails, naming it. The sign-off command allows
+  twelve runs, and the ECO needs fourteen, so ``clamp`` and the two new cases
+  share one run. Each case's port trace inside that run was compared with its
+  run alone and found equal in both simulators.
+- The ``sequencer`` run gives each tested sector a sector of its own lengths
+  before it, so that the tested sector runs as programmed after the one
+  that the rule acquires whole, and keeps its tap-update counts. It then
+  runs the acquisition checks below from a clean reset; they also run alone
+  as ``+test=acquisition``.
+- The acquisition checks poll ``STATUS`` over the link through each sector:
+  the first sector after a load shows ACQUIRE alone and updates no tap, the
+  next one tracks with every update, a gap of 2,100 cycles runs as
+  programmed and one of 2,800 is acquired whole, zero-length sectors use up
+  nothing, a refused load changes nothing, and a SECTOR in ARMED carries the
+  rule over. Each reset is applied within a forced sector or in ARMED:
+  ``rst_core_n`` alone (then a SECTOR in the first cycle after it is
+  refused), ``rst_seq_n`` alone (the sector stays forced) and both together
+  at their minimum length.
+
+The cases of release 1.3 are made by the patched model in
+``tests/cases/eco`` (their README). Six of release 1.2's cases break the
+rule and change; ``clamp`` keeps it and is unchanged bit for bit. The two new
+cases are ``whole_sector``, in which release 1.2's software breaks the rule
+after a load and after a long gap, and ``whole_edges``, with gaps of exactly
+2,500 and 2,501 cycles and every other edge of the rule. The copy's runs are
+listed in the table below with the findings of the ECO's review that each
+covers (design review, section 4).
+
+======================================= ============================================== ===========
+Run                                     Content                                        Covers
+======================================= ============================================== ===========
+eco/workload, eco/skew0_ta, eco/zones,  Release 1.2's cases under the rule             ECO-11
+eco/saves, eco/window, eco/gap
+clamp, eco/whole_sector,                The unchanged case, the rule broken by the     ECO-1, ECO-2
+eco/whole_edges                         software, and the rule's edges
+table, link, resets, fifo_reset         As in release 1.2
+sequencer                               Release 1.2's checks under the rule, then the  ECO-2, ECO-9,
+                                        acquisition checks                             ECO-12
+======================================= ============================================== ===========
+
+The new cases and the sequencer run fail on release 1.2's RTL, the cases
+at ``eco/whole_sector``'s first forced sector and the sequencer run at the
+first tested sector's tap counts (run 028). The patched generator's own
+check (``make eco-check-vectors``) judges every case of release 1.3 as this
+plan judges release 1.2's. It fails in one place: the sector of 20,000
+cycles in ``eco/window``, after the load of zone 2 at 100 ppm with records
+that carry no frequency, is acquired whole with ``f`` held and reaches an
+error rms of 6.61 against the limit of 6.0, with no slicer error. Release
+1.2 tracked that sector and learned ``f``. The limit stays, and the miss
+stands as an open item. In ``eco/zones`` and ``eco/saves`` every sector
+follows a reload, so under the rule none tracks and no tap adapts; both
+meet their limits.
