@@ -179,7 +179,7 @@ signoff: layout
 	$(MAKE) signoff-reader
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco
-	$(MAKE) -k checks reader-check xcheck eco-checks eco-xcheck equivalence-eco
+	$(MAKE) -k checks reader-check xcheck eco-checks eco-xcheck equivalence-eco eco-check-vectors
 
 clean:
 	rm -rf $(BUILD)/*

@@ -14,6 +14,21 @@ bourgeon_eq,setup_slack_ns,0.153545
 bourgeon_eq,synth_cells,11455
 bourgeon_eq,timed_endpoints,17774
 bourgeon_eq,wire_length_um,294593
+bourgeon_eq_eco,bench_cycles,68961
+bourgeon_eq_eco,bench_eq_samples_per_cycle,2
+bourgeon_eq_eco,cell_area_um2,2946.79
+bourgeon_eq_eco,core_area_um2,67783.1
+bourgeon_eq_eco,die_area_um2,70149.8
+bourgeon_eq_eco,excepted_endpoints,504
+bourgeon_eq_eco,exceptions,14
+bourgeon_eq_eco,hold_slack_ns,0.007871
+bourgeon_eq_eco,max_delays_ns,1.111
+bourgeon_eq_eco,period_ns,1.111
+bourgeon_eq_eco,power_mw,148.762
+bourgeon_eq_eco,setup_slack_ns,0.15135
+bourgeon_eq_eco,synth_cells,11612
+bourgeon_eq_eco,timed_endpoints,17826
+bourgeon_eq_eco,wire_length_um,295120
 reader,bench_cycles,68961
 reader,bench_eq_samples_per_cycle,2
 reader,cell_area_um2,2951.09
