@@ -55,6 +55,10 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +153.5 ps 0     +7.9 ps  1         0     70,150
 026  both         release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      026_release
                                        +153.5 ps 0     +7.9 ps  1         0     70,150
+027  both         make sim, layout     +35.2 ps  0     +11.1 ps 5         0     7,265      027_simulation
+                 rebuilt              +153.5 ps 0     +7.9 ps  1         0     70,150
+028  eco          ECO trials, sign-off +151.4 ps 0     +7.9 ps  1         0     70,150     028_eco
+                 recorded
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -77,7 +81,12 @@ partition's outline of specification section 13.2, with its die area of
 7,265 um2. Run 024 judged each try at the top's global route and gives
 the figures of its last routed trial, with the sign-off command's slack,
 electrical, clocks, power, routing and DRC groups alone; its top has the
-changes of release 1.2, on run 023's partition. The pictures of the routed
+changes of release 1.2, on run 023's partition. Run 027 rebuilt both
+levels after the package rename and found them equal to run 026's; its
+figures are run 026's. Run 028's level ``eco`` is the configuration
+``bourgeon_eq_eco``, release 1.2's top with the acquisition-rule ECO, on
+run 026's partition; its overflow is that of release 1.2's global route,
+which the ECO's incremental route keeps. The pictures of the routed
 levels of run 026 are
 ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
 hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
