@@ -29,7 +29,9 @@ specification, section 13.2, and release 1.0 was handed off from the
 layouts of run 015, in the frozen outline. The partition of release 1.2 is
 that of release 1.1, so its figures equal those of run 023, and only the
 top's have changed. The figures change with each layout run, and the tables
-are kept so that they can be refreshed in place.
+are kept so that they can be refreshed in place. Release 1.3 (run 029)
+adds a second top, release 1.2's with the acquisition-rule ECO; section 13
+lists what differs, and every other figure holds for both tops.
 
 The memory macros (eight 32x46 and four 64x64 in the partitions, two 64x256
 in the top) are the kit's abstract models with typical timing only, and they
@@ -614,3 +616,46 @@ as listed in ``runs/handoff_excerpts/026_timing.txt``, starts and ends at
 registers or ports, and so does the worst path of each of the sign-off
 command's setup and hold reports of run 026. The worst slacks of section 11 therefore do not rest on the macro
 views, though paths through the macros with more slack do.
+
+13. The ECO'd top of release 1.3
+================================
+
+Release 1.3 delivers a second top, release 1.2's routed top with the
+acquisition rule of specification 5.4 added by a functional ECO (``eco.rst``,
+sign-off configuration ``bourgeon_eq_eco``). Its views stand beside release
+1.2's in ``build/handoff/bourgeon_eq_eco/``, written by the same rules and
+under the same names, and the partition is release 1.2's. For the chip team
+nothing outside the top's cells changes: the ports, pin shapes and their
+order, the die and core, every placed cell of release 1.2, the clock tree's
+cells and places and the M8 and M9 supply mesh are those of release 1.2, as
+the sign-off command's frozen check shows (run 029); the delivered pin map
+and abstract LEF of the two tops are equal byte for byte. The ECO adds 91 cells
+in a window of about 20 by 14 um beside the sequencer (x 165 to 185 um,
+y 108 to 121 um), and 143 nets carry new or moved wires.
+
+The figures of the ECO'd top that differ from release 1.2's are given in
+the table below, from run 029; every other figure of sections 2 to 12
+holds for it as given there, to within the rounding of its table.
+
+=============================== ===================== ===================== =====
+Figure                          Release 1.2           Release 1.3           Run
+=============================== ===================== ===================== =====
+Top placed cells                18,434                18,525                029
+Top setup, func at SS           +153.5 ps             +151.4 ps             029
+Worst clock pin at SS (flat)    47.3 ps               49.5 ps               029
+Top power on the workload       148.766 mW            148.762 mW            029
+Wire length, top                294,593 um            295,120 um            029
+Scan chain 17                   1,136 registers       1,149 registers       029
+=============================== ===================== ===================== =====
+
+The 13 new registers (``u_sequencer.u_acquisition_rule.gap_count[11:0]``
+and ``load_unacquired``) are scan registers of chain 17, on clk_core, and
+hang on existing leaves of the clock tree that clock the sequencer's own
+registers, at most three a leaf; none is behind a clock gate. The chain
+still ends at ``scan_out[17]``, its length changes from 1,136 to 1,149, and
+the three clk_core chains of the top stay within the balance of section 9
+(1,136 to 1,149). With 13 more inverting stages, chain 17 of the ECO'd top
+delivers each bit at ``scan_out[17]`` inverted (run 028's scan-shift
+check). The new registers are cleared by ``rst_core_n`` like the
+sequencer's other registers, and the four-state reset check of the
+changed RTL passes.

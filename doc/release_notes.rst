@@ -1,11 +1,155 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.2, 1.1 and 1.0 of Bourgeon-EQ
+.. Releases 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
 ==========================
 Bourgeon-EQ release notes
 ==========================
+
+Release 1.3
+===========
+
+1.3.1 Release
+-------------
+
+Release 1.3 is the commit with the annotated tag ``v1.3``, commit 157799a,
+which carries the ECO's sign-off record of run 028. It adds one
+function to the top's sequencer as a functional ECO on release 1.2's
+routed top: the first sector with acquire or track cycles after a zone load
+that loaded a row, and a sector after a gap of more than 2,500 cycles, are
+acquired over their whole length whatever ``ACQ_LENGTH`` holds
+(specification 5.4). Before, only the software kept that rule. The ECO's
+sign-off configuration is ``bourgeon_eq_eco``; the partition ``reader`` and
+release 1.2's top ``bourgeon_eq`` keep theirs and are built unchanged.
+
+Run 029 took a clean checkout of commit 73a886c, which differs from the
+tagged commit only in ``.ci/run``, through ``make signoff``
+(release 1.2's layout, then the ECO), ran the sign-off command with
+``--release`` on each configuration, and ``make handoff-views`` wrote the
+hand-off views of both tops on the same build. Every configuration gave
+SIGNOFF PASS, the release bars included, and every project check passed on
+both tops but the listed miss of the ECO's model check (1.3.5). These notes,
+the run records 028 and 029, the pictures, the README and the integration
+notes were committed after the tag.
+
+1.3.2 Changes since 1.2
+-----------------------
+
+- ``make sim`` runs again. The RTL package's latency limit is named
+  ``DEC_LATENCY_LIMIT``, apart from the locked testbench's
+  ``DEC_LATENCY_MAX``, whose two wildcard imports made the name ambiguous;
+  both levels' netlists and layouts come out byte for byte as before (run
+  027). The table macro's model starts from random defined bits in the
+  four-state runs, because a read of an unwritten word returns its power-up
+  contents. ``make sim`` is in continuous integration.
+- The acquisition rule, specified in 5.4 and the interface datasheet
+  before any patch and reviewed by a reviewer who had no part in it (design
+  review, section 4: twelve findings, one serious, a gap of exactly 2,500
+  cycles acquired whole, fixed before sign-off).
+- The ECO (``doc/eco.rst``): the frozen RTL, bench, model and scripts stay
+  as release 1.2 has them, and ``eco/rtl.patch``, ``eco/model.patch`` and
+  ``eco/bench.patch`` apply to a copy. The change's 90 cells come from
+  synthesis of the rule alone. A scripted stage on release 1.2's routed top
+  adds them in the fillers' room beside the sequencer, moves and removes no
+  cell, hangs the 13 new flops on existing clock leaves (at most three a
+  leaf, the tree's cells unchanged), stitches them into scan chain 17,
+  repairs the change's nets alone, and routes incrementally; then fill,
+  extraction, GDS and the ECO's hand-off views.
+- The ECO's tests: six of release 1.2's cases break the rule and are made
+  again by the patched model; ``clamp`` keeps it and is unchanged bit for
+  bit. Two new cases, one in which the software breaks the rule and one on
+  every edge of it, and acquisition checks in the sequencer run, resets
+  included. All fail where they must on release 1.2's RTL (run 028).
+
+1.3.3 Before and after
+----------------------
+
+The ECO'd top against release 1.2's top (run 026) is given in the table
+below, from run 029.
+
+============================ ============== ==============
+Figure                       Release 1.2    Release 1.3
+============================ ============== ==============
+Cells added                  --             91
+Cells moved, removed         --             0, 0
+Nets rerouted                --             143
+Setup, func, SS              +153.5 ps      +151.4 ps
+Hold, SS and FF              +24.2, +7.9 ps +24.2, +7.9 ps
+Flat setup, hold SS and FF   +29.2, +23.4,  +29.2, +23.5,
+                             +8.1 ps        +8.1 ps
+Worst clock pin at SS        47.3 ps        49.5 ps
+Top power, workload          148.766 mW     148.762 mW
+IR drop, top (estimate)      1.19%          1.19%
+Top placed cells             18,434         18,525
+Scan chain 17                1,136 flops    1,149 flops
+============================ ============== ==============
+
+1.3.4 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+027     ``make sim``: the package rename, proved by equal netlists and
+        layouts, and the table macro's power-up contents
+028     The ECO's trials and the whole sign-off of ``bourgeon_eq_eco``,
+        recorded
+029     ``make signoff``, ``signoff run --release`` on every configuration
+        and the hand-off views from a clean checkout of the tagged commit
+======= ======================================================================
+
+1.3.5 Open items
+----------------
+
+=========================== ====================================================
+Item                        Figure and reason
+=========================== ====================================================
+Clock transition at SS      As in release 1.2, a fault of the sign-off
+                            command; the flat timing check's item stands in
+                            and passes (worst 49.5 ps against 50 ps on the
+                            ECO'd top, run 029).
+Error of eco/window         Under the rule the ECO's case ``eco/window``
+(``eco_vectors_window``)    acquires its sector of 20,000 cycles after a zone
+                            load whole, with ``f`` held, while its records
+                            carry no frequency at 100 ppm: error rms 6.61
+                            against the verification plan's 6.0, no slicer
+                            error. Release 1.2 tracked that sector and met
+                            the limit. The rule is the specification's and
+                            the limit stays.
+=========================== ====================================================
+
+1.3.6 Weaknesses
+----------------
+
+- Under the rule a long first sector cannot learn the frequency offset
+  that its record misses (the open item above), and in the zone cases, where
+  every sector follows a reload, no sector tracks and no tap adapts; those
+  cases meet their limits because nothing moves.
+- The rule's registers are cleared by ``rst_core_n``, but no test at the
+  ports can tell: a SECTOR is refused until a load, which sets the rule. A
+  hand-made mutant without that reset passed the bench; the equivalence
+  checks and the four-state reset check cover the reset.
+- A new flop's clock pin is 0.5 ps under the 50 ps limit at SS (flat
+  timing), on a leaf that took three new loads.
+- The gap's edge at the sequencer is tested by the model's case at exactly
+  2,500 and 2,501 cycles reached through IDLE; the bench's acquisition
+  checks bracket the edge by some hundreds of cycles, also through a long
+  ARMED wait.
+- The ECO's mutants, coverage and ``signoff run --early`` are not in
+  continuous integration; ``make signoff`` runs the first two.
+- Carried over from 1.2: the top's 8.4% over its planned cells, the
+  flow's envelope derates and hold margins of 7.9 ps at FF, the missing
+  ``v1.0`` and ``v1.1`` tags, and the items of release 1.1.
+
+1.3.7 Hand-off
+--------------
+
+``make handoff`` writes release 1.2's views into ``build/handoff/reader/``
+and ``build/handoff/bourgeon_eq/`` and the ECO'd top's beside them into
+``build/handoff/bourgeon_eq_eco/``, with a close-up picture of the
+change's cells (``runs/bourgeon_eq_eco_window.png``). The integration
+notes, section 13, say what differs for the chip team.
 
 Release 1.2
 ===========

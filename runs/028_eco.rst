@@ -140,5 +140,8 @@ judgment, which stands as an open item (``eco_vectors_window``):
    FAIL window: sector 2 error rms 6.61, 0 slicer errors
    MISS  window: sector 2 error rms 6.61, 0 slicer errors (open item eco_vectors_window)
 
+Without the open item (``ECO_PENDING=/dev/null``) the same check fails, as
+it must: ``ECO cases: failures that are not open items``.
+
 Not checked here: the ECO's sign-off with the configuration's ``--release``
 bars and the clean rebuild, which run 029 covers.

@@ -59,6 +59,9 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                  rebuilt              +153.5 ps 0     +7.9 ps  1         0     70,150
 028  eco          ECO trials, sign-off +151.4 ps 0     +7.9 ps  1         0     70,150     028_eco
                  recorded
+029  all          release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      029_release
+                                       +153.5 ps 0     +7.9 ps  1         0     70,150
+                                       +151.4 ps 0     +7.9 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -86,7 +89,10 @@ levels after the package rename and found them equal to run 026's; its
 figures are run 026's. Run 028's level ``eco`` is the configuration
 ``bourgeon_eq_eco``, release 1.2's top with the acquisition-rule ECO, on
 run 026's partition; its overflow is that of release 1.2's global route,
-which the ECO's incremental route keeps. The pictures of the routed
+which the ECO's incremental route keeps. Run 029 lists the partition,
+release 1.2's top and the ECO'd top in that order; the ECO'd top's
+pictures are ``bourgeon_eq_eco_routed.png`` and the close-up of its cells
+``bourgeon_eq_eco_window.png``, from run 029. The pictures of the routed
 levels of run 026 are
 ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
 hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
