@@ -11,7 +11,7 @@ PYTHON      ?= python3
 SIGNOFF     ?= signoff
 SO_DIR      := $(BUILD)/so
 
-.PHONY: all ci test vectors check-vectors function function-top function-reader function-eco ci-eco signoff-eco \
+.PHONY: all ci test vectors check-vectors function function-top function-reader function-eco ci-eco early-eco signoff-eco \
         early early-reader early-top placed-checks layout handoff handoff-views handoff-flat-timing \
         handoff-excerpts liberty-arcs-bad signoff signoff-reader signoff-top clean
 
@@ -50,6 +50,11 @@ function-eco: $(ECO_DESIGN)
 ci-eco:
 	$(MAKE) function-eco FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) eco-sim
+	$(MAKE) early-eco
+
+# Early sign-off of the ECO's configuration on the changed RTL's netlist
+early-eco: $(ECO_TOP_V)
+	$(SIGNOFF) run signoff/bourgeon_eq_eco.toml --early $(ECO_TOP_V) --out $(SO_DIR)/early_eco
 
 # ----------------------------------------------------------------------------
 # Early sign-off: constraints and taps before routing

@@ -199,8 +199,9 @@ ECO-9  Moderate Reset cases were missing: rst_seq_n within  Added to the acquisi
 ECO-10 Moderate The plan did not say how its checks run.    make signoff builds the ECO and runs its       Runs 028 and 029
                                                             configuration, eco-checks, eco-xcheck and
                                                             equivalence-eco; CI runs lock, design and
-                                                            bench of bourgeon_eq_eco and the patched
-                                                            model's check is eco-check-vectors.
+                                                            bench of bourgeon_eq_eco, and its early
+                                                            sign-off on the changed RTL's netlist; the
+                                                            patched model's check is eco-check-vectors.
 ECO-11 Minor    Three wordings of the load trigger (4.8,    One wording, 5.4's, in 4.8 and both datasheet  --
                 5.4, datasheet), and the loop-state table's rows; the table's acquire row ends at
                 acquire row overlapped hold when ACQ_LENGTH ``min(ACQ_LENGTH, SECTOR_LENGTH)``.

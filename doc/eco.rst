@@ -194,8 +194,8 @@ turn, then the project's checks on both tops (``checks`` and
 top against the changed RTL, which must not be proved). ``make
 eco-check-vectors`` runs the patched generator's check of the ECO's cases.
 Continuous integration applies the patches and runs the lock, design and
-bench checks of ``bourgeon_eq_eco`` and the four-state bench runs of the
-changed RTL (``make ci-eco``). The ECO's mutants, coverage and
-``signoff run --early`` stay out of continuous integration for its time;
-``make signoff`` runs the first two in the whole sign-off of
-``bourgeon_eq_eco``.
+bench checks of ``bourgeon_eq_eco``, the four-state bench runs of the
+changed RTL and ``signoff run --early`` on the changed RTL's synthesized
+netlist (``make ci-eco``). The ECO's mutants and coverage stay out of
+continuous integration for its time; ``make signoff`` runs them in the
+whole sign-off of ``bourgeon_eq_eco``.

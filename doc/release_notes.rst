@@ -136,8 +136,10 @@ Error of eco/window         Under the rule the ECO's case ``eco/window``
   2,500 and 2,501 cycles reached through IDLE; the bench's acquisition
   checks bracket the edge by some hundreds of cycles, also through a long
   ARMED wait.
-- The ECO's mutants, coverage and ``signoff run --early`` are not in
-  continuous integration; ``make signoff`` runs the first two.
+- The ECO's mutants and coverage are not in continuous integration;
+  ``make signoff`` runs them. The ECO's ``signoff run --early`` on the
+  changed RTL's netlist joined continuous integration after the tag
+  (24 s).
 - Carried over from 1.2: the top's 8.4% over its planned cells, the
   flow's envelope derates and hold margins of 7.9 ps at FF, the missing
   ``v1.0`` and ``v1.1`` tags, and the items of release 1.1.

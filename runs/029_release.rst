@@ -79,5 +79,6 @@ there and not empty, the ECO'd top's graded Liberty arcs pass against its
 routed timing (``Liberty arcs passed``), and its pin map and abstract LEF
 are equal byte for byte to release 1.2's.
 
-Not run here: the release bars of the ECO's ``signoff run --early``, which
-continuous integration does not run either (release notes 1.3.6).
+Not run here: the ECO's ``signoff run --early``, which is not part of
+``make signoff``; it joined continuous integration after the tag and passed
+there (4 checks, 24 s).

@@ -137,8 +137,8 @@ the test cases and compares them with the committed ones,
 runs every bench run in the four-state simulator (`make sim`), runs the
 sign-off command's function checks (bench, mutants and coverage) at both
 levels, applies the ECO's patches to a copy and runs the lock, design and
-bench checks of its configuration and its four-state bench runs
-(`make ci-eco`), synthesizes both levels, takes the partition through
+bench checks of its configuration, its four-state bench runs and its early
+sign-off (`make ci-eco`), synthesizes both levels, takes the partition through
 placement and checks it (floorplan and scan targets, constraints,
 endpoints, macros, supplies, equivalence with the RTL), runs the early
 sign-off at both levels and the four-state reset check.
