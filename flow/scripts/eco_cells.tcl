@@ -161,10 +161,6 @@ foreach port [dict keys $ports] {
 # Cells
 # ----------------------------------------------------------------------------
 
-# Registers keep the names that synthesis of the changed RTL gives them, as
-# sign-off's register-level check pairs them by name, with their brackets
-# escaped as the database holds the start's registers; gates and nets take
-# new names under the prefix. Flops become their scan twins.
 # The placed trees' nets are held against repair; a new load joins them
 # with the hold lifted for the connection alone
 proc eco_connect {iterm net} {
@@ -187,6 +183,10 @@ proc eco_net {token} {
     return [dict get $new_nets $token]
 }
 
+# Registers keep the names that synthesis of the changed RTL gives them, as
+# sign-off's register-level check pairs them by name, with their brackets
+# escaped as the database holds the start's registers; gates and nets take
+# new names under the prefix. Flops become their scan twins.
 foreach cell $cells {
     lassign $cell master_name name pins
     set twin [scan_twin_name $master_name]
@@ -290,15 +290,20 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-set held {}
-foreach inst [$block getInsts] {
-    if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} { continue }
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Legalizes with the given cells locked where they stand
+proc eco_legalize {insts} {
+    set locked {}
+    foreach inst $insts {
+        if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement -verbose
+
+eco_legalize [lmap inst [$block getInsts] { if {$inst in $new_insts} continue; set inst }]
 
 # ----------------------------------------------------------------------------
 # Clock, scan and supplies
@@ -433,17 +438,9 @@ proc eco_hold {} {
 # Held cells stay where they are while the repair's buffers are legalized
 proc eco_release {} {
     global held_nets held_insts
-    set locked {}
-    foreach inst $held_insts {
-        if {[$inst getPlacementStatus] ne "PLACED"} { continue }
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    eco_legalize $held_insts
     foreach net $held_nets { $net setDoNotTouch 0 }
     foreach inst $held_insts { $inst setDoNotTouch 0 }
-    check_placement -verbose
 }
 
 # Slew, capacitance and fanout on placement estimates
