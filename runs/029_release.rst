@@ -72,6 +72,11 @@ ECO'd top (a new flop, ``gap_count[9]``) and 47.3 ps on release 1.2's.
 Hand-off
 ========
 
+Continuous integration (``.ci/run`` from a fresh clone, an empty home and
+a bare environment) passed on the tagged commit 157799a,
+``ci: 9 steps passed; open items met in them: none`` (8 min 47 s), and on
+commit 4c5a1c3, which adds the ECO's early sign-off to it (8 min 6 s).
+
 ``make handoff-views`` then wrote the views of the partition, release 1.2's
 top and the ECO'd top on the same build in 21 minutes, the last into
 ``build/handoff/bourgeon_eq_eco/`` by the top's own rules: every view is
