@@ -1369,3 +1369,16 @@ RTL             Cells      Registers  Area (um2)
 Release 1.1     11,707     3,682      4,867.4
 Read distance   11,461     3,688      4,858.7
 =============== ========== ========== ===========
+
+13.4 Changes of release 1.3
+---------------------------
+
+Two changes followed release 1.2. The package constant of the latency limit
+is named ``DEC_LATENCY_LIMIT`` in the RTL, because the locked testbench
+imports the package and its own, which also defines ``DEC_LATENCY_MAX``,
+and a simulator refused the name that both gave (a failing test, run 027).
+Both levels' synthesized netlists and layouts came out byte for byte as
+before. The acquisition rule of section 5.4 was asked for as a change of
+function; it is a functional ECO on release 1.2's routed top, with its own
+review (design review, section 4) and plan (``eco.rst``), and the frozen
+RTL stays as release 1.2 has it.

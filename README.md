@@ -14,8 +14,9 @@ hardened reader partitions and a top, with 14 SRAM macros.
 
 ## Status
 
-**Release 1.3 is signed off.** `make signoff` from a clean clone of the
-commit tagged `v1.3` (run 029) builds release 1.2's layout and then the
+**Release 1.3 is signed off.** `make signoff` from a clean clone of commit
+73a886c (run 029; the tag `v1.3` is on 157799a, which differs from it only
+in `.ci/run`) builds release 1.2's layout and then the
 acquisition-rule ECO on it, and gives `SIGNOFF PASS reader`,
 `SIGNOFF PASS bourgeon_eq` (release 1.2's top) and
 `SIGNOFF PASS bourgeon_eq_eco` (the ECO'd top), with the aging derates and
