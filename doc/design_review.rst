@@ -148,7 +148,7 @@ RS-8  Minor    Outcomes were open for length and latency   Each outcome is state
                LINK_STATUS order.
 ===== ======== =========================================== ============================================== ======================
 
-4. Findings against the ECO plan of release 1.3
+5. Findings against the ECO plan of release 1.3
 ===============================================
 
 The acquisition rule (specification 5.4) and the ECO plan (``eco.rst``)

@@ -251,11 +251,10 @@ Addr   Name          Acc  Fields
 0x82   TARGET1       RW   [7:0] ``T1``, signed
 0x83   TARGET2       RW   [7:0] ``T2``, signed
 0x84   DEC_LATENCY   RW   [5:0] ``L``; values above 49 act as 49
-0x85   ACQ_LENGTH    RW   [15:0] cycles of acquisition; from release 1.3
-                          the first sector with acquire or track cycles after
-                          a zone load that loaded a row, and a sector after a
-                          gap of more than 2,500 cycles, are acquired whole
-                          whatever it holds (specification 5.4)
+0x85   ACQ_LENGTH    RW   [15:0] cycles of acquisition; a sector under the
+                          acquisition rule acquires for at least 1,024
+                          cycles from release 1.4, and whole in release 1.3
+                          (specification 5.4)
 0x86   SECTOR_LENGTH RW   [15:0] cycles of a sector
 0x87   STATUS        RW1C [0] LOAD_REFUSED, [1] SAVE_BLOCKED, [2] REFUSED
                           (sticky, cleared by writing 1); [3] LOADED,
@@ -467,13 +466,23 @@ Sequencer        ZONE_LOAD or SECTOR in     The command waits, and the commands 
                  SAVE
 Sequencer        SECTOR while no zone is    Refused, and STATUS.REFUSED is set.    Specification 5.4
                  loaded
-Sequencer        ``ACQ_LENGTH`` below       From release 1.3 the sector is         Specification 5.4
-                 ``SECTOR_LENGTH`` for the  acquired over its whole length and
-                 first sector with acquire  STATUS shows ACQUIRE throughout.
-                 or track cycles after a    Release 1.2 acquires it for
-                 zone load that loaded a    ``ACQ_LENGTH`` cycles. A refused load
-                 row, or after a gap of     changes nothing.
-                 more than 2,500 cycles
+Sequencer        ``ACQ_LENGTH`` below 1,024 From release 1.4 the sector is         Specification 5.4
+                 for the first sector with  acquired for 1,024 cycles, or whole if
+                 acquire or track cycles    shorter, and STATUS shows ACQUIRE for
+                 after a zone load that set them. Release 1.3 acquires it whole,
+                 the rule, or after a gap   release 1.2 for ``ACQ_LENGTH``
+                 of more than 2,500 cycles  cycles. A refused load changes
+                                            nothing.
+Sequencer        ZONE_LOAD of the row that  From release 1.4 the load does not set Specification 5.4
+                 the last save wrote, with  the rule, so the sector runs with
+                 no acquire or track cycle  ``ACQ_LENGTH`` unless its gap is more
+                 and no table write from    than 2,500 cycles. Release 1.3 sets
+                 the link since the save    the rule at every load of a row.
+Sequencer        Gap of 250 to 2,500 cycles The step that the gap leaves (up to    Specification 4.8
+                 at the largest offset      half a bit at 100 ppm) is pulled in
+                                            while the loop tracks and moves ``f``.
+                                            The software can program an
+                                            ``ACQ_LENGTH`` of up to 1,024 cycles.
 Sequencer        ZONE_LOAD or SECTOR in the The command is executed and the        Specification 5.4
                  ARMED cycle in which the   sector does not begin.
                  first valid beat would

@@ -361,15 +361,73 @@ frequency. The first correction of the reference reader moves the read 44
 cycles after the beat at a detector latency of 20 (section 4.13), so an
 acquisition of 64 cycles pulls in little of a step. A sector that follows
 the load of another zone starts from a phase saved sectors before, up to
-half a bit away, and is acquired over its whole length (``ACQ_LENGTH`` not
-below ``SECTOR_LENGTH``). So is a sector after a gap of more than 2,500
-cycles, over which 100 ppm moves the data by half a sample (case ``gap``).
-From release 1.3 the sequencer keeps this rule itself, whatever
-``ACQ_LENGTH`` holds, and applies it after every zone load that loaded a
-row, whichever zone (section 5.4). Release 1.2's top leaves it to the
-software. With ``f`` held, acquisition is a first-order
-loop, and tracking learns the offset that a zone record's ``f`` misses
-(case ``workload``, records with ``f`` = 0 at 100 ppm).
+half a bit away. So does a sector after a gap of more than 2,500 cycles,
+over which 100 ppm moves the data by half a sample (case ``gap``). Such a
+sector must acquire until the phase path has pulled the step in, which
+takes the pull-in length of 1,024 cycles derived below. With ``f`` held,
+acquisition is a first-order loop, and tracking learns the offset that a
+zone record's ``f`` misses (case ``workload``, records with ``f`` = 0 at
+100 ppm).
+
+The sequencer keeps this rule itself, whatever ``ACQ_LENGTH`` holds
+(section 5.4). Release 1.2's top leaves it to the software, which acquires
+such a sector whole (``ACQ_LENGTH`` not below ``SECTOR_LENGTH``). Release
+1.3's sequencer acquires it whole after every zone load that loaded a row.
+From release 1.4 it acquires for the larger of ``ACQ_LENGTH`` and the
+pull-in length, so the loops track and the taps adapt in the rest of the
+sector. A reload of the row that the last save wrote does not set the rule
+from release 1.4. That row holds the phase at which the loops left the
+sector before, so only the gap has moved the data, and the gap condition
+judges it. In ordinary zone traffic every sector follows such a reload.
+
+**Pull-in length.** The rule exists for a starting phase error of up to
+half a bit at the largest offset of the cases, 100 ppm. The pull-in length
+is the time in which the phase path alone, at the cases' shifts (``kp`` = 6
+for the reference reader, 5 for the others) and with ``f`` held, brings
+that error within the bound ``B`` = 0.05 bits, with a margin.
+
+The bound follows from what tracking does with the remainder. While the
+proportional path pulls a residual phase error ``r`` in, the integrator
+adds ``round(te, kf)`` each cycle and so takes up about
+``r * 2**(20 + kp - kf)`` units of ``f`` in all, 2,048 ``r`` at the
+reference reader's tracking shifts (``kp`` = 6, ``kf`` = 15), an estimate
+that leaves the loop's latency out. ``B`` keeps this near 100 units
+(50 ppm), half of the largest offset's 210 units and below the 0.084 bits
+that the 424-cycle gaps of the zone cases leave to tracking within their
+limits.
+
+The loop's latency sets the pull-in time. The error of beat ``k`` first
+moves the reference reader's read in cycle ``k + 24 + L`` (section 4.13),
+44 cycles later at the cases' ``L`` of 20. The other readers align to the
+reference's lane, and their reads move 14 cycles after its beat. Near
+lock, ``p`` corrects a share ``G`` of the phase error each cycle. A fit of
+the reference model's answer to steps of 0.1 and 0.2 bits gives ``G`` =
+0.0106 at ``kp`` = 6, so ``G`` times the latency is 0.47, just above the
+1/e at which a delayed first-order loop stops being overdamped. Such a loop
+alone would bring half a bit within ``B`` in about 150 cycles. The model
+takes longer and overshoots by 20% to 30%, because the summed error that
+the reference reader sees includes the followers, which lag behind it.
+Half a bit is also the null of the detector's characteristic, where the
+first correction is small and its sign is set by noise, so the largest
+steps take longest.
+
+The model measures the pull-in of steps of +0.5, +0.49 and -0.49 bits at
++100 and -100 ppm, with ``f`` held at the offset and at 0, each against a
+twin run without the step, over 14 seeds. The phase error of the slowest
+stays within ``B`` from cycle 618 of the sector. The pull-in length of
+1,024 cycles is 1.66 times that, which also covers zone gains 10% low
+(about 20% slower, since the detector's gain goes with the square of the
+amplitude). The case generator's pull-in check (cases README) repeats the
+measurement and fails when a pull-in exceeds two thirds of the pull-in
+length.
+
+The gap condition stays at 2,500 cycles. It marks the gaps after which the
+data can have moved half a bit or more, where the detector can pull toward
+the neighbouring bit. Shorter gaps give steps below half a bit, which
+tracking pulls in without a bit slip but takes partly into ``f`` (above
+``B`` for gaps of more than 250 cycles at 100 ppm). The software can
+program an ``ACQ_LENGTH`` up to the pull-in length for them (interface
+datasheet, section 3.3).
 
 What remains of the gap's step in a short sector is pulled in while the loop
 tracks, and the integrator takes part of it into ``f``. Over the gaps of the
@@ -668,21 +726,28 @@ acquisition. Length registers written during a sector act from the next
 SECTOR command. ``SECTOR_COUNT`` advances, modulo ``2**16``, at the end of
 every sector. A sector without a save passes through SETTLE to IDLE.
 
-**Whole-sector acquisition.** From release 1.3 the sequencer acquires a
-sector over its whole length, as if ``ACQ_LENGTH`` were not below
-``SECTOR_LENGTH``, in two cases:
+**Acquisition rule.** From release 1.3 the sequencer applies the rule of
+section 4.8 to a sector in two cases:
 
 - it is the first sector with acquire or track cycles since a zone load
-  that loaded a row;
+  that set the rule;
 - its gap is more than 2,500 cycles.
+
+Every zone load that loads a row sets the rule, except, from release 1.4,
+the reload of the row that the last save wrote, while no acquire or track
+cycle and no table write from the link have followed that save. Under the
+rule the sector is acquired for the larger of ``ACQ_LENGTH`` and the
+pull-in length of 1,024 cycles, and so over its whole length when
+``SECTOR_LENGTH`` is not above that. Release 1.3 acquires it over its whole
+length, whatever the lengths, and sets the rule at every zone load that
+loads a row.
 
 The gap is counted at the partitions' loop state. It is the number of hold
 cycles from the first hold cycle after the previous sector with acquire or
 track cycles (``k' + 14 + SECTOR_LENGTH'`` for a sector that started at
 beat ``k'``) to the cycle before the sector's first acquire cycle
 (``k + 13``), both included, that is ``k - k' - SECTOR_LENGTH'``. A gap of
-2,500 cycles keeps the programmed ``ACQ_LENGTH``, and one of 2,501 is
-acquired whole.
+2,500 cycles does not set the rule, and one of 2,501 does.
 
 The sequencer sees beat ``k`` in the ARMED cycle ``k + 12``, in which the
 sector begins; it is in ACQUIRE or TRACK in cycles ``k + 13`` to
@@ -691,22 +756,39 @@ gap in a 12-bit count, cleared in every ACQUIRE or TRACK cycle and raised
 by one in each cycle outside those two states until it holds 2,499, where
 it stays. In cycle ``k + 11`` the count therefore holds the gap less two
 (cycles ``k + 12`` and ``k + 13`` are the last two hold cycles at the
-partitions), and 2,499 exactly when the gap is more than 2,500. A second
-register is set in the cycle in which a zone load sets ``STATUS.LOADED`` and
-is cleared in the first ACQUIRE or TRACK cycle. In every cycle outside
-ACQUIRE and TRACK in which either condition holds, the sector's copy of the
-acquisition length is set to 65,535, except in an ARMED cycle in which the
-sector can begin (its 32 cycles past and ``eq_valid`` at the rounded stage),
-where the count may just have reached 2,499. The rule is thus decided in
-the cycle before the sector begins, and the copy is not changed again
-until the sector ends. A sector that waits in ARMED for its first valid
-beat until its gap passes 2,500 is acquired whole.
+partitions), and 2,499 exactly when the gap is more than 2,500.
+
+Two flags keep the zone loads. The zone-load flag is set in the cycle in
+which a load sets ``STATUS.LOADED`` (the third SETTLE cycle) and cleared in
+the first ACQUIRE or TRACK cycle. The saved-row flag is set in the cycle
+after a save's table write, which is the only access that writes both words
+of a row in one cycle. It is cleared in every ACQUIRE or TRACK cycle and in
+the cycle after a table write from the link to any row, which writes one
+word. A load leaves the zone-load flag as it is when the saved-row flag is
+set in its third SETTLE cycle and its zone equals ``ZONE`` as it stood
+before the load. A save writes the row of ``ZONE``, and a load of another
+zone sets the zone-load flag until the next acquire or track cycle, so
+only a reload of the row that the last save wrote is left out.
+
+In every cycle outside ACQUIRE and TRACK in which the zone-load flag is set
+or the count holds 2,499, the sector's copy of the acquisition length is
+raised to 1,024 if the value that it takes in that cycle is below 1,024.
+That value is ``ACQ_LENGTH`` in the cycle in which a SECTOR is accepted,
+and the copy itself otherwise. The copy is left as it is in an ARMED cycle
+in which the sector can begin (its 32 cycles past and ``eq_valid`` at the
+rounded stage), where the count may just have reached 2,499. The rule is
+thus decided in the cycle before the sector begins, and the copy is not
+changed again until the sector ends. A sector that waits in ARMED for its
+first valid beat until its gap passes 2,500 is acquired for the pull-in
+length. Release 1.3 sets the copy to 65,535 in the same cycles.
 
 Only acquire and track cycles end a gap or use up a zone load:
 
 - A refused zone load loads nothing, so it neither sets the rule nor clears
-  the count. ``STATUS.LOADED`` and ``ZONE`` keep the earlier load.
-- A zone load in ARMED cancels the armed sector and sets the rule again.
+  the count or the saved-row flag. ``STATUS.LOADED`` and ``ZONE`` keep the
+  earlier load.
+- A zone load in ARMED cancels the armed sector and sets the rule like any
+  other load.
 - A SECTOR in ARMED arms again from the first cycle. The cancelled sector
   had no acquire or track cycle, so the rule and the count carry over.
 - A ZONE_LOAD or SECTOR in the ARMED cycle in which the sector would begin
@@ -715,18 +797,20 @@ Only acquire and track cycles end a gap or use up a zone load:
   its first valid beat like any other. It ends in the cycle in which it
   begins, advances ``SECTOR_COUNT`` and saves if its save bit is set, but it
   has no acquire or track cycle, so it neither uses up the zone load nor
-  ends the gap.
-- ``rst_core_n`` clears both registers, ``STATUS.LOADED`` and
+  ends the gap. Its save sets the saved-row flag, because the loops have
+  not moved since the state that it saves.
+- ``rst_core_n`` clears the count, both flags, ``STATUS.LOADED`` and
   ``SECTOR_COUNT`` (section 8.1). A sector in progress is abandoned: no save
   is made and ``SECTOR_COUNT`` reads 0. A SECTOR is refused until a zone load
-  follows the reset, so the first sector after a reset is acquired whole.
-  ``rst_seq_n`` alone touches neither register.
+  follows the reset, so the first sector after a reset is under the rule.
+  ``rst_seq_n`` alone touches none of them.
 
-Nothing else changes. ``ACQ_LENGTH`` reads back as written, a forced sector
-shows ACQUIRE in ``STATUS`` from the cycle after it begins to its end, and
-the partition loop states of the table above hold with ``SECTOR_LENGTH`` in
-place of ``ACQ_LENGTH``. A sector for which neither condition holds runs exactly as
-in release 1.2.
+Nothing else changes. ``ACQ_LENGTH`` reads back as written, a sector under
+the rule shows ACQUIRE in ``STATUS`` for its acquisition and TRACK after it,
+and the partition loop states of the table above hold with the raised
+length in place of ``ACQ_LENGTH``. A sector for which the rule does not
+hold, or whose ``ACQ_LENGTH`` is 1,024 or more, runs with its programmed
+lengths exactly as a sector without the rule runs in releases 1.2 and 1.3.
 
 **Save.** A SECTOR command with its save bit set ends in SAVE. Eight cycles
 after the partitions enter hold, when their state no longer moves, the top
@@ -1380,5 +1464,17 @@ and a simulator refused the name that both gave (a failing test, run 027).
 Both levels' synthesized netlists and layouts came out byte for byte as
 before. The acquisition rule of section 5.4 was asked for as a change of
 function; it is a functional ECO on release 1.2's routed top, with its own
-review (design review, section 4) and plan (``eco.rst``), and the frozen
+review (design review, section 5) and plan (``eco.rst``), and the frozen
 RTL stays as release 1.2 has it.
+
+13.5 Changes of release 1.4
+---------------------------
+
+Release 1.3's rule acquired the first sector after every zone load whole,
+so in ordinary zone traffic, where every sector follows a reload, no sector
+tracked and no tap adapted. Release 1.4 bounds the forced acquisition to
+the pull-in length of section 4.8 and leaves the reload of the row that the
+last save wrote out of the rule (section 5.4). It is a second functional ECO,
+on release 1.3's routed top, with its own review (design review, section
+6) and plan (``eco_pullin.rst``). The RTL of releases 1.2 and 1.3 stays as
+they have it.

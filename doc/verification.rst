@@ -251,7 +251,7 @@ cases are ``whole_sector``, in which release 1.2's software breaks the rule
 after a load and after a long gap, and ``whole_edges``, with gaps of exactly
 2,500 and 2,501 cycles and every other edge of the rule. The copy's runs are
 listed in the table below with the findings of the ECO's review that each
-covers (design review, section 4).
+covers (design review, section 5).
 
 ======================================= ============================================== ===========
 Run                                     Content                                        Covers
