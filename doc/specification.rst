@@ -401,9 +401,9 @@ moves the reference reader's read in cycle ``k + 24 + L`` (section 4.13),
 44 cycles later at the cases' ``L`` of 20. The other readers align to the
 reference's lane, and their reads move 14 cycles after its beat. Near
 lock, ``p`` corrects a share ``G`` of the phase error each cycle. A fit of
-the reference model's answer to steps of 0.1 and 0.2 bits gives ``G`` =
-0.0106 at ``kp`` = 6, so ``G`` times the latency is 0.47, just above the
-1/e at which a delayed first-order loop stops being overdamped. Such a loop
+the reference model's answer to small steps gives ``G`` = 0.0104 at ``kp``
+= 6, so ``G`` times the latency is 0.46, just above the 1/e at which a
+delayed first-order loop stops being overdamped. Such a loop
 alone would bring half a bit within ``B`` in about 150 cycles. The model
 takes longer and overshoots by 20% to 30%, because the summed error that
 the reference reader sees includes the followers, which lag behind it.
@@ -418,8 +418,8 @@ stays within ``B`` from cycle 618 of the sector. The pull-in length of
 1,024 cycles is 1.66 times that, which also covers zone gains 10% low
 (about 20% slower, since the detector's gain goes with the square of the
 amplitude). The case generator's pull-in check (cases README) repeats the
-measurement and fails when a pull-in exceeds two thirds of the pull-in
-length.
+measurement on eight of the seeds, the slowest among them, fits ``G``, and
+fails when a pull-in exceeds two thirds of the pull-in length.
 
 The gap condition stays at 2,500 cycles. It marks the gaps after which the
 data can have moved half a bit or more, where the detector can pull toward
