@@ -162,10 +162,11 @@ the ECO's configuration ``bourgeon_eq_eco``.
 Id     Severity Failing case                                Fix                                            Covered by
 ====== ======== =========================================== ============================================== ======================
 ECO-1  Serious  A gap of exactly 2,500 cycles was acquired  The rule is left out in an ARMED cycle in      Case eco/whole_edges
-                whole: the OR acted in the begin cycle too, which the sector can begin, so it is decided  (sectors 1 and 2:
-                where the count already held 2,499, and the in the cycle before; 5.4 gives the sequencer's gaps of 2,500 and
-                sequencer reads its copy again from the     cycles and the arithmetic. The case failed on  2,501), which failed
-                next cycle on.                              the first RTL and passes on the fixed one.     on the first RTL
+                whole: the OR acted in the begin cycle too, which the sector can begin, so it is decided   (sectors 1 and 2:
+                where the count already held 2,499, and the in the cycle before; 5.4 gives the             gaps of 2,500 and
+                sequencer reads its copy again from the     sequencer's cycles and the arithmetic. The     2,501), which failed
+                next cycle on.                              case failed on the first RTL and passes on the on the first RTL
+                                                            fixed one.
 ECO-2  Moderate A zero-length sector's sequence, re-centre, Stated in 5.4: armed, re-centred and begun     Case eco/whole_edges
                 SECTOR_COUNT and save were open, and "the   like any sector, it ends in its begin cycle,   (sectors 10 and 12);
                 previous sector" of the gap undefined.      counts and saves, but neither uses up a load   run sequencer
@@ -215,3 +216,66 @@ The reviewer found no fault in the count's width and saturation, the first
 sector after a reset, refused and back-to-back loads, cancels in ARMED,
 lengths written in a sector and the save path, and estimated the rule's
 logic at about eight gate levels, well inside the period at SS.
+
+6. Findings against the ECO plan of release 1.4
+===============================================
+
+Release 1.4's rule (specification 4.8 and 5.4, "Acquisition rule") and its
+ECO plan (``eco_pullin.rst``) were reviewed before the ECO's tests and
+sign-off, by a reviewer who had no part in them and who got only the
+requirements, the changed sections, the plan and the RTL patch. The
+reviewer ran the patched sequencer, rule and table in a bench of its own
+and the reference model with scripts of its own. The first version had a
+pull-in length of 1,024 cycles and kept release 1.3's gap condition of
+2,500 cycles. Each finding below was fixed in the specification, the RTL
+patch or the plan.
+
+====== ======== =========================================== ============================================== ======================
+Id     Severity Failing case                                Fix                                            Covered by
+====== ======== =========================================== ============================================== ======================
+PL-1   Serious  A reload of the row that the last save      The gap condition is a gap of more than 500    Model's reload check
+                wrote, after a gap of 751 to 2,500 cycles,  cycles (0.1 bits at 100 ppm), which tracking   (gaps of 424 to
+                ran with an ``ACQ_LENGTH`` of 64 and left a takes into ``f`` by about the largest offset;  2,328 cycles), which
+                step of 0.15 to 0.5 bits to tracking: error the count saturates at 499 (spec 4.8, 5.4).    fails with the
+                rms 9 to 22 at 1,502 and 2,328 cycles, up                                                  condition at 2,500;
+                to 44 slicer errors and a saved ``f`` of                                                   case pullin/edges
+                the wrong sign. Release 1.3 acquired such                                                  (gaps of 500 and 501)
+                reloads whole.
+PL-2   Moderate The pull-in length held only at the cases'  The pull-in length is 2,048 cycles, derived    Generator's pull-in
+                ``DEC_LATENCY`` of 20. At 49 the slowest    and checked at ``DEC_LATENCY`` 20 and 49 over  check at both
+                pull-in took 1,089 cycles, and at 20 one    more seeds (spec 4.8).                         latencies, which
+                of 14 seeds took 726, beyond two thirds of                                                 fails with 1,024
+                1,024.
+PL-3   Minor    ``ACQ_LENGTH`` (datasheet 3.3) said a       Reworded: the larger of ``ACQ_LENGTH`` and the Case pullin/edges
+                sector under the rule acquires for at       pull-in length, or whole if the sector is      (sector shorter than
+                least the pull-in length; a sector of 400   shorter.                                       the pull-in length)
+                cycles acquires for 400.
+PL-4   Minor    The plan's bound on the move of ``f``       The bound is 102 units.                        Case pullin/step
+                (105 units) did not equal 2,048 ``B``.
+PL-5   Minor    The plan said 16 ORs of release 1.3 go,     Plan section 2 names the removed cells, and    Sign-off frozen check
+                while the cells' wrapper keeps bit 10's;    section 5 gives 49.5 ps as release 1.3's       and goals; flat
+                and it set 47.3 ps for every clock pin      figure.                                        timing
+                beside a flop that reaches 49.5 ps.
+PL-6   Minor    5.4 said the saved-row flag is cleared in   5.4 says when the flag is set and cleared, and Model and bench
+                the cycle after a link write, while it      that the load reads its row in the first       against the RTL,
+                changes at that cycle's end; a link write   SETTLE cycle; datasheet section 6 states the   cycle for cycle
+                in the load's second or third SETTLE cycle  outcome.
+                does not set the rule, which the datasheet
+                row contradicted.
+PL-7   Minor    The plan moves release 1.3's flops to       The plan names the receiving leaves; the       Flat timing's clock
+                other clock leaves, but the sign-off        project's checks of the new top report the     pins against 47.3 ps
+                command does not judge the clock limit      worst clock pin against 47.3 ps; hold is
+                (run 030), and nothing checked the 47.3 ps  judged on the old and new leaves' flops.
+                target.
+====== ======== =========================================== ============================================== ======================
+
+The reviewer found no fault in the RTL against the specification's cycles
+(``ACQ_LENGTH`` of 1,023, 1,024, 1,025 and 0 under the rule, sectors of
+400, 1,024 and 1,025 cycles, gaps of 2,500 to 2,502 cycles, reloads after a
+refused load, after another zone, after a zero-length sector and after a
+sector without save, link writes in every cycle around a load, a zone load
+in ARMED, ``rst_core_n`` in a forced pull-in), in a SECTOR accepted in the
+cycle in which the rule raises the length, in the marks' meaning, in the
+reset and scan of the new flop, or in the arithmetic of the bound. It
+estimated the new paths at a few gates. The bench's and the model's
+figures for the changed constants are those of the cases README.

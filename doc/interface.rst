@@ -252,8 +252,9 @@ Addr   Name          Acc  Fields
 0x83   TARGET2       RW   [7:0] ``T2``, signed
 0x84   DEC_LATENCY   RW   [5:0] ``L``; values above 49 act as 49
 0x85   ACQ_LENGTH    RW   [15:0] cycles of acquisition; a sector under the
-                          acquisition rule acquires for at least 1,024
-                          cycles from release 1.4, and whole in release 1.3
+                          acquisition rule acquires for the larger of this
+                          and 2,048 cycles from release 1.4, or whole if it
+                          is shorter, and whole in release 1.3
                           (specification 5.4)
 0x86   SECTOR_LENGTH RW   [15:0] cycles of a sector
 0x87   STATUS        RW1C [0] LOAD_REFUSED, [1] SAVE_BLOCKED, [2] REFUSED
@@ -466,23 +467,22 @@ Sequencer        ZONE_LOAD or SECTOR in     The command waits, and the commands 
                  SAVE
 Sequencer        SECTOR while no zone is    Refused, and STATUS.REFUSED is set.    Specification 5.4
                  loaded
-Sequencer        ``ACQ_LENGTH`` below 1,024 From release 1.4 the sector is         Specification 5.4
-                 for the first sector with  acquired for 1,024 cycles, or whole if
+Sequencer        ``ACQ_LENGTH`` below 2,048 From release 1.4 the sector is         Specification 5.4
+                 for the first sector with  acquired for 2,048 cycles, or whole if
                  acquire or track cycles    shorter, and STATUS shows ACQUIRE for
-                 after a zone load that set them. Release 1.3 acquires it whole,
-                 the rule, or after a gap   release 1.2 for ``ACQ_LENGTH``
-                 of more than 2,500 cycles  cycles. A refused load changes
+                 after a zone load that set them. Release 1.3 acquires it whole
+                 the rule, or after a gap   (gaps of more than 2,500 cycles),
+                 of more than 500 cycles    release 1.2 for ``ACQ_LENGTH``
+                                            cycles. A refused load changes
                                             nothing.
 Sequencer        ZONE_LOAD of the row that  From release 1.4 the load does not set Specification 5.4
                  the last save wrote, with  the rule, so the sector runs with
                  no acquire or track cycle  ``ACQ_LENGTH`` unless its gap is more
-                 and no table write from    than 2,500 cycles. Release 1.3 sets
-                 the link since the save    the rule at every load of a row.
-Sequencer        Gap of 250 to 2,500 cycles The step that the gap leaves (up to    Specification 4.8
-                 at the largest offset      half a bit at 100 ppm) is pulled in
-                                            while the loop tracks and moves ``f``.
-                                            The software can program an
-                                            ``ACQ_LENGTH`` of up to 1,024 cycles.
+                 and no table write from    than 500 cycles. A link write in the
+                 the link since the save    load's second or third SETTLE cycle
+                                            does not set it, since the row was
+                                            read in the first. Release 1.3 sets
+                                            the rule at every load of a row.
 Sequencer        ZONE_LOAD or SECTOR in the The command is executed and the        Specification 5.4
                  ARMED cycle in which the   sector does not begin.
                  first valid beat would

@@ -361,10 +361,11 @@ frequency. The first correction of the reference reader moves the read 44
 cycles after the beat at a detector latency of 20 (section 4.13), so an
 acquisition of 64 cycles pulls in little of a step. A sector that follows
 the load of another zone starts from a phase saved sectors before, up to
-half a bit away. So does a sector after a gap of more than 2,500 cycles,
-over which 100 ppm moves the data by half a sample (case ``gap``). Such a
+half a bit away. A sector after a long gap starts away by the offset times
+the gap, half a bit after 2,500 cycles at 100 ppm (case ``gap``). Such a
 sector must acquire until the phase path has pulled the step in, which
-takes the pull-in length of 1,024 cycles derived below. With ``f`` held,
+takes the pull-in length of 2,048 cycles derived below, when the gap is
+more than 500 cycles (see the gap condition below). With ``f`` held,
 acquisition is a first-order loop, and tracking learns the offset that a
 zone record's ``f`` misses (case ``workload``, records with ``f`` = 0 at
 100 ppm).
@@ -372,7 +373,8 @@ zone record's ``f`` misses (case ``workload``, records with ``f`` = 0 at
 The sequencer keeps this rule itself, whatever ``ACQ_LENGTH`` holds
 (section 5.4). Release 1.2's top leaves it to the software, which acquires
 such a sector whole (``ACQ_LENGTH`` not below ``SECTOR_LENGTH``). Release
-1.3's sequencer acquires it whole after every zone load that loaded a row.
+1.3's sequencer acquires it whole after every zone load that loaded a row
+and after every gap of more than 2,500 cycles.
 From release 1.4 it acquires for the larger of ``ACQ_LENGTH`` and the
 pull-in length, so the loops track and the taps adapt in the rest of the
 sector. A reload of the row that the last save wrote does not set the rule
@@ -384,7 +386,8 @@ judges it. In ordinary zone traffic every sector follows such a reload.
 half a bit at the largest offset of the cases, 100 ppm. The pull-in length
 is the time in which the phase path alone, at the cases' shifts (``kp`` = 6
 for the reference reader, 5 for the others) and with ``f`` held, brings
-that error within the bound ``B`` = 0.05 bits, with a margin.
+that error within the bound ``B`` = 0.05 bits, with a margin, at every
+``DEC_LATENCY`` up to its largest value of 49.
 
 The bound follows from what tracking does with the remainder. While the
 proportional path pulls a residual phase error ``r`` in, the integrator
@@ -398,7 +401,8 @@ limits.
 
 The loop's latency sets the pull-in time. The error of beat ``k`` first
 moves the reference reader's read in cycle ``k + 24 + L`` (section 4.13),
-44 cycles later at the cases' ``L`` of 20. The other readers align to the
+44 cycles later at the cases' ``L`` of 20 and 73 cycles later at 49. The
+other readers align to the
 reference's lane, and their reads move 14 cycles after its beat. Near
 lock, ``p`` corrects a share ``G`` of the phase error each cycle. A fit of
 the reference model's answer to small steps gives ``G`` = 0.0104 at ``kp``
@@ -413,30 +417,23 @@ steps take longest.
 
 The model measures the pull-in of steps of +0.5, +0.49 and -0.49 bits at
 +100 and -100 ppm, with ``f`` held at the offset and at 0, each against a
-twin run without the step, over 14 seeds. The phase error of the slowest
-stays within ``B`` from cycle 618 of the sector. The pull-in length of
-1,024 cycles is 1.66 times that, which also covers zone gains 10% low
-(about 20% slower, since the detector's gain goes with the square of the
-amplitude). The case generator's pull-in check (cases README) repeats the
-measurement on eight of the seeds, the slowest among them, fits ``G``, and
-fails when a pull-in exceeds two thirds of the pull-in length.
+twin run without the step, at ``L`` of 20 and 49 (the pull-in check of the
+cases README, which fits ``G`` too). The slowest phase error stays within
+``B`` from cycle PULLIN_L20 at ``L`` = 20 and from cycle PULLIN_L49 at
+``L`` = 49. The pull-in length of 2,048 cycles is PULLIN_MARGIN times the
+slowest, which also covers zone gains 10% low (about 20% slower, since the
+detector's gain goes with the square of the amplitude). The check fails
+when a pull-in exceeds two thirds of the pull-in length.
 
-The gap condition stays at 2,500 cycles. It marks the gaps after which the
-data can have moved half a bit or more, where the detector can pull toward
-the neighbouring bit. Shorter gaps give steps below half a bit, which
-tracking pulls in without a bit slip but takes partly into ``f`` (above
-``B`` for gaps of more than 250 cycles at 100 ppm). The software can
-program an ``ACQ_LENGTH`` up to the pull-in length for them (interface
-datasheet, section 3.3).
-
-What remains of the gap's step in a short sector is pulled in while the loop
-tracks, and the integrator takes part of it into ``f``. Over the gaps of the
-zone cases the reference's saved ``f`` then averages about 360 units, between
-the offset's 210 units and the 432 units (210 times the sector pitch of 824
-cycles over the sector of 400) that would carry the whole step. Holding
-``f`` at the offset in tracking too puts each step on the start of its
-sector, which gave a higher error in a trial of the reference model. The
-figures are those of the verification plan.
+The gap condition is a gap of more than 500 cycles, over which 100 ppm
+moves the data by 0.1 bits. Tracking takes a step ``r`` into ``f`` by about
+2,048 ``r`` units, so 0.1 bits moves ``f`` by about the largest offset
+itself (210 units). The zone cases' reloads after gaps of 424 cycles (0.085
+bits) track within their limits. In the model's reload check (cases README)
+a reload after GAP_LOW cycles RELOAD_LOW, and one after GAP_HIGH cycles
+RELOAD_HIGH. Release 1.3's condition of 2,500 cycles, where the data move
+half a bit, left those gaps to tracking, and release 1.3 was saved from
+them only because it acquired every reload whole.
 
 **Tap update.** In tracking only, for a beat with ``error_valid`` set and no
 fault hold, every reader forms for each free tap ``j`` the sign vote
@@ -731,55 +728,58 @@ section 4.8 to a sector in two cases:
 
 - it is the first sector with acquire or track cycles since a zone load
   that set the rule;
-- its gap is more than 2,500 cycles.
+- its gap is more than 500 cycles.
 
 Every zone load that loads a row sets the rule, except, from release 1.4,
 the reload of the row that the last save wrote, while no acquire or track
 cycle and no table write from the link have followed that save. Under the
 rule the sector is acquired for the larger of ``ACQ_LENGTH`` and the
-pull-in length of 1,024 cycles, and so over its whole length when
+pull-in length of 2,048 cycles, and so over its whole length when
 ``SECTOR_LENGTH`` is not above that. Release 1.3 acquires it over its whole
-length, whatever the lengths, and sets the rule at every zone load that
-loads a row.
+length, whatever the lengths, sets the rule at every zone load that loads a
+row, and takes a gap of more than 2,500 cycles.
 
 The gap is counted at the partitions' loop state. It is the number of hold
 cycles from the first hold cycle after the previous sector with acquire or
 track cycles (``k' + 14 + SECTOR_LENGTH'`` for a sector that started at
 beat ``k'``) to the cycle before the sector's first acquire cycle
 (``k + 13``), both included, that is ``k - k' - SECTOR_LENGTH'``. A gap of
-2,500 cycles does not set the rule, and one of 2,501 does.
+500 cycles does not set the rule, and one of 501 does.
 
 The sequencer sees beat ``k`` in the ARMED cycle ``k + 12``, in which the
 sector begins; it is in ACQUIRE or TRACK in cycles ``k + 13`` to
 ``k + 12 + SECTOR_LENGTH``, one cycle ahead of the partitions. It keeps the
 gap in a 12-bit count, cleared in every ACQUIRE or TRACK cycle and raised
-by one in each cycle outside those two states until it holds 2,499, where
-it stays. In cycle ``k + 11`` the count therefore holds the gap less two
-(cycles ``k + 12`` and ``k + 13`` are the last two hold cycles at the
-partitions), and 2,499 exactly when the gap is more than 2,500.
+by one in each cycle outside those two states until it holds 499, where
+it stays (2,499 in release 1.3). In cycle ``k + 11`` the count therefore
+holds the gap less two (cycles ``k + 12`` and ``k + 13`` are the last two
+hold cycles at the partitions), and 499 exactly when the gap is more than
+500.
 
 Two flags keep the zone loads. The zone-load flag is set in the cycle in
 which a load sets ``STATUS.LOADED`` (the third SETTLE cycle) and cleared in
-the first ACQUIRE or TRACK cycle. The saved-row flag is set in the cycle
-after a save's table write, which is the only access that writes both words
-of a row in one cycle. It is cleared in every ACQUIRE or TRACK cycle and in
-the cycle after a table write from the link to any row, which writes one
-word. A load leaves the zone-load flag as it is when the saved-row flag is
+the first ACQUIRE or TRACK cycle. The table marks each word that it writes in
+the cycle after the write. The saved-row flag is set at the end of a cycle
+in which both words are marked, which follows only a save's write, and
+cleared at the end of every ACQUIRE or TRACK cycle and of every cycle in
+which one word is marked, which follows a table write from the link to any
+row. A load reads its row in the first SETTLE cycle, so a link write in the
+second or third does not change the record that it loads. A load leaves the zone-load flag as it is when the saved-row flag is
 set in its third SETTLE cycle and its zone equals ``ZONE`` as it stood
 before the load. A save writes the row of ``ZONE``, and a load of another
 zone sets the zone-load flag until the next acquire or track cycle, so
 only a reload of the row that the last save wrote is left out.
 
 In every cycle outside ACQUIRE and TRACK in which the zone-load flag is set
-or the count holds 2,499, the sector's copy of the acquisition length is
-raised to 1,024 if the value that it takes in that cycle is below 1,024.
+or the count holds 499, the sector's copy of the acquisition length is
+raised to 2,048 if the value that it takes in that cycle is below 2,048.
 That value is ``ACQ_LENGTH`` in the cycle in which a SECTOR is accepted,
 and the copy itself otherwise. The copy is left as it is in an ARMED cycle
 in which the sector can begin (its 32 cycles past and ``eq_valid`` at the
-rounded stage), where the count may just have reached 2,499. The rule is
+rounded stage), where the count may just have reached 499. The rule is
 thus decided in the cycle before the sector begins, and the copy is not
 changed again until the sector ends. A sector that waits in ARMED for its
-first valid beat until its gap passes 2,500 is acquired for the pull-in
+first valid beat until its gap passes 500 is acquired for the pull-in
 length. Release 1.3 sets the copy to 65,535 in the same cycles.
 
 Only acquire and track cycles end a gap or use up a zone load:
@@ -809,7 +809,7 @@ Nothing else changes. ``ACQ_LENGTH`` reads back as written, a sector under
 the rule shows ACQUIRE in ``STATUS`` for its acquisition and TRACK after it,
 and the partition loop states of the table above hold with the raised
 length in place of ``ACQ_LENGTH``. A sector for which the rule does not
-hold, or whose ``ACQ_LENGTH`` is 1,024 or more, runs with its programmed
+hold, or whose ``ACQ_LENGTH`` is 2,048 or more, runs with its programmed
 lengths exactly as a sector without the rule runs in releases 1.2 and 1.3.
 
 **Save.** A SECTOR command with its save bit set ends in SAVE. Eight cycles

@@ -1,8 +1,9 @@
-Release 1.4, pull-in length of the acquisition rule (specification 4.8 and
-5.4): under the rule the sector acquires for the larger of ACQ_LENGTH and
-1,024 cycles, and a reload of the row that the last save wrote no longer
-sets the rule. Applied by make after release 1.3's eco/rtl.patch, to a copy
-of the sources; the frozen RTL and release 1.3's patch stay as they are.
+Release 1.4, acquisition rule (specification 4.8 and 5.4): under the rule
+the sector acquires for the larger of ACQ_LENGTH and the pull-in length of
+2,048 cycles, the gap condition is a gap of more than 500 cycles, and a
+reload of the row that the last save wrote no longer sets the rule.
+Applied by make after release 1.3's eco/rtl.patch, to a copy of the
+sources; the frozen RTL and release 1.3's patch stay as they are.
 
 diff -ruN a/rtl/top/bourgeon_eq.sv b/rtl/top/bourgeon_eq.sv
 --- a/rtl/top/bourgeon_eq.sv
@@ -59,7 +60,12 @@ diff -ruN a/rtl/top/top_acquisition_rule.sv b/rtl/top/top_acquisition_rule.sv
  );
  
    localparam logic [2:0]  STATE_ARMED   = 3'd1;
-@@ -30,13 +37,20 @@
+@@ -26,17 +33,24 @@
+   // In the cycle before a sector begins the count is its gap less two: the
+   // ARMED cycle in which it begins and the cycle in which its loop state
+   // reaches the partitions are hold cycles of the gap too
+-  localparam logic [11:0] GAP_LAST      = 12'd2499;
++  localparam logic [11:0] GAP_LAST      = 12'd499;
  
    logic [11:0] gap_count;
    logic        load_unacquired;
@@ -131,7 +137,7 @@ diff -ruN a/rtl/top/top_sequencer.sv b/rtl/top/top_sequencer.sv
    localparam logic [5:0] ARMED_WAIT    = 6'd32;
  
 +  // Pull-in length of the acquisition rule (specification 4.8)
-+  localparam logic [15:0] PULL_IN_CYCLES = 16'd1024;
++  localparam logic [15:0] PULL_IN_CYCLES = 16'd2048;
 +
    logic [2:0]   state;
    logic [3:0]   settle_step;
