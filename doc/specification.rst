@@ -419,8 +419,8 @@ The model measures the pull-in of steps of +0.5, +0.49 and -0.49 bits at
 +100 and -100 ppm, with ``f`` held at the offset and at 0, each against a
 twin run without the step, at ``L`` of 20 and 49 (the pull-in check of the
 cases README, which fits ``G`` too). The slowest phase error stays within
-``B`` from cycle PULLIN_L20 at ``L`` = 20 and from cycle PULLIN_L49 at
-``L`` = 49. The pull-in length of 2,048 cycles is PULLIN_MARGIN times the
+``B`` from cycle 726 at ``L`` = 20 and from cycle 1,094 at
+``L`` = 49. The pull-in length of 2,048 cycles is 1.87 times the
 slowest, which also covers zone gains 10% low (about 20% slower, since the
 detector's gain goes with the square of the amplitude). The check fails
 when a pull-in exceeds two thirds of the pull-in length.
@@ -430,8 +430,8 @@ moves the data by 0.1 bits. Tracking takes a step ``r`` into ``f`` by about
 2,048 ``r`` units, so 0.1 bits moves ``f`` by about the largest offset
 itself (210 units). The zone cases' reloads after gaps of 424 cycles (0.085
 bits) track within their limits. In the model's reload check (cases README)
-a reload after GAP_LOW cycles RELOAD_LOW, and one after GAP_HIGH cycles
-RELOAD_HIGH. Release 1.3's condition of 2,500 cycles, where the data move
+a reload after 751 cycles (0.15 bits) reaches a mean error rms of 5.56, and
+one after 1,502 cycles (0.30 bits) 9 to 12 with slicer errors. Release 1.3's condition of 2,500 cycles, where the data move
 half a bit, left those gaps to tracking, and release 1.3 was saved from
 them only because it acquired every reload whole.
 
