@@ -405,9 +405,10 @@ moves the reference reader's read in cycle ``k + 24 + L`` (section 4.13),
 other readers align to the
 reference's lane, and their reads move 14 cycles after its beat. Near
 lock, ``p`` corrects a share ``G`` of the phase error each cycle. A fit of
-the reference model's answer to small steps gives ``G`` = 0.0104 at ``kp``
-= 6, so ``G`` times the latency is 0.46, just above the 1/e at which a
-delayed first-order loop stops being overdamped. Such a loop
+the reference model's answer to small steps gives ``G`` = 0.0103 at ``kp``
+= 6 and ``L`` = 20, so ``G`` times the latency is 0.45, just above the 1/e
+at which a delayed first-order loop stops being overdamped (0.0091 and 0.66
+at ``L`` = 49). Such a loop
 alone would bring half a bit within ``B`` in about 150 cycles. The model
 takes longer and overshoots by 20% to 30%, because the summed error that
 the reference reader sees includes the followers, which lag behind it.
@@ -419,21 +420,24 @@ The model measures the pull-in of steps of +0.5, +0.49 and -0.49 bits at
 +100 and -100 ppm, with ``f`` held at the offset and at 0, each against a
 twin run without the step, at ``L`` of 20 and 49 (the pull-in check of the
 cases README, which fits ``G`` too). The slowest phase error stays within
-``B`` from cycle 726 at ``L`` = 20 and from cycle 1,094 at
-``L`` = 49. The pull-in length of 2,048 cycles is 1.87 times the
-slowest, which also covers zone gains 10% low (about 20% slower, since the
-detector's gain goes with the square of the amplitude). The check fails
-when a pull-in exceeds two thirds of the pull-in length.
+``B`` from cycle 659 at ``L`` = 20 and from cycle 1,091 at ``L`` = 49, over
+21 seeds. The pull-in length of 2,048 cycles is 1.88 times the slowest.
+With zone gains 10% low at ``L`` = 49 the slowest of 8 seeds took 1,055
+cycles. The check fails when a pull-in exceeds two thirds of the pull-in
+length, as it does with a length of 1,024.
 
 The gap condition is a gap of more than 500 cycles, over which 100 ppm
 moves the data by 0.1 bits. Tracking takes a step ``r`` into ``f`` by about
 2,048 ``r`` units, so 0.1 bits moves ``f`` by about the largest offset
 itself (210 units). The zone cases' reloads after gaps of 424 cycles (0.085
-bits) track within their limits. In the model's reload check (cases README)
-a reload after 751 cycles (0.15 bits) reaches a mean error rms of 5.56, and
-one after 1,502 cycles (0.30 bits) 9 to 12 with slicer errors. Release 1.3's condition of 2,500 cycles, where the data move
-half a bit, left those gaps to tracking, and release 1.3 was saved from
-them only because it acquired every reload whole.
+bits) track within their limits. The model's reload check (cases README)
+tracks reloads after longer gaps with the condition at 2,500 cycles, and
+they miss the limits: an error rms of 6.73 after 751 cycles, 7.32 with
+``f`` saved at 671 after 1,001 cycles, and 24.64 with 72 slicer errors and
+``f`` saved at -737 after 2,328 cycles. Release 1.3's condition of 2,500
+cycles, where the data move half a bit, left those gaps to tracking, and
+release 1.3 was saved from them only because it acquired every reload
+whole.
 
 **Tap update.** In tracking only, for a beat with ``error_valid`` set and no
 fault hold, every reader forms for each free tap ``j`` the sign vote
