@@ -277,3 +277,71 @@ error rms of 6.61 against the limit of 6.0, with no slicer error. Release
 stands as an open item. In ``eco/zones`` and ``eco/saves`` every sector
 follows a reload, so under the rule none tracks and no tap adapts; both
 meet their limits.
+
+6. Runs of release 1.4
+======================
+
+Release 1.4's bench is a patched copy of release 1.3's
+(``eco/pullin/bench.patch``, applied after release 1.3's patches by ``make
+pullin-source``), and its cases are made by the twice-patched model in
+``tests/cases/pullin`` (cases README, "Release 1.4 cases"). ``workload`` and
+``clamp`` keep release 1.2's files. The copy's twelve runs are listed in the
+table below with the findings of release 1.4's review that each covers
+(design review, section 6).
+
+======================================= ============================================== ===========
+Run                                     Content                                        Covers
+======================================= ============================================== ===========
+workload, pullin/zones, pullin/saves,   Earlier cases under the rule; the zone cases'  PL-1
+pullin/window                           save judgments count tracking sectors only
+pullin/skew0_ta, pullin/step            Half-bit steps after a zone switch and after   PL-4
+                                        a long gap, pulled in
+pullin/gap, pullin/edges                The pull-in length's and the gap's edges,      PL-1, PL-3,
+                                        reloads with and without the saved-row flag    PL-6
+clamp, pullin/whole_sector,             Release 1.3's edge cases under release 1.4
+pullin/whole_edges
+table, link, resets, fifo_reset         As in release 1.2
+sequencer                               Release 1.3's checks, then the part pull_in    PL-1, PL-3,
+                                                                                       PL-6
+======================================= ============================================== ===========
+
+The part ``pull_in`` of the sequencer run (also ``+test=pull_in``) feeds
+constant samples, with which every tracking cycle moves the free taps by
+two, so the taps give the cycle of the change from ACQUIRE to TRACK. It
+checks an ``ACQ_LENGTH`` of 2,047, 2,048 and 2,049 under the rule and 2,047
+without it, sectors of 2,047 to 2,049 cycles after a load, and gaps of
+exactly 500 and 501 cycles between two sectors that begin on the first
+valid beat after erased pins. It covers the reload of the saved row (also
+in ARMED), the reloads that set the rule (after a link-written word of
+another row or of the same row, after a sector without save, after a load
+of another zone) and ``rst_seq_n`` and ``rst_core_n`` alone within a pull-in.
+Release 1.3's acquisition checks run with gaps of about 300 and more than
+700 cycles.
+
+No port shows the reset of the rule's three registers. After
+``rst_core_n`` a SECTOR is refused until a zone load, the load needs a row
+written from the link, which clears the saved-row flag, the load sets the
+zone-load flag and the first sector clears the gap count. The copy's
+four-state reset check (``make pullin-xcheck``) therefore reads the three
+registers by name after each reset. A copy of the RTL without their reset
+passes every bench run and fails this check, because the registers stay
+unknown. The check rests on the four-state simulator and on hierarchical
+names, and sign-off's two-state mutants cannot show it.
+
+The runs fail where release 1.4 differs from the earlier releases. The
+case ``pullin/step`` fails on release 1.2's RTL at core cycle 2,930 and on
+release 1.3's at core cycle 4,910, and the sequencer run fails on release
+1.3's RTL (an ``ACQ_LENGTH`` of 2,049 after a load polls ACQUIRE alone) and
+on release 1.2's (130 failures in ``pull_in``, a one-cycle shift among
+them). Fourteen hand mutants of the changed module (the zone comparison,
+each clear of the saved-row flag, release 1.3's load rule, pull-in lengths
+of 2,047 and 2,049, the pull-in without the rule, the gap constant at 498
+and 500, the begin-cycle exclusion, the count cleared in SETTLE) fail at
+least one run. One, ``<=`` for ``<`` in the length's comparison, is
+equivalent, since the raised value equals the bound. One survives: a copy that compares the
+register's old value instead of the value that it takes in the cycle in
+which a SECTOR is accepted differs only when the rule begins in that very
+cycle with an ``ACQ_LENGTH`` above 2,048, which the bench cannot place
+through the link. The twice-patched generator's check (``make
+pullin-check-vectors``) judges every case of release 1.4 and runs the
+pull-in and reload checks.
