@@ -19,7 +19,7 @@ $(PULLIN_TOP_V): tools/synth.tcl constraints/bourgeon_eq.func.sdc constraints/bo
 
 # The change's cells: the twice-patched acquisition rule with its registers
 # and the pull-in length, between the start database's nets
-$(PULLIN_CELLS_V): tools/synth.tcl eco/pullin/rule_cells.sdc $(PULLIN_RULE_SOURCES)
+$(PULLIN_CELLS_V): tools/synth.tcl eco/pullin/rule_cells.sdc eco/pullin/rule_cells.sv $(PULLIN_DESIGN)
 	mkdir -p $(@D)
 	$(SYNTH) rule_cells $(@D) eco/pullin/rule_cells.sdc $(PULLIN_RULE_SOURCES) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
