@@ -29,6 +29,21 @@ bourgeon_eq_eco,setup_slack_ns,0.15135
 bourgeon_eq_eco,synth_cells,11612
 bourgeon_eq_eco,timed_endpoints,17826
 bourgeon_eq_eco,wire_length_um,295120
+bourgeon_eq_pullin,bench_cycles,68961
+bourgeon_eq_pullin,bench_eq_samples_per_cycle,2
+bourgeon_eq_pullin,cell_area_um2,2948.69
+bourgeon_eq_pullin,core_area_um2,67783.1
+bourgeon_eq_pullin,die_area_um2,70149.8
+bourgeon_eq_pullin,excepted_endpoints,504
+bourgeon_eq_pullin,exceptions,14
+bourgeon_eq_pullin,hold_slack_ns,0.007871
+bourgeon_eq_pullin,max_delays_ns,1.111
+bourgeon_eq_pullin,period_ns,1.111
+bourgeon_eq_pullin,power_mw,148.788
+bourgeon_eq_pullin,setup_slack_ns,0.151324
+bourgeon_eq_pullin,synth_cells,11961
+bourgeon_eq_pullin,timed_endpoints,17830
+bourgeon_eq_pullin,wire_length_um,295185
 reader,bench_cycles,68961
 reader,bench_eq_samples_per_cycle,2
 reader,cell_area_um2,2951.09
