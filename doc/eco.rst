@@ -9,7 +9,7 @@ Acquisition-rule ECO plan
 
 Release 1.3 moves the whole-sector acquisition rule of specification
 section 4.8 from the software into the sequencer (specification 5.4,
-"Whole-sector acquisition"). The change is made as a functional ECO on
+"Acquisition rule", which also gives release 1.4's change). The change is made as a functional ECO on
 release 1.2's routed top, so the partition, the top's floorplan, clock tree
 and every cell of release 1.2 stay where they are. Its sign-off
 configuration is ``bourgeon_eq_eco`` (``signoff/bourgeon_eq_eco.toml``); the

@@ -659,3 +659,49 @@ delivers each bit at ``scan_out[17]`` inverted (run 028's scan-shift
 check). The new registers are cleared by ``rst_core_n`` like the
 sequencer's other registers, and the four-state reset check of the
 changed RTL passes.
+
+14. The top of release 1.4
+==========================
+
+Release 1.4 delivers a third top, release 1.3's routed top with the
+acquisition rule bounded to the pull-in length of specification 4.8 by a
+second functional ECO (``eco_pullin.rst``, sign-off configuration
+``bourgeon_eq_pullin``). Its views stand beside the earlier tops' in
+``build/handoff/bourgeon_eq_pullin/``, written by the same rules and under
+the same names, and the partition is release 1.2's. Outside the rule's
+cells nothing changes for the chip team: the ports, pin shapes and their
+order, the die and core, every placed cell of release 1.2, the clock
+tree's cells and places and the M8 and M9 supply mesh are those of release
+1.3, as the sign-off command's frozen check shows (run 032). The ECO
+replaces release 1.3's 77 rule gates with 88 cells beside the sequencer and
+adds two repair cells, and 239 nets carry new or moved wires.
+
+The figures of the top of release 1.4 that differ from release 1.3's are
+given in the table below, from run 032; every other figure of sections 2
+to 13 holds for it as given there, to within the rounding of its table.
+
+=============================== ===================== ===================== =====
+Figure                          Release 1.3           Release 1.4           Run
+=============================== ===================== ===================== =====
+Top placed cells                18,525                18,538                032
+Top setup, func at SS           +151.4 ps             +151.3 ps             032
+Worst clock pin at SS (flat)    49.5 ps               47.3 ps               032
+Top power on the workload       148.762 mW            148.79 mW             032
+Scan chain 17                   1,149 registers       1,150 registers       032
+=============================== ===================== ===================== =====
+
+The new register ``u_sequencer.u_acquisition_rule.row_saved`` is a scan
+register of chain 17 on clk_core, on an existing leaf of the clock tree,
+and is cleared by ``rst_core_n``. Chain 17 still ends at ``scan_out[17]``
+and now holds 1,150 registers. With 14 more inverting stages than release
+1.2's chain, it delivers each bit at ``scan_out[17]`` with release 1.2's
+polarity again, where release 1.3's delivered it inverted. Three registers of release 1.3 (``gap_count[9]`` to ``[11]``) are
+clocked from another existing leaf; the tree itself is unchanged.
+
+The acquisition rule changes what the software needs to program. From
+release 1.4 a sector under the rule acquires for at least 2,048 cycles
+whatever ``ACQ_LENGTH`` holds, after a zone load that is not a reload of
+the row that the last save wrote and after a gap of more than 500 cycles
+(specification 5.4). Software that programmed a whole-sector acquisition
+for such sectors, as release 1.2 needed, keeps working, since a larger
+``ACQ_LENGTH`` is used as programmed.

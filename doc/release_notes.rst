@@ -1,11 +1,173 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
+.. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
 ==========================
 Bourgeon-EQ release notes
 ==========================
+
+Release 1.4
+===========
+
+1.4.1 Release
+-------------
+
+Release 1.4 is the commit with the annotated tag ``v1.4``. It bounds
+release 1.3's forced acquisition as a second functional ECO, on release
+1.3's routed top: a sector under the acquisition rule acquires for the
+larger of ``ACQ_LENGTH`` and the pull-in length of 2,048 cycles (whole if
+it is shorter), the gap condition is a gap of more than 500 cycles, and a
+reload of the row that the last save wrote no longer sets the rule
+(specification 4.8 and 5.4). In ordinary zone traffic the loops track and
+the taps adapt again. The ECO's sign-off configuration is
+``bourgeon_eq_pullin``; the partition ``reader``, release 1.2's top
+``bourgeon_eq`` and release 1.3's ``bourgeon_eq_eco`` keep theirs and are
+built unchanged.
+
+Run 032 took a clean checkout of commit 9cd1f4b through ``make signoff``
+(release 1.2's layout, release 1.3's ECO, then this ECO), ran the sign-off
+command with ``--release`` on each configuration and ``make handoff-views``
+on the same build. Every configuration gave SIGNOFF PASS, the release bars
+included, and every project check passed on every top. These notes, run
+record 032, the pictures and the README were committed after that commit.
+
+1.4.2 Changes since 1.3
+-----------------------
+
+- The rule, specified in 4.8, 5.4 and the interface datasheet before any
+  patch, with the pull-in length derived from the loop's latency, a bound
+  of 0.05 bits on what is left for tracking, and the model's pull-in of
+  half-bit steps. A reviewer who had no part in it found seven faults
+  (design review, section 6). Two changed the rule: reloads after gaps of
+  751 to 2,500 cycles tracked their steps badly, so the gap condition went
+  from 2,500 to 500 cycles, and 1,024 cycles did not cover a
+  ``DEC_LATENCY`` of 49, so the pull-in length went to 2,048.
+- The ECO (``doc/eco_pullin.rst``): release 1.2's and 1.3's sources and
+  patches stay as they are, and ``eco/pullin/*.patch`` apply after release
+  1.3's to a copy. The gap constant sits inside release 1.3's rule gates,
+  so the changed rule is synthesized whole around release 1.3's 13 flops:
+  88 cells in, 77 of release 1.3's out, no cell of release 1.2 moved or
+  removed. The new flop hangs on an existing leaf and enters chain 17, and
+  three of release 1.3's flops move by their clock pins from the leaf that
+  reached 49.5 ps.
+- Tests: the model's pull-in check at ``DEC_LATENCY`` 20 and 49, its reload
+  check, save judgments that count tracking sectors only, the cases
+  ``pullin/step`` and ``pullin/edges``, the part ``pull_in`` of the
+  sequencer run with cycle-exact edges, and the four-state check of the
+  rule's reset, each seen failing on a bad input (verification plan,
+  section 6).
+- ``make signoff`` fails on any verdict but SIGNOFF PASS and on any check
+  that prints MISS. It runs release 1.4's model check in place of release
+  1.3's, which fails on its case ``eco/window``; ``make eco-check-vectors``
+  still shows that. Continuous integration runs release 1.4's lock,
+  design, bench, mutant and coverage checks, simulator runs, reset check,
+  early sign-off and model check (``make ci-pullin``), about 16 minutes in
+  all.
+
+1.4.3 Before and after
+----------------------
+
+The top of release 1.4 against release 1.3's (run 029) is given in the
+table below, from run 032. The model's figures are those of the generator
+(cases README).
+
+================================= ================= ==================
+Figure                            Release 1.3       Release 1.4
+================================= ================= ==================
+Cells added                       91                90
+Cells moved, removed              0, 0              0, 77 (of 1.3)
+Nets rerouted                     143               239
+Setup, func, SS                   +151.4 ps         +151.3 ps
+Hold, SS and FF                   +24.2, +7.9 ps    +24.2, +7.9 ps
+Flat setup, hold SS and FF        +29.2, +23.5,     +29.2, +23.4,
+                                  +8.1 ps           +8.1 ps
+Worst clock pin at SS             49.5 ps           47.3 ps
+Top power, workload               148.762 mW        148.79 mW (+0.02%)
+IR drop, top (estimate)           1.19%             1.19%
+Top placed cells                  18,525            18,538
+Scan chain 17                     1,149 flops       1,150 flops
+window, 20,000-cycle sector       6.61 (whole)      5.22 (2,048)
+Zone cases, judged sectors that   0                 every one, 336 tap
+track                                               updates each
+Zones, highest error rms outside  --                5.34
+the switch
+Half-bit step after a zone        --                0.000 bits at
+switch, left at the pull-in's end                   2,048; ``f`` moved
+                                                    26 units at most
+Half-bit step after a gap of      whole sector      0.000 bits; ``f``
+2,551 cycles                                        18 units at most
+================================= ================= ==================
+
+1.4.4 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+030     The clock-transition row tried again; the command still ignores
+        the clock-path limit
+031     The ECO's trials, the rule of the first version dropped after the
+        review, and the whole sign-off of ``bourgeon_eq_pullin``, recorded
+032     ``make signoff``, ``signoff run --release`` on every configuration
+        and the hand-off views from a clean checkout
+======= ======================================================================
+
+1.4.5 Open items
+----------------
+
+=========================== ====================================================
+Item                        Figure and reason
+=========================== ====================================================
+Clock transition at SS      A fault of the sign-off command, tried again in run
+                            030; the flat timing check's item stands in and
+                            passes (worst 47.3 ps against 50 ps, run 032).
+=========================== ====================================================
+
+Release 1.3's open item ``eco_vectors_window`` is closed: ``pullin/window``
+meets its limit at 5.22.
+
+1.4.6 Weaknesses
+----------------
+
+- The worst clock pin of the new top is release 1.2's own, 47.3 ps, equal
+  to the target, with no margin.
+- Sectors of 400 cycles after a reload with a gap of 1,001 cycles or more
+  are acquired whole and still reach error rms 6.11 to 9.43 in the model's
+  reload check: such a sector is too short to pull in a step of 0.2 to 0.5
+  bits (release 1.3 behaves the same).
+- The gap condition of 500 cycles forces the pull-in on gaps whose step is
+  small at offsets well below 100 ppm, which costs tracking time but no
+  error.
+- No port shows the reset of the rule's registers; only the four-state
+  reset check, which reads them by name, fails on a copy without it.
+- A hand mutant that compares the length's old value instead of the value
+  that it takes in the accepting cycle survives the bench; it differs only
+  when the rule begins in the very cycle in which a SECTOR is accepted with
+  ``ACQ_LENGTH`` above 2,048.
+- The model updates the saved-row flag from the partitions' loop state, one
+  cycle off the sequencer's own, which no case can show, and it executes
+  queued commands faster than the RTL assembles their payloads;
+  ``pullin/edges`` sector 6 rests on link order alone and passes in the
+  bench.
+- The equivalence tool's bad input (release 1.3's routed top against the
+  new RTL) ends INCONCLUSIVE, not with a counterexample.
+- Release 1.3's hand-off clock-layer report is written from release 1.2's
+  DEF (``flow/eco.mk``, left as released); release 1.4's reads its own.
+- Release 1.3's mutants and coverage are not in continuous integration,
+  since with them it would take over 20 minutes; ``make signoff`` runs
+  them.
+- Carried over: the top's cells over their plan, the flow's envelope
+  derates, hold of 7.9 ps at FF, and no ``v1.0`` and ``v1.1`` tags.
+
+1.4.7 Hand-off
+--------------
+
+``make handoff`` writes the views of the partition, release 1.2's top,
+release 1.3's top and the new top, the last into
+``build/handoff/bourgeon_eq_pullin/``, with a close-up picture of the
+change's cells (``runs/bourgeon_eq_pullin_window.png``). The integration
+notes, section 14, say what differs for the chip team.
 
 Release 1.3
 ===========

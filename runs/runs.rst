@@ -56,12 +56,19 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
 026  both         release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      026_release
                                        +153.5 ps 0     +7.9 ps  1         0     70,150
 027  both         make sim, layout     +35.2 ps  0     +11.1 ps 5         0     7,265      027_simulation
-                 rebuilt              +153.5 ps 0     +7.9 ps  1         0     70,150
+                  rebuilt              +153.5 ps 0     +7.9 ps  1         0     70,150
 028  eco          ECO trials, sign-off +151.4 ps 0     +7.9 ps  1         0     70,150     028_eco
-                 recorded
+                  recorded
 029  all          release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      029_release
                                        +153.5 ps 0     +7.9 ps  1         0     70,150
                                        +151.4 ps 0     +7.9 ps  1         0     70,150
+030  reader       electrical check     n/a       n/a   n/a      n/a       n/a   7,265      030_clock_transition_retry
+031  pullin       ECO trials, sign-off +151.3 ps 0     +7.9 ps  1         0     70,150     031_pullin
+                  recorded
+032  all          release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      032_release
+                                       +153.5 ps 0     +7.9 ps  1         0     70,150
+                                       +151.4 ps 0     +7.9 ps  1         0     70,150
+                                       +151.3 ps 0     +7.9 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -92,7 +99,13 @@ run 026's partition; its overflow is that of release 1.2's global route,
 which the ECO's incremental route keeps. Run 029 lists the partition,
 release 1.2's top and the ECO'd top in that order; the ECO'd top's
 pictures are ``bourgeon_eq_eco_routed.png`` and the close-up of its cells
-``bourgeon_eq_eco_window.png``, from run 029. The pictures of the routed
+``bourgeon_eq_eco_window.png``, from run 029. Run 031's level ``pullin`` is
+the configuration ``bourgeon_eq_pullin``, release 1.3's top with the
+pull-in length ECO, on the partition of run 026's build. Run 032 lists the
+partition, release 1.2's top, release 1.3's top and release 1.4's top in
+that order; release 1.4's top's pictures are
+``bourgeon_eq_pullin_routed.png`` and the close-up of its cells
+``bourgeon_eq_pullin_window.png``, from run 032. The pictures of the routed
 levels of run 026 are
 ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
 hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
