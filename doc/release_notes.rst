@@ -13,7 +13,9 @@ Release 1.4
 1.4.1 Release
 -------------
 
-Release 1.4 is the commit with the annotated tag ``v1.4``. It bounds
+Release 1.4 is the commit with the annotated tag ``v1.4``, which differs
+from commit 9cd1f4b, the one that run 032 built, in documents and run
+records alone. It bounds
 release 1.3's forced acquisition as a second functional ECO, on release
 1.3's routed top: a sector under the acquisition rule acquires for the
 larger of ``ACQ_LENGTH`` and the pull-in length of 2,048 cycles (whole if
@@ -30,7 +32,7 @@ Run 032 took a clean checkout of commit 9cd1f4b through ``make signoff``
 command with ``--release`` on each configuration and ``make handoff-views``
 on the same build. Every configuration gave SIGNOFF PASS, the release bars
 included, and every project check passed on every top. These notes, run
-record 032, the pictures and the README were committed after that commit.
+record 032, the pictures and the README were committed after 9cd1f4b.
 
 1.4.2 Changes since 1.3
 -----------------------
