@@ -15,8 +15,8 @@ hardened reader partitions and a top, with 14 SRAM macros.
 ## Status
 
 **Release 1.4 is signed off.** `make signoff` from a clean clone of commit
-9cd1f4b (run 032; the tag `v1.4` is on the commit that adds run 032's
-record) builds release 1.2's layout, release 1.3's acquisition-rule ECO on
+9cd1f4b (run 032; the tag `v1.4` is on a later commit that differs from
+it in documents and run records alone) builds release 1.2's layout, release 1.3's acquisition-rule ECO on
 it and release 1.4's pull-in length ECO on that, and gives
 `SIGNOFF PASS reader`, `SIGNOFF PASS bourgeon_eq` (release 1.2's top),
 `SIGNOFF PASS bourgeon_eq_eco` (release 1.3's top) and
