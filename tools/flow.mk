@@ -38,11 +38,14 @@ LAYOUT_DIR     := $(BUILD)/pnr
 
 # Macro simulation models stay out: synthesis takes the macros from Liberty.
 # The partition reads only the wrappers that it instantiates.
-PACKAGE_RTL    := rtl/eq_pkg.sv
-COMMON_RTL     := $(sort $(wildcard rtl/common/*.sv))
-READER_COMMON  := rtl/common/clock_gate.sv rtl/common/sram_32x46.sv rtl/common/sram_64x64.sv
-READER_RTL     := $(sort $(wildcard rtl/reader/*.sv))
-TOP_RTL        := $(sort $(wildcard rtl/top/*.sv))
+# RTL_DIR names another copy of the RTL: a speed grade's runs take release
+# 1.4's patched copy (flow/grade.mk)
+RTL_DIR        ?= rtl
+PACKAGE_RTL    := $(RTL_DIR)/eq_pkg.sv
+COMMON_RTL     := $(sort $(wildcard $(RTL_DIR)/common/*.sv))
+READER_COMMON  := $(addprefix $(RTL_DIR)/common/,clock_gate.sv sram_32x46.sv sram_64x64.sv)
+READER_RTL     := $(sort $(wildcard $(RTL_DIR)/reader/*.sv))
+TOP_RTL        := $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
 READER_SOURCES := $(PACKAGE_RTL) $(READER_COMMON) $(READER_RTL)
 TOP_SOURCES    := $(PACKAGE_RTL) $(COMMON_RTL) $(READER_RTL) $(TOP_RTL)
@@ -53,16 +56,19 @@ TOP_SOURCES    := $(PACKAGE_RTL) $(COMMON_RTL) $(READER_RTL) $(TOP_RTL)
 
 SYNTH          := SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl
 
-$(SYNTH_DIR)/reader/synth.v: tools/synth.tcl constraints/reader.func.sdc constraints/grade.tcl $(READER_SOURCES)
+# The constraints of the speed grade that SPEED_GRADE names (flow/flow.mk),
+# which source the 900 MHz grade's own
+$(SYNTH_DIR)/reader/synth.v: tools/synth.tcl $(sort constraints/$(SDC_NAME_reader).func.sdc constraints/reader.func.sdc) \
+                             constraints/grade.tcl $(READER_SOURCES)
 	mkdir -p $(@D)
-	$(SYNTH) reader $(@D) constraints/reader.func.sdc $(READER_SOURCES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH) reader $(@D) constraints/$(SDC_NAME_reader).func.sdc $(READER_SOURCES) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-04[012]|PROOF-001" $(@D)/synth.log
 
-$(SYNTH_DIR)/bourgeon_eq/synth.v: tools/synth.tcl constraints/bourgeon_eq.func.sdc constraints/bourgeon_eq.crossings.sdc \
-                              constraints/grade.tcl $(TOP_SOURCES)
+$(SYNTH_DIR)/bourgeon_eq/synth.v: tools/synth.tcl $(sort constraints/$(SDC_NAME_bourgeon_eq).func.sdc constraints/bourgeon_eq.func.sdc) \
+                              constraints/bourgeon_eq.crossings.sdc constraints/grade.tcl $(TOP_SOURCES)
 	mkdir -p $(@D)
-	$(SYNTH) bourgeon_eq $(@D) constraints/bourgeon_eq.func.sdc $(TOP_SOURCES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH) bourgeon_eq $(@D) constraints/$(SDC_NAME_bourgeon_eq).func.sdc $(TOP_SOURCES) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-04[012]|PROOF-001" $(@D)/synth.log
 
