@@ -7,13 +7,14 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/eco.mk
 include flow/pullin.mk
+include flow/grade.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
 SO_DIR      := $(BUILD)/so
 
 .PHONY: all ci test vectors check-vectors function function-top function-reader function-eco ci-eco early-eco signoff-eco \
-        function-pullin ci-pullin signoff-pullin \
+        function-pullin ci-pullin signoff-pullin ci-grade \
         early early-reader early-top placed-checks layout handoff handoff-views handoff-flat-timing \
         handoff-excerpts liberty-arcs-bad signoff signoff-reader signoff-top clean
 
@@ -113,7 +114,13 @@ reader-placed-checks: $(READER_PLACED_DEF)
 # equivalence of its placed netlist with the RTL
 placed-checks: reader-place reader-check reader-placed-checks equivalence-placed-reader
 
-CI_STEPS := tools-present check-vectors sim function ci-eco ci-pullin synth placed-checks early xcheck
+# The 1 GHz grade's share: the lock check of both configurations, then the
+# partition's synthesis through placement with its early sign-off
+ci-grade:
+	$(MAKE) grade-lock
+	$(MAKE) early-grade-reader
+
+CI_STEPS := tools-present check-vectors sim function ci-eco ci-pullin ci-grade synth placed-checks early xcheck
 
 # Every step runs, and within a step every target that does not depend on a
 # failed one (-k); the target then fails with the list of failed steps. An
@@ -138,7 +145,8 @@ test: ci
 # ----------------------------------------------------------------------------
 
 # The partition is hardened first: its routed views are the top's macro.
-# The ECO then starts from the routed top.
+# The ECO then starts from the routed top. The 1 GHz grade is laid out anew
+# in its own folder (flow/grade.mk).
 layout:
 	$(MAKE) synth
 	$(MAKE) reader-finish
@@ -147,6 +155,7 @@ layout:
 	$(MAKE) bourgeon_eq-handoff
 	$(MAKE) eco eco-synth
 	$(MAKE) pullin pullin-synth
+	$(MAKE) grade-layout
 
 # The views that chip integration receives, written after the layout
 handoff:
@@ -154,7 +163,7 @@ handoff:
 	$(MAKE) handoff-views
 
 HANDOFF_VIEWS := reader-handoff-views bourgeon_eq-handoff-views handoff-flat-timing eco-handoff-views \
-                 pullin-handoff-views
+                 pullin-handoff-views grade-handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -209,13 +218,14 @@ signoff-pullin:
 	@$(call signoff_passed,$(SO_DIR)/bourgeon_eq_pullin)
 
 # Every level from the committed files to GDS, the command at each level in
-# turn (the top's levels check reads the partition's run), then the
-# project's own checks. The checks all run, even after one fails (-k), and
+# turn (the top's levels check reads the partition's run), six
+# configurations with the 1 GHz grade's two, then the project's own checks. The checks all run, even after one fails (-k), and
 # the target then fails, as it does when any of them prints MISS for an
 # open item. Release 1.3's model check is left out: it fails on its case
 # eco/window, which release 1.4 mends (make eco-check-vectors shows it).
 SIGNOFF_CHECKS := checks reader-check xcheck eco-checks eco-xcheck equivalence-eco \
-                  pullin-checks pullin-xcheck equivalence-pullin pullin-check-vectors
+                  pullin-checks pullin-xcheck equivalence-pullin pullin-check-vectors \
+                  grade-level-checks grade-xcheck equivalence-grade-reader equivalence-grade-top
 SIGNOFF_LOG     = $(SO_DIR)/signoff_checks.log
 
 signoff: layout
@@ -223,6 +233,8 @@ signoff: layout
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-pullin
+	$(MAKE) signoff-grade-reader
+	$(MAKE) signoff-grade-top
 	$(MAKE) signoff-checks
 
 .PHONY: signoff-checks

@@ -8,6 +8,13 @@
 # own register names, never a module's pins.
 set crossing_bound 1111
 
+# A speed grade's constraints name their own figures in speed_grade (pairs
+# of a name above and its value) and then source this file, so that both
+# grades share every other line (constraints/*_1ghz.*.sdc)
+if {[info exists speed_grade]} {
+    foreach {name value} $speed_grade { set $name $value }
+}
+
 # ----------------------------------------------------------------------------
 # Reset pins
 # ----------------------------------------------------------------------------

@@ -18,6 +18,13 @@ set scan_budget      300
 set port_driver      BUFx2_ASAP7_75t_R
 set port_load        2
 
+# A speed grade's constraints name their own figures in speed_grade (pairs
+# of a name above and its value) and then source this file, so that both
+# grades share every other line (constraints/*_1ghz.*.sdc)
+if {[info exists speed_grade]} {
+    foreach {name value} $speed_grade { set $name $value }
+}
+
 # Sourced files lie beside this one, or where CONSTRAINTS_DIR names them for a
 # copy of this file that the flow keeps elsewhere
 set constraints_dir [file dirname [info script]]

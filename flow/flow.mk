@@ -11,6 +11,19 @@
 # A stage whose own scripts or settings changed is run again with every
 # stage after it; the rest are taken from the saved databases.
 
+# Speed grade: empty for the 900 MHz grade. SPEED_GRADE=1ghz names the 1 GHz
+# grade's constraints and limits; its runs use a build folder of their own
+# (flow/grade.mk), so that every rule below serves both grades. Only a make
+# command line sets it (flow/grade.mk does): a value in the environment is
+# ignored, so that no 900 MHz run can take the grade's files.
+SPEED_GRADE    :=
+comma          := ,
+GRADE_SUFFIX   := $(if $(SPEED_GRADE),_$(SPEED_GRADE))
+SDC_NAME_reader      := reader$(GRADE_SUFFIX)
+SDC_NAME_bourgeon_eq := bourgeon_eq$(GRADE_SUFFIX)
+LIMITS_reader        := signoff/reader$(GRADE_SUFFIX).limits.toml
+LIMITS_bourgeon_eq   := signoff/bourgeon_eq$(GRADE_SUFFIX).limits.toml
+
 include tools/flow.mk
 
 PROJECT_DIR    := $(CURDIR)
@@ -22,8 +35,8 @@ LAYOUT_WORK_reader       ?= $(LAYOUT_DIR)/reader
 LAYOUT_WORK_bourgeon_eq  ?= $(LAYOUT_DIR)/bourgeon_eq
 NETLIST_reader           ?= $(SYNTH_DIR)/reader/synth.v
 NETLIST_bourgeon_eq      ?= $(SYNTH_DIR)/bourgeon_eq/synth.v
-SDC_reader               ?= constraints/reader.func.sdc
-SDC_bourgeon_eq          ?= constraints/bourgeon_eq.func.sdc
+SDC_reader               ?= constraints/$(SDC_NAME_reader).func.sdc
+SDC_bourgeon_eq          ?= constraints/$(SDC_NAME_bourgeon_eq).func.sdc
 CONFIG_reader            := flow/reader/config.mk
 CONFIG_bourgeon_eq       := flow/bourgeon_eq/config.mk
 LAYOUT_THREADS           ?= $(TOOL_THREADS)
@@ -44,10 +57,13 @@ results_of = $(abspath $(LAYOUT_WORK_$(1)))/results/asap7/$(1)/base
 # all later ones. The netlist, the constraints and, at the top, the
 # partition's views count as inputs of the first step, since the stock flow
 # is told to take its copies of them as old.
+# A speed grade's constraints $(1) source the 900 MHz grade's file
+# constraints/$(2).sdc, which then counts as an input too
+grade_sdc = $(1)$(if $(SPEED_GRADE),$(comma)constraints/$(2).sdc)
 PARTITION_VIEWS := $(PARTITION_LEF),$(BUILD)/handoff/reader/reader_slow.lib,$(BUILD)/handoff/reader/reader_fast.lib
 SCRIPTS := flow/scripts
 STEP_INPUTS_reader := \
-    1_synth:$(CONFIG_reader),$(NETLIST_reader),$(SDC_reader),constraints/grade.tcl \
+    1_synth:$(CONFIG_reader),$(NETLIST_reader),$(call grade_sdc,$(SDC_reader),reader.func),constraints/grade.tcl \
     2_1_floorplan:$(SCRIPTS)/reader_floorplan.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/reader_pins.tcl \
     2_2_floorplan_macro:$(SCRIPTS)/reader_macros.tcl \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
@@ -57,7 +73,7 @@ STEP_INPUTS_reader := \
     5_1_grt:$(SCRIPTS)/reader_clock_layers.tcl,tools/clock_trunk_routing.tcl \
     5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
 STEP_INPUTS_bourgeon_eq := \
-    1_synth:$(CONFIG_bourgeon_eq),$(NETLIST_bourgeon_eq),$(SDC_bourgeon_eq),constraints/grade.tcl,$(PARTITION_VIEWS) \
+    1_synth:$(CONFIG_bourgeon_eq),$(NETLIST_bourgeon_eq),$(call grade_sdc,$(SDC_bourgeon_eq),bourgeon_eq.func),constraints/grade.tcl,$(PARTITION_VIEWS) \
     2_1_floorplan:$(SCRIPTS)/top_floorplan.tcl,$(SCRIPTS)/top_geometry.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/top_pins.tcl \
     2_2_floorplan_macro:$(SCRIPTS)/top_macros.tcl \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
@@ -91,7 +107,6 @@ endef
 
 # The stock flow also dates some steps by their hook scripts: those dates
 # are left to the stamps, as files that the stock flow takes as old
-comma      := ,
 step_files  = $(sort $(subst $(comma), ,$(foreach entry,$(STEP_INPUTS_$(1)),$(lastword $(subst :, ,$(entry))))))
 
 # ----------------------------------------------------------------------------
@@ -170,7 +185,7 @@ reader-timing: $(call results_of,reader)/3_place.odb
 
 reader-check: $(call results_of,reader)/3_place.def
 	CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) CHECK_DEF=$< \
-	CHECK_LIMITS=signoff/reader.limits.toml CHECK_PENDING=$(CHECK_PENDING) FLOW_HOME=$(FLOW_HOME) \
+	CHECK_LIMITS=$(LIMITS_reader) CHECK_PENDING=$(CHECK_PENDING) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl
 
 reader-images: $(call results_of,reader)/2_floorplan.def $(call results_of,reader)/3_place.def
@@ -255,7 +270,7 @@ bourgeon_eq-timing: $(call results_of,bourgeon_eq)/3_place.odb
 
 bourgeon_eq-check: $(call results_of,bourgeon_eq)/3_place.def
 	CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) CHECK_DEF=$< \
-	CHECK_LIMITS=signoff/bourgeon_eq.limits.toml CHECK_PARTITION_LEF=$(PARTITION_LEF) \
+	CHECK_LIMITS=$(LIMITS_bourgeon_eq) CHECK_PARTITION_LEF=$(PARTITION_LEF) \
 	CHECK_PENDING=$(CHECK_PENDING) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 bourgeon_eq-images: $(call results_of,bourgeon_eq)/2_floorplan.def $(call results_of,bourgeon_eq)/3_place.def
@@ -398,7 +413,7 @@ $(1)-handoff-sdc: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 	for mode in $(HANDOFF_MODES); do \
 	    echo "Constraints of $(1), mode $$$$mode"; \
 	    rm -f $$(HANDOFF_FOLDER_$(1))/$(1).$$$$mode.sdc; \
-	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" SDC=constraints/$(1).$$$$mode.sdc \
+	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" SDC=constraints/$(SDC_NAME_$(1)).$$$$mode.sdc \
 	    CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints SDC_OUT=$$(HANDOFF_FOLDER_$(1))/$(1).$$$$mode.sdc \
 	        $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/block_sdc.tcl \
 	        > $(HANDOFF_WORK)/$(1)/$$$$mode.sdc.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/$(1)/$$$$mode.sdc.log; exit 1; }; \
@@ -415,7 +430,7 @@ $(1)-handoff-timing: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 	    report=$$(HANDOFF_FOLDER_$(1))/timing/$(1).$$$$session.rpt; rm -f $$$$report; \
 	    $(call corner_libs,$(1)); \
 	    STAGE_DB=$$(FINAL_$(1)).odb SPEF=$$(FINAL_$(1)).spef LIBS="$$$$libs" LEVEL=$(1) MODE=$$$$mode \
-	    CORNER_NAME=$$$$corner SDC=constraints/$(1).$$$$mode.sdc SIDES="$$$$sides" REPORT=$$$$report \
+	    CORNER_NAME=$$$$corner SDC=constraints/$(SDC_NAME_$(1)).$$$$mode.sdc SIDES="$$$$sides" REPORT=$$$$report \
 	    REPORT_WORK=$(HANDOFF_WORK)/$(1) CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints \
 	        $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(LAYOUT_THREADS) flow/scripts/block_timing.tcl \
 	        > $(HANDOFF_WORK)/$(1)/$$$$session.timing.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/$(1)/$$$$session.timing.log; exit 1; }; \
@@ -443,7 +458,7 @@ READBACK_DIR_$(1)   ?= $(HANDOFF_WORK)/readback/$(1)
 READBACK_SDC_$(1)   ?= $$(HANDOFF_FOLDER_$(1))/$(1).func.sdc
 
 .PHONY: $(1)-sdc-readback
-$$(READBACK_TABLE_$(1)): $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef $(wildcard constraints/$(1).*.sdc) \
+$$(READBACK_TABLE_$(1)): $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef $(wildcard constraints/$(1).*.sdc constraints/$(SDC_NAME_$(1)).*.sdc) \
                          constraints/grade.tcl flow/scripts/sdc_readback.tcl
 	mkdir -p $$(@D)
 	@echo "Slacks of $(1) under the project's functional constraints"

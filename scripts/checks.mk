@@ -52,7 +52,7 @@ define flat_sessions
 	    mode=$${session%.*}; corner=$${session#*.}; \
 	    echo "Flat timing, $(1), $$mode at $$corner"; \
 	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(2) $(3) \
-	    FLAT_SDC=constraints/$(4).$$mode.sdc \
+	    FLAT_SDC=constraints/$(4)$(GRADE_SUFFIX).$$mode.sdc \
 	        sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	        > $(2)/$$session.log 2>&1 || failed=1; \
 	    $(call show_verdicts,$(2)/$$session.log); \
@@ -326,9 +326,9 @@ floorplan-routed: floorplan-routed-reader floorplan-routed-top
 
 # The check's inputs by level, and its command line on a DEF ($(2))
 FLOORPLAN_CHECK_reader      = CHECK_LEVEL=reader CHECK_CONFIG=$(CONFIG_reader) \
-                              CHECK_LIMITS=signoff/reader.limits.toml FLOW_HOME=$(FLOW_HOME)
+                              CHECK_LIMITS=$(LIMITS_reader) FLOW_HOME=$(FLOW_HOME)
 FLOORPLAN_CHECK_bourgeon_eq = CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq) \
-                              CHECK_LIMITS=signoff/bourgeon_eq.limits.toml \
+                              CHECK_LIMITS=$(LIMITS_bourgeon_eq) \
                               CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) FLOW_HOME=$(FLOW_HOME)
 floorplan_check = $(FLOORPLAN_CHECK_$(1)) CHECK_DEF=$(2) CHECK_PENDING= \
     openroad -exit -no_splash scripts/check_floorplan.tcl

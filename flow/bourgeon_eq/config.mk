@@ -26,6 +26,22 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export CONSTRAINTS_DIR       ?= $(PROJECT_DIR)/constraints
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 900 MHz grade's settings; the 1 GHz grade's runs set SPEED_GRADE=1ghz
+# on the make command line with a build folder of their own (flow/grade.mk),
+# and every setting in which the grades differ stands here. A value from the
+# environment is not taken.
+GRADE_BUILD_DIR               = build
+GRADE_PARTITION_LATENCY       = 220.2
+ifeq ($(origin SPEED_GRADE) $(SPEED_GRADE),command line 1ghz)
+GRADE_BUILD_DIR               = $(BUILD)
+# The grade's routed partition (flow/scripts/partition_latency.tcl)
+GRADE_PARTITION_LATENCY       = 220.8
+endif
+
+# ----------------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
@@ -34,8 +50,9 @@ export CORNER                 = WC
 export CORNERS                = slow fast
 
 # Hardened partition: abstract, GDS and one timing view a corner from its
-# hand-off. Sign-off times the top with the typical view.
-PARTITION_DIR                 = $(PROJECT_DIR)/build/handoff/reader
+# hand-off. Sign-off times the top with the typical view. A speed grade's
+# runs take the partition of their own build folder (grade settings below).
+PARTITION_DIR                 = $(PROJECT_DIR)/$(GRADE_BUILD_DIR)/handoff/reader
 export PARTITION_LEF         ?= $(PARTITION_DIR)/reader.lef
 export PARTITION_SLOW_LIB    ?= $(PARTITION_DIR)/reader_slow.lib
 export PARTITION_FAST_LIB    ?= $(PARTITION_DIR)/reader_fast.lib
@@ -162,7 +179,7 @@ export TOP_CLOCK_BAR          = 30
 export TOP_CLOCK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 export TOP_BALANCE_STEP       = 30
-export PARTITION_CLOCK_LATENCY = 220.2
+export PARTITION_CLOCK_LATENCY = $(GRADE_PARTITION_LATENCY)
 
 # Hold repair keeps 5 ps beyond the 8 ps of uncertainty; the scan shift
 # paths take most of the hold buffers

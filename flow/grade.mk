@@ -1,0 +1,162 @@
+# ============================================================================
+# grade.mk
+# 1 GHz speed grade of release 1.4's block
+# ============================================================================
+
+# Included by the Makefile after flow/pullin.mk.
+#
+# The grade is release 1.4's RTL, the twice-patched copy of the sources,
+# synthesized and laid out anew with clk_core at 1.000 ns, in the same
+# outlines, pins, macro places and power grid as the 900 MHz grade. Every
+# step runs the 900 MHz grade's own rule in a make of its own, with the
+# grade's build folder and SPEED_GRADE=1ghz, which name the grade's
+# constraints (constraints/*_1ghz.*.sdc), limits (signoff/*_1ghz.limits.toml)
+# and layout settings (flow/*/config.mk, section Speed grade). The sources,
+# scripts and databases of releases 1.2 to 1.4 are left as they are.
+
+GRADE             := 1ghz
+GRADE_PERIOD_NS   := 1.0
+GRADE_BUILD       := $(BUILD)/grade_$(GRADE)
+GRADE_SRC         := $(GRADE_BUILD)/src
+GRADE_DESIGN      := $(GRADE_SRC)/design.json
+GRADE_SO_DIR      := $(GRADE_BUILD)/so
+GRADE_READER_SOURCES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(READER_SOURCES))
+GRADE_TOP_SOURCES    := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_SOURCES) $(ECO_NEW_RTL))
+
+# A make of the grade: the same rules on the grade's folder and its copy of
+# the RTL, whose top folder holds release 1.3's new acquisition rule too
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=$(GRADE) RTL_DIR=$(GRADE_SRC)/rtl
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# Release 1.4's patched copy with the grade's clock in its design files
+$(GRADE_DESIGN): $(PULLIN_PATCHES) $(FROZEN_SOURCES) designs/reader.json scripts/eco_source.py scripts/grade_source.py \
+                 $(wildcard constraints/*_$(GRADE).*.sdc)
+	python3 scripts/grade_source.py --out $(GRADE_SRC) --patches $(PULLIN_PATCHES) \
+	    --clock clk_core=$(GRADE_PERIOD_NS) --partition-design designs/reader.json --grade $(GRADE)
+
+.PHONY: grade-source grade-synth grade-reader-place grade-layout grade-handoff-views grade-checks \
+        early-grade-reader signoff-grade-reader signoff-grade-top signoff-grade grade-lock function-grade
+grade-source: $(GRADE_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+grade-synth: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth
+
+# The partition through placement, with its floorplan check and the slow
+# corner's report by path group (PATH_GROUP_SLACK ps, default 0)
+grade-reader-place: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth-reader
+	$(GRADE_MAKE) reader-place
+	$(GRADE_MAKE) -k reader-check reader-timing
+
+# The partition first: its routed views are the top's macro
+grade-layout: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth
+	$(GRADE_MAKE) reader-finish
+	$(GRADE_MAKE) reader-handoff reader-views
+	$(GRADE_MAKE) bourgeon_eq-finish
+	$(GRADE_MAKE) bourgeon_eq-handoff
+
+# Every hand-off view of both levels, in the grade's own folders
+# ($(GRADE_BUILD)/handoff/reader and bourgeon_eq)
+grade-handoff-views: $(GRADE_DESIGN)
+	$(GRADE_MAKE) reader-handoff-views bourgeon_eq-handoff-views handoff-flat-timing
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# The same checks as the 900 MHz grade's on the grade's layouts: flat timing
+# with the clock-transition item, clock layers, SLVT share, scan shift, the
+# floorplan targets placed and routed; then the four-state reset check and
+# the equivalence tool on both routed netlists against the grade's RTL
+GRADE_CHECKS := checks reader-check
+
+.PHONY: grade-level-checks
+grade-level-checks: $(GRADE_DESIGN)
+	$(GRADE_MAKE) -k $(GRADE_CHECKS)
+
+grade-checks: grade-level-checks grade-xcheck equivalence-grade-reader equivalence-grade-top
+
+# Release 1.4's reset check on the grade's copy, which is the same RTL
+# (-o: the copy is the grade's, made above, never remade by that rule)
+.PHONY: grade-xcheck
+grade-xcheck: $(GRADE_DESIGN)
+	$(MAKE) -o $(GRADE_DESIGN) pullin-xcheck PULLIN_DESIGN=$(GRADE_DESIGN) PULLIN_SRC=$(GRADE_SRC) \
+	    PULLIN_TOP_SOURCES="$(GRADE_TOP_SOURCES)" PULLIN_XCHECK_DIR=$(GRADE_BUILD)/xcheck
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The lock check of both configurations
+grade-lock: $(GRADE_DESIGN)
+	$(SIGNOFF) run signoff/reader_$(GRADE).toml --only lock --out $(GRADE_SO_DIR)/lock_reader
+	$(SIGNOFF) run signoff/bourgeon_eq_$(GRADE).toml --only lock --out $(GRADE_SO_DIR)/lock_top
+
+# Function checks on the grade's sources (lock, design, bench, mutants,
+# coverage by default)
+function-grade: $(GRADE_DESIGN)
+	$(SIGNOFF) run signoff/reader_$(GRADE).toml --only $(FUNCTION_CHECKS) --out $(GRADE_SO_DIR)/function_reader
+	$(SIGNOFF) run signoff/bourgeon_eq_$(GRADE).toml --only $(FUNCTION_CHECKS) --out $(GRADE_SO_DIR)/function_top
+
+GRADE_READER_PLACED_DEF = $(abspath $(GRADE_BUILD))/pnr/reader/results/asap7/reader/base/3_place.def
+
+early-grade-reader: grade-reader-place
+	$(GRADE_MAKE) $(GRADE_READER_PLACED_DEF)
+	$(SIGNOFF) run signoff/reader_$(GRADE).toml --early $(GRADE_READER_PLACED_DEF) --out $(GRADE_SO_DIR)/early_reader
+
+signoff-grade-reader:
+	$(SIGNOFF) run signoff/reader_$(GRADE).toml --out $(GRADE_SO_DIR)/reader
+	@$(call signoff_passed,$(GRADE_SO_DIR)/reader)
+
+signoff-grade-top:
+	$(SIGNOFF) run signoff/bourgeon_eq_$(GRADE).toml --out $(GRADE_SO_DIR)/bourgeon_eq
+	@$(call signoff_passed,$(GRADE_SO_DIR)/bourgeon_eq)
+
+signoff-grade: signoff-grade-reader
+	$(MAKE) signoff-grade-top
+
+include tools/grade.mk
+
+# ----------------------------------------------------------------------------
+# Released builds
+# ----------------------------------------------------------------------------
+
+# The grade shares the 900 MHz grade's rules and constraints files, which
+# gained the lines that let a grade name its figures. The released levels'
+# delivered views are therefore compared, byte for byte, with those of a
+# signed-off build named by REFERENCE (its build folder): the synthesized
+# and routed netlists, the delivered DEFs and the delivered constraints of
+# the partition, release 1.2's top and the ECO'd tops of releases 1.3 and
+# 1.4. A missing file fails.
+RELEASED_VIEWS := syn/reader/synth.v syn/bourgeon_eq/synth.v \
+                  $(foreach level,reader bourgeon_eq,$(addprefix handoff/$(level)/$(level),.def .v .func.sdc .shift.sdc)) \
+                  $(foreach eco,bourgeon_eq_eco bourgeon_eq_pullin,$(addprefix handoff/$(eco)/bourgeon_eq,.def .v .func.sdc .shift.sdc))
+
+.PHONY: released-unchanged released-unchanged-bad
+released-unchanged:
+	@[ -n "$(REFERENCE)" ] || { echo "FAIL  no REFERENCE build named"; exit 1; }
+	@failed=0; for view in $(RELEASED_VIEWS); do \
+	    if [ ! -s $(BUILD)/$$view ] || [ ! -s $(REFERENCE)/$$view ]; then \
+	        echo "FAIL  missing     $$view"; failed=1; \
+	    elif cmp -s $(BUILD)/$$view $(REFERENCE)/$$view; then \
+	        echo "PASS  same        $$view"; \
+	    else \
+	        echo "FAIL  differs     $$view"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "Released views unchanged against $(REFERENCE)"; \
+	else echo "Released views changed against $(REFERENCE)"; exit 1; fi
+
+# Bad input: the grade's own build as the reference, whose partition and top
+# differ from the 900 MHz grade's
+released-unchanged-bad:
+	@mkdir -p $(GRADE_BUILD)
+	@$(call expect_failure,$(MAKE) --no-print-directory released-unchanged REFERENCE=$(GRADE_BUILD),$(GRADE_BUILD)/released_unchanged_bad.log)
