@@ -140,7 +140,10 @@ eco-handoff: $(ECO_HANDOFF)/bourgeon_eq.def $(ECO_FINAL).gds
 eco: eco-handoff
 
 # The top's views, timing reports and flat timing, written from the ECO's
-# database into its own hand-off folder by the top's rules
+# database into its own hand-off folder by the top's rules. The check
+# variables go to the views too, so that the clock-layer report is read
+# from the ECO's own DEF (release 1.4 and earlier read release 1.2's here);
+# the ECO's database is not touched by either.
 ECO_VIEW_VARIABLES = FINAL_bourgeon_eq=$(ECO_FINAL) HANDOFF_FOLDER_bourgeon_eq=$(ECO_HANDOFF) \
 	HANDOFF_bourgeon_eq=$(ECO_HANDOFF) HANDOFF_WORK=$(BUILD)/handoff_work_eco
 ECO_CHECK_VARIABLES = CHECK_TOP=$(ECO_RESULTS) TOP_FINAL_DEF=$(ECO_HANDOFF)/bourgeon_eq.def \
@@ -148,7 +151,7 @@ ECO_CHECK_VARIABLES = CHECK_TOP=$(ECO_RESULTS) TOP_FINAL_DEF=$(ECO_HANDOFF)/bour
 
 .PHONY: eco-handoff-views eco-checks
 eco-handoff-views: eco
-	$(MAKE) bourgeon_eq-handoff-views $(ECO_VIEW_VARIABLES)
+	$(MAKE) bourgeon_eq-handoff-views $(ECO_VIEW_VARIABLES) $(ECO_CHECK_VARIABLES)
 	$(MAKE) handoff-flat-timing $(ECO_VIEW_VARIABLES) $(ECO_CHECK_VARIABLES)
 
 # The project's checks on the ECO'd top with release 1.2's partition
