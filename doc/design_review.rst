@@ -279,3 +279,102 @@ cycle in which the rule raises the length, in the marks' meaning, in the
 reset and scan of the new flop, or in the arithmetic of the bound. It
 estimated the new paths at a few gates. The bench's and the model's
 figures for the changed constants are those of the cases README.
+
+7. Findings against the plan of the 1 GHz grade
+===============================================
+
+The 1 GHz grade's section of the specification (section 14), its budget
+and its plan (``grade_1ghz.rst``) were reviewed after the grade's trial
+layout (run 033) and before its sign-off runs, by a reviewer who had no
+part in them and who got only the requirements, the specification and the
+plan. The reviewer checked the plan's arithmetic (derates, the 7.8% of
+delay, the port shares, the scaled macro power, the path groups' total, the
+die areas, the 4.6% of cells) and found it right; the findings below are
+the rest. Each was fixed in the plan, the specification, the build rules or
+a check, or is listed as open in the release notes.
+
+====== ======== =========================================== ============================================== ======================
+Id     Severity Failing case                                Fix                                            Covered by
+====== ======== =========================================== ============================================== ======================
+GR-1   Serious  The 900 MHz constraints files gained the    The files keep every line and figure; the      ``make released-
+                lines that let a grade name its figures,    grade's file names its figures before it       unchanged`` against
+                so the released levels are laid out again.  sources them. The release run compares the     run 032's build (bad
+                A layout that came out different would be   released levels' synthesized and routed        input
+                delivered as if signed off, with no action  netlists, delivered DEFs and delivered         ``released-unchanged-
+                stated.                                     constraints with run 032's byte for byte; a    bad``); run 035
+                                                            difference fails the target and stops the
+                                                            release. Synthesis with the changed files
+                                                            gave both of release 1.4's netlists byte for
+                                                            byte (run 033).
+GR-2   Serious  The crossing bound was not among the        The top's grade files set ``crossing_bound``   Sign-off's exceptions
+                figures that the grade sets; left at 1,111  to 1,000 ps in both modes, and the crossings   check of
+                ps, Gray pointer bits could differ by more  file's line of that name gives way to it; the  ``bourgeon_eq_1ghz``
+                than a 1,000 ps core period.                plan's settings table names it.                (figure
+                                                                                                           ``max_delays_ns`` 1)
+GR-3   Serious  Nothing showed the grade's figures in       The plan names where each figure stands.       Sign-off's clocks,
+                force: a line that kept its 900 MHz value   Sign-off reads the period against the locked   sdc (``target``),
+                would pass every listed check.              limits and the design's target, each port's    constrained and ir
+                                                            budget against the locked and the              checks and its bench
+                                                            configuration's budgets, the macro power of    clock (runs 034,
+                                                            the IR analysis from the locked limits, and    035)
+                                                            runs the bench at ``design.json``'s period.
+GR-4   Serious  The top's layout settings gained a grade    ``SPEED_GRADE`` is taken from a make command   Make's own expansion
+                switch; a value left in the environment     line alone, in ``flow/flow.mk`` and in the     of both grades, shown
+                could build the 900 MHz top on the grade's  top's settings (an environment value is        in run 034's record;
+                partition or the reverse.                   ignored); the grade's configurations name the  sign-off's levels
+                                                            grade's partition views and its partition      check
+                                                            run (``report``).
+GR-5   Serious  No hand-off views or integration notes for  ``make handoff`` writes the grade's views into ``make handoff`` of
+                the grade, whose port budgets leave the SoC ``build/grade_1ghz/handoff``; integration      the release run;
+                less time.                                  notes section 15 gives the SoC's budgets of    integration notes 15
+                                                            both grades, the views and the power.
+GR-6   Moderate The utilization goal's own derivation       The goal gives the projection: 52.23% routed   Floorplan check as
+                (50.98% placed x 1.06) lands at 54.0%.      from 50.14% placed in run 032, so about 53.1%  routed
+                                                            from 50.98%, with 58 um2 of room.              (``grade-checks``)
+GR-7   Moderate The power goal left out its own cell term.  Derived as 167 mW (dynamic x 1.111 plus the    Sign-off's power
+                                                            partitions' added cells), at most 170 mW, any  figure (runs 034,
+                                                            rise over 11.1% explained by cell class.       035)
+GR-8   Moderate The IR goal was derived for the top alone,  Both levels scaled from run 032's measured     Sign-off's ir check
+                with the clock's factor, and not marked as  drops by their power; marked as estimates.     (runs 034, 035)
+                an estimate.
+GR-9   Moderate Flat hold at FF and shift timing had no     The goal table gives run 033's flat hold (+5.6 Flat timing of
+                figures while the top's hold fell.          ps at FF in both modes) and the levels' hold.  ``grade-checks``
+GR-10  Moderate Synchronizer MTBF at 1 GHz was not          Plan section 6.5 gives an estimate with an     None: an estimate
+                assessed.                                   assumed resolution constant, since the kit     with an assumed
+                                                            gives none; listed as open in the release      constant (open item)
+                                                            notes.
+GR-11  Moderate Macros' minimum period and pulse width at 1 Sign-off judges both at every corner and mode  Sign-off's slack
+                ns were not checked, and macro-bound        (the 32x46 macros' minimum period leaves       check (run 033: 0.843
+                figures rest on typical views.              0.843 ns); figures on macro paths are marked   ns)
+                                                            as estimates.
+GR-12  Moderate CI did not cover the grade.                 CI runs the lock check of both configurations  ``ci-grade`` in CI
+                                                            and the grade's partition through placement
+                                                            with its early sign-off; the README says that
+                                                            the grade's top stays out (it needs the routed
+                                                            partition).
+GR-13  Moderate The equivalence checks could not tell       The bad input is release 1.3's RTL, which      ``make
+                release 1.3's RTL from 1.4's.               differs from 1.4's in the acquisition rule     equivalence-grade-
+                                                            alone; the grade's copy is made from release   bad``; grade-source's
+                                                            1.4's patch list and prints the patches.       log
+GR-14  Minor    "61 ps less inside and out" at the          Inside 500 to 450 ps (50 ps less), outside     Plan section 2
+                partition ports.                            611 to 550 (61 less); the top's port paths
+                                                            and the crossings added.
+GR-15  Minor    The table's +82 ps threshold does not count The table says what the column counts; the     Plan section 2.1
+                the failing ends.                           total gives the failing ones.
+GR-16  Minor    F3's gain did not follow from its figures.  48 to 64 ps for five LVT stages, about half of Plan section 3
+                                                            it taken.
+GR-17  Minor    F4's bound on useful skew was wrong.        The smaller of the hold slack into the         Plan section 3
+                                                            register at FF and the setup slack out of it
+                                                            at SS; never port registers or the phase
+                                                            update.
+GR-18  Minor    F5 did not exclude the one-cycle phase      Excluded, with the port registers and          Plan section 3
+                update or registers that the link reads.    registers that the link reads.
+GR-19  Minor    Specification 14.3's die goal against 12.1, The row names the locked goal and 12.1's       Specification 14.3
+                a wrong section for the routing layers, and earlier one; the layers cite 10.1, 10.4 and
+                "1,000 ns".                                 the limits; the unit is mended.
+GR-20  Minor    The goals restated run 033's timing as if   The setup and hold rows are the requirement's  Plan section 4
+                derived.                                    limits with run 033 as a measurement; SLVT
+                                                            and utilization are derived from run 033.
+====== ======== =========================================== ============================================== ======================
+
+F3 to F5 were not used, so GR-16 to GR-18 change no layout.

@@ -28,6 +28,9 @@ Verification plan      ``verification.rst``     Reference model, case files and 
 ECO plan               ``eco.rst``              The acquisition-rule ECO of release
                                                 1.3: patches, cells, layout stage,
                                                 frozen table, goals and tests.
+1 GHz grade plan       ``grade_1ghz.rst``       The 1 GHz speed grade of release 1.5:
+                                                budget, path groups, fixes in order,
+                                                goals, checks and risks.
 Design review          ``design_review.rst``    Faults found in the plan and the
                                                 specification, with their fixes and the
                                                 runs that cover them.

@@ -36,7 +36,7 @@ output is driven by a register. The top's ports are listed in the table below.
 ======================== ===== ===== ========= ==========================================
 Port                     Dir   Width Clock     Function
 ======================== ===== ===== ========= ==========================================
-``clk_core``             in    1     --        Core clock, 900 MHz
+``clk_core``             in    1     --        Core clock, 900 MHz or 1 GHz (section 2.4)
 ``rst_core_n``           in    1     --        Core reset, active low (specification, section 8)
 ``clk_seq``              in    1     --        Sequencer link clock, 400 MHz
 ``rst_seq_n``            in    1     --        Link reset, active low (specification, section 8)
@@ -181,6 +181,23 @@ Register bus   ``reg_write``,       One address a cycle, written     Section 3.1
                ``reg_read_data``
 Status         ``status``           Driven in every cycle.           Section 3.1 (ERASURE and TA)
 ============== ==================== ================================ ==============================
+
+2.4 Speed grades
+----------------
+
+The block is built in two speed grades from one RTL. At the ports they
+differ only in the frequency of ``clk_core`` and in the timing budgets that
+follow from it, which the specification gives in section 14.2. The 1 GHz
+grade changes nothing else at the ports: every port, register, cycle,
+transfer rule and link rule of this datasheet holds in both grades. The
+clocks of each grade are listed in the table below.
+
+========= ================== ================== ============== ================
+Grade     ``clk_core``       ``clk_seq``        Scan shift     ``eq_data`` rate
+========= ================== ================== ============== ================
+900 MHz   900 MHz, 1.111 ns  400 MHz, 2.5 ns    100 MHz, 10 ns 1.8 GS/s
+1 GHz     1 GHz, 1.000 ns    400 MHz, 2.5 ns    100 MHz, 10 ns 2.0 GS/s
+========= ================== ================== ============== ================
 
 3. Registers
 ============

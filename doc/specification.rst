@@ -32,6 +32,10 @@ sequencer, the zone table and the sequencer link. All processing runs on
 Throughput is two samples a clock per reader in and two equalized samples a
 clock out, 1.8 GS/s at 900 MHz.
 
+The figures of sections 1 to 13 are those of the 900 MHz grade. A 1 GHz
+grade of the same RTL, at 2.0 GS/s, differs from it only in the figures of
+section 14.
+
 2. Conventions
 ==============
 
@@ -1482,3 +1486,139 @@ last save wrote out of the rule (section 5.4). It is a second functional ECO,
 on release 1.3's routed top, with its own review (design review, section
 6) and plan (``eco_pullin.rst``). The RTL of releases 1.2 and 1.3 stays as
 they have it.
+
+13.6 Changes of release 1.5
+---------------------------
+
+Release 1.5 adds the 1 GHz speed grade of section 14, built from release
+1.4's RTL. It changes no function, and no figure of the 900 MHz grade.
+
+14. Speed grades
+================
+
+14.1 The 1 GHz grade
+--------------------
+
+The SoC's next recording head runs its read channel at 2.0 GS/s. Because
+the block delivers two equalized samples a clock, that head needs
+``clk_core`` at 1 GHz. Release 1.5 adds a 1 GHz speed grade of release
+1.4's block for it. The grade keeps the ports, the registers and the
+behaviour at the ports of the 900 MHz grade cycle for cycle. Since it also
+keeps the outlines and the pin places, either grade drops into the same
+place in the SoC floorplan.
+
+The grade's RTL is that of release 1.4, the frozen sources with the patches
+of releases 1.3 and 1.4 applied. Both levels are synthesized from it and
+laid out anew for the shorter period, in the outlines of the 900 MHz grade
+and with its floorplan, pin places, macro places and power grid. The grade
+is not an ECO. Release 1.4's 900 MHz top is an ECO on release 1.3's routed
+top, while the grade's top is placed and routed whole. The locked testbench
+of release 1.4 is run on the grade unchanged.
+
+14.2 Figures of the grades
+--------------------------
+
+Only the figures that follow from ``clk_core`` differ between the grades.
+A port budget is the time taken outside the block, set as the port's input
+or output delay, and both modes use the functional budgets. The 1 GHz
+budgets keep the 900 MHz grade's share of the period: half of it at the ADC
+inputs, 40% at the equalized output and the decisions, and 55% at every
+partition port. The sequencer link keeps its budget, because ``clk_seq``
+does not change. The crossing bound is the maximum delay set on the reset
+pins, the synchronizer first stages and the FIFO entries (sections 7 and
+8.1), and it is one core period in either grade. For static IR analysis the
+macros' power is the 900 MHz figure scaled by the clock, 1.111 times, and
+rounded up to 0.1 mW.
+
+The figures of both grades are listed in the table below, with the clock
+figures that they share.
+
+=================================== ================ ================
+Figure                              900 MHz grade    1 GHz grade
+=================================== ================ ================
+``clk_core`` period                 1,111 ps         1,000 ps
+``clk_seq`` period                  2,500 ps         2,500 ps
+Scan shift period, both clocks      10 ns            10 ns
+Clock uncertainty, setup and hold   33 ps, 8 ps      33 ps, 8 ps
+Top, ADC inputs (``adcR_*``)        555 ps           500 ps
+Top, equalized output (``eq_*``)    445 ps           400 ps
+Top, decision input (``dec_*``)     445 ps           400 ps
+Top, link (``seq_*``), each way     1,125 ps         1,125 ps
+Top, scan ports                     300 ps           300 ps
+Partition, every port               611 ps           550 ps
+Crossing bound                      1,111 ps         1,000 ps
+Macro power, 1R1W 32x46             2.0 mW           2.3 mW
+Macro power, 1R1W 64x64             3.0 mW           3.4 mW
+Macro power, 64x256                 6.0 mW           6.7 mW
+Equalized samples, two a clock      1.8 GS/s         2.0 GS/s
+=================================== ================ ================
+
+With the macro figures, each partition's three macros are taken at 8.0 mW
+in place of 7.0 mW and the two table macros at 13.4 mW in place of 12.0 mW.
+
+14.3 What the grade keeps
+-------------------------
+
+Everything else is common to both grades. The table below lists what the
+1 GHz grade keeps and the section that defines it.
+
+============================== ========================================== ==================
+Item                           Kept                                       Section
+============================== ========================================== ==================
+Ports                          Every port, its name and its width         Interface
+                                                                          datasheet, 2.1
+                                                                          and 2.2
+Registers                      Every register and its address             Interface
+                                                                          datasheet, 3
+Behaviour at the ports         Cycle for cycle that of release 1.4        4.13, 5.1, 5.2,
+                                                                          5.4
+Read path latency              13 cycles, buffer read data to ``eq_data`` 9
+Phase-accumulator update       One cycle                                  4.4
+Loop latencies                 As listed for the detector latency ``L``   9
+Pull-in length, gap condition  2,048 cycles, more than 500 cycles         4.8, 5.4
+Minimum reset length           16 ``clk_seq`` cycles                      8.2
+Partition die                  80.082 x 90.720 um, goal 7,266 um2 (the    12.1, 13.2
+                               locked goal of both grades; 12.1 gives the
+                               earlier goal of 7,957 um2)
+Top die                        353.970 x 198.180 um, goal 70,150 um2      12.2, 13.2
+Pins                           Every pin and its place                    12.1, 12.2
+Macros                         14 in all: two 1R1W 32x46 and one 1R1W     4.3, 4.12, 5.5,
+                               64x64 in each partition, two 64x256 at the 12.1, 12.2
+                               top, with their places and orientations
+Power grid                     Layers, straps, pins and bumps             10.4, 12.1, 12.2
+Static IR-drop limits          0.8% partition, 1.7% top                   10.4
+Long-life grade                Derates and transition limits              10.3
+Clock trunks                   M6-M7 at the top, M5-M6 in the partition   10.1, 10.3
+Cell ceilings                  54,000 partition, 34,000 top               11.1
+Routing layers                 M1-M6 partition, M1-M7 top, M8-M9 power    10.1 (clock),
+                                                                          10.4 (power),
+                                                                          the limits files
+Throughput goal                Two equalized samples a clock              1
+============================== ========================================== ==================
+
+14.4 Names
+----------
+
+Each 1 GHz constraints file sets the figures of section 14.2 that differ
+and then sources the 900 MHz file of the same level and mode. The two
+grades therefore share every other line of the constraints, the crossings
+file and the grade script included. The grade's sign-off configurations
+have no ``[frozen]`` table, because its layout is built anew. The
+constraints of each grade stand in ``constraints/``, and its
+configurations and limits in ``signoff/``, as the table below lists.
+
+========================== ============================ ================================
+Item                       900 MHz grade                1 GHz grade
+========================== ============================ ================================
+Partition, functional mode ``reader.func.sdc``          ``reader_1ghz.func.sdc``
+Partition, shift mode      ``reader.shift.sdc``         ``reader_1ghz.shift.sdc``
+Top, functional mode       ``bourgeon_eq.func.sdc``     ``bourgeon_eq_1ghz.func.sdc``
+Top, shift mode            ``bourgeon_eq.shift.sdc``    ``bourgeon_eq_1ghz.shift.sdc``
+Partition configuration    ``reader.toml``              ``reader_1ghz.toml``
+Top configuration          ``bourgeon_eq_pullin.toml``  ``bourgeon_eq_1ghz.toml``
+Partition limits           ``reader.limits.toml``       ``reader_1ghz.limits.toml``
+Top limits                 ``bourgeon_eq.limits.toml``  ``bourgeon_eq_1ghz.limits.toml``
+========================== ============================ ================================
+
+The 900 MHz top of release 1.4 is signed off by the configuration of its
+ECO, ``bourgeon_eq_pullin``, which takes the limits of ``bourgeon_eq``.
