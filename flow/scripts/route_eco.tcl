@@ -162,6 +162,13 @@ if {![design_is_routed]} {
     error "ECO: nets left unrouted"
 }
 
+# A repaired clock driver routes its trunk net again, which may land below
+# the trunk layers as before the first mending (the 1 GHz grade's top, run
+# 034: a leaf driver sized for the clock transition limit left 0.19 um on
+# M2 to M5). The landings are mended once more; with none low this changes
+# nothing.
+source [file join [file dirname [info script]] clock_trunk_landing.tcl]
+
 # ----------------------------------------------------------------------------
 # Misses after repair
 # ----------------------------------------------------------------------------
