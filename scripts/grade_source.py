@@ -6,7 +6,8 @@
 """Makes the patched copy of the sources with scripts/eco_source.py, then
 writes the grade's clock periods and constraints into the copy's
 design.json, and writes the partition's design file for the grade beside
-it (designs/reader.json of the project, its paths pointing into the copy).
+it (designs/reader.json of the project, its paths pointing into the copy
+and its bench runs those of the copy's top).
 The project's own files are never touched.
 
     grade_source.py --out DIR --patches P... --clock clk_core=1.0
@@ -101,6 +102,10 @@ def main():
     bench = partition['bench']
     bench['files'] = [prefix + name for name in bench['files']]
     bench['inc'] = [prefix + name for name in bench['inc']]
+    # The partition is tested through the top's bench, here release 1.4's
+    # RTL and bench, so it runs release 1.4's list of bench runs, whose
+    # cases follow release 1.4's acquisition rule
+    bench['plusargs'] = list(design['bench']['plusargs'])
     set_clocks(partition, periods, 'the partition')
     set_flow_constraints(partition, args.grade, 'the partition')
     partition_path = out / 'designs' / Path(args.partition_design).name
