@@ -58,3 +58,17 @@ reader,setup_slack_ns,0.035224
 reader,synth_cells,17679
 reader,timed_endpoints,10766
 reader,wire_length_um,83222.1
+reader_1ghz,bench_cycles,68970
+reader_1ghz,bench_eq_samples_per_cycle,2
+reader_1ghz,cell_area_um2,3006.44
+reader_1ghz,core_area_um2,6545.84
+reader_1ghz,die_area_um2,7265.04
+reader_1ghz,excepted_endpoints,0
+reader_1ghz,exceptions,2
+reader_1ghz,hold_slack_ns,0.011169
+reader_1ghz,period_ns,1
+reader_1ghz,power_mw,35.4321
+reader_1ghz,setup_slack_ns,0.018022
+reader_1ghz,synth_cells,18484
+reader_1ghz,timed_endpoints,10766
+reader_1ghz,wire_length_um,84345.4
