@@ -14,6 +14,21 @@ bourgeon_eq,setup_slack_ns,0.153545
 bourgeon_eq,synth_cells,11455
 bourgeon_eq,timed_endpoints,17774
 bourgeon_eq,wire_length_um,294593
+bourgeon_eq_1ghz,bench_cycles,68970
+bourgeon_eq_1ghz,bench_eq_samples_per_cycle,2
+bourgeon_eq_1ghz,cell_area_um2,2966.71
+bourgeon_eq_1ghz,core_area_um2,67783.1
+bourgeon_eq_1ghz,die_area_um2,70149.8
+bourgeon_eq_1ghz,excepted_endpoints,504
+bourgeon_eq_1ghz,exceptions,14
+bourgeon_eq_1ghz,hold_slack_ns,0.005652
+bourgeon_eq_1ghz,max_delays_ns,1
+bourgeon_eq_1ghz,period_ns,1
+bourgeon_eq_1ghz,power_mw,166.517
+bourgeon_eq_1ghz,setup_slack_ns,0.102252
+bourgeon_eq_1ghz,synth_cells,11640
+bourgeon_eq_1ghz,timed_endpoints,17830
+bourgeon_eq_1ghz,wire_length_um,302770
 bourgeon_eq_eco,bench_cycles,68961
 bourgeon_eq_eco,bench_eq_samples_per_cycle,2
 bourgeon_eq_eco,cell_area_um2,2946.79
