@@ -345,3 +345,33 @@ cycle with an ``ACQ_LENGTH`` above 2,048, which the bench cannot place
 through the link. The twice-patched generator's check (``make
 pullin-check-vectors``) judges every case of release 1.4 and runs the
 pull-in and reload checks.
+
+7. Runs of the 1 GHz grade
+==========================
+
+The 1 GHz grade of release 1.5 is release 1.4's RTL, so its function is
+verified by release 1.4's bench, cases and model, run unchanged on the
+grade's copy of the sources (``build/grade_1ghz/src``, made by ``make
+grade-source``) at the grade's clock of 1.000 ns:
+
+- the sign-off command's bench, mutant and coverage checks of
+  ``reader_1ghz`` and ``bourgeon_eq_1ghz``, each with release 1.4's twelve
+  bench runs (the partition is tested through the top's bench, so its
+  design file takes the top's list); with release 1.2's list, four runs
+  of the partition failed in the grade's first sign-off, as they must,
+  since their cases follow release 1.2's rule (run 034);
+- its gate-level check, which runs every bench run on the grade's
+  synthesized and routed netlists, so that the throughput figure ``FIGURE
+  eq_samples_per_cycle 2`` comes from the workload run on the RTL and on
+  both netlists;
+- release 1.4's four-state reset check on the grade's copy (``make
+  grade-xcheck``), which also reads the acquisition rule's registers;
+- the equivalence tool on the grade's routed partition and top against the
+  grade's RTL (``make equivalence-grade-reader`` and
+  ``equivalence-grade-top``, both EQUIVALENT in run 034); the grade's top
+  against release 1.3's RTL is not proved equal (``make
+  equivalence-grade-bad``, INCONCLUSIVE, as a bad input must be).
+
+No new case, mutant or hand mutant was written for the grade: with the RTL
+unchanged, release 1.4's stand. The grade changes no port cycle, which the
+bench compares cycle for cycle against the model.
