@@ -69,6 +69,11 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +153.5 ps 0     +7.9 ps  1         0     70,150
                                        +151.4 ps 0     +7.9 ps  1         0     70,150
                                        +151.3 ps 0     +7.9 ps  1         0     70,150
+033  1 GHz, both  placement, trial     -10.9 ps  -22.6 n/a      n/a       n/a   7,265      033_grade_trial
+                  route, timing only   +18.0 ps  0     +11.2 ps 11        0     7,265
+                                       +102.3 ps 0     +5.7 ps  1         0     70,150
+034  1 GHz, both  sign-off, recorded   +18.0 ps  0     +11.2 ps 11        0     7,265      034_grade_signoff
+                                       +102.3 ps 0     +5.7 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -109,3 +114,11 @@ that order; release 1.4's top's pictures are
 levels of run 026 are
 ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
 hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
+
+Runs 033 and 034 are the 1 GHz grade (``reader_1ghz`` and
+``bourgeon_eq_1ghz``): run 033's first row is the grade's placed partition
+at the flow's estimate, then the routed partition and top by sign-off's
+timing checks alone; run 034 lists the partition and the top. Their
+overflow is the global route's last, and detailed routing completed it
+with no violation. The grade's routed pictures are
+``reader_1ghz_routed.png`` and ``bourgeon_eq_1ghz_routed.png``.
