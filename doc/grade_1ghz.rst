@@ -269,6 +269,12 @@ IR drop with scaled macro power     partition about 0.38%   Run 032: 0.338% and 
   scan targets as placed and as routed, and release 1.4's four-state reset
   check on the grade's copy.
 - IR drop with the scaled macro power is sign-off's, by the locked limits.
+- Continuous integration runs the lock check of both configurations and
+  the grade's partition through synthesis and placement with its early
+  sign-off (``make ci-grade``); the grade's top needs the routed
+  partition's views, so ``make signoff`` alone takes it.
+- The released levels' views against run 032's build, byte for byte
+  (``make released-unchanged``), in the release run.
 
 6. Risks
 ========

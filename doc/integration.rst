@@ -705,3 +705,94 @@ the row that the last save wrote and after a gap of more than 500 cycles
 (specification 5.4). Software that programmed a whole-sector acquisition
 for such sectors, as release 1.2 needed, keeps working, since a larger
 ``ACQ_LENGTH`` is used as programmed.
+
+15. The 1 GHz grade of release 1.5
+==================================
+
+Release 1.5 delivers a second speed grade of release 1.4's block:
+``clk_core`` at 1.000 ns (1 GHz, 2.0 GS/s of equalized samples), with the
+same function cycle for cycle, laid out anew in the same outlines and with
+the same pins (specification, section 14). Either grade drops into the
+same place of the SoC floorplan: the die, the pin shapes, their places and
+order, the macros, the supply pins and the M8 and M9 mesh of the top are
+the 900 MHz grade's, and the abstract LEF of each level equals the 900 MHz
+grade's byte for byte (run 035).
+
+15.1 What changes for the SoC
+-----------------------------
+
+The port budgets keep the 900 MHz grade's share of the period, so the SoC's
+share of each path shrinks with the period. The budgets below are the time
+that each path may take outside the block, counted from the block's mean
+clock arrival as in section 5; the shift mode keeps them.
+
+=================================== ========= ============ ============
+Ports                               Clock     900 MHz      1 GHz
+=================================== ========= ============ ============
+``adcR_data``, ``adcR_valid``,      clk_core  555 ps       500 ps
+``adcR_ta`` (in)
+``eq_data``, ``eq_valid``,          clk_core  445 ps       400 ps
+``eq_ta`` (out)
+``dec_data``, ``dec_valid`` (in)    clk_core  445 ps       400 ps
+``seq_*`` (in and out)              clk_seq   1,125 ps     1,125 ps
+Scan ports                          both      300 ps       300 ps
+Partition ports (top's own)         clk_core  611 ps       550 ps
+=================================== ========= ============ ============
+
+- ``clk_core`` runs at 1.000 ns with the same uncertainty (33 ps setup,
+  8 ps hold); ``clk_seq`` stays at 2.5 ns and scan shift at 10 ns on both
+  clocks. The crossings between them are bounded by one core period,
+  1,000 ps in place of 1,111 ps (section 4 and specification 7).
+- Every cycle at the ports, every register and every link packet is that
+  of release 1.4. The read path from elastic-buffer read data to
+  ``eq_data`` stays 13 cycles, which is 13 ns in place of 14.4 ns.
+- Power rises with the clock (section 15.3), and so does the supply
+  current that the bump grid of section 7 carries.
+
+15.2 Views
+----------
+
+``make handoff`` writes the grade's views into
+``build/grade_1ghz/handoff/reader/`` and
+``build/grade_1ghz/handoff/bourgeon_eq/``, by the same rules and under the
+same names as the 900 MHz grade's (section 2): GDS and DEF, abstract LEF
+and pin map, Liberty at slow, typical and fast with the grade applied, each
+written in a session of its own, the routed and LVS netlists, SPEF, SDC by
+mode with ``grade.tcl``, the timing reports of each level and flat across
+the hierarchy, and the clock-layer report. The grade's SDC files hold the
+1 GHz budgets and sign off as ``reader_1ghz`` and ``bourgeon_eq_1ghz``.
+The 900 MHz views stay in ``build/handoff/``. A SoC that takes the 1 GHz
+grade must take all of its views together: the partition's Liberty of one
+grade does not time the other grade's top.
+
+15.3 Figures of the grade
+-------------------------
+
+The figures of the grade that differ from the 900 MHz grade's are given in
+the table below, from run 034 (repeated by the release run); every other
+figure of sections 2 to 14 holds for the grade as given there. Power and
+IR drop rest on the macros' typical views and are estimates; the IR
+analysis takes the macros at the grade's scaled powers (2.3 mW for each
+32x46, 3.4 mW for each 64x64, 6.7 mW for each 64x256).
+
+=============================== ===================== ===================== =====
+Figure                          900 MHz (release 1.4) 1 GHz                 Run
+=============================== ===================== ===================== =====
+Partition setup / hold at SS    +35.2 / +31.5 ps      +18.0 / +32.2 ps      034
+Partition hold at FF            +11.1 ps              +11.2 ps              034
+Top setup / hold at SS          +151.3 / +24.2 ps     +102.3 / +22.1 ps     034
+Top hold at FF                  +7.9 ps               +5.7 ps               034
+Flat setup, hold at SS and FF   +29.2, +23.4, +8.1 ps +13.2, +21.9, +5.6 ps 034
+Worst clock pin at SS (flat)    47.3 ps               45.9 ps               034
+Partition mean register latency 220.2 ps              220.8 ps              034
+at SS
+Placed cells, partition / top   21,451 / 18,538       22,074 / 18,286       034
+Power on the workload           148.79 mW             166.52 mW             034
+IR drop, partition / top        0.34% / 1.19%         0.45% / 1.33%         034
+=============================== ===================== ===================== =====
+
+The top's register tree is balanced to the grade's partition latency of
+220.8 ps, so a SoC that times the grade's top flat needs the grade's
+partition netlist and parasitics with it, as section 11 describes for the
+900 MHz grade. The supply current rises with the power, about 12%; the
+drop limits of section 7 hold with the bump grid given there.

@@ -11,8 +11,11 @@
 # step runs the 900 MHz grade's own rule in a make of its own, with the
 # grade's build folder and SPEED_GRADE=1ghz, which name the grade's
 # constraints (constraints/*_1ghz.*.sdc), limits (signoff/*_1ghz.limits.toml)
-# and layout settings (flow/*/config.mk, section Speed grade). The sources,
-# scripts and databases of releases 1.2 to 1.4 are left as they are.
+# and the top's layout settings (flow/bourgeon_eq/config.mk, section Speed
+# grade). The RTL, patches and databases of releases 1.2 to 1.4 are left as
+# they are; the shared files that gained grade lines are listed in the
+# plan (doc/grade_1ghz.rst, section 6.4), and make released-unchanged
+# compares the released levels' views with a signed-off build.
 
 GRADE             := 1ghz
 GRADE_PERIOD_NS   := 1.0
