@@ -225,7 +225,7 @@ signoff-pullin:
 # eco/window, which release 1.4 mends (make eco-check-vectors shows it).
 SIGNOFF_CHECKS := checks reader-check xcheck eco-checks eco-xcheck equivalence-eco \
                   pullin-checks pullin-xcheck equivalence-pullin pullin-check-vectors \
-                  grade-level-checks grade-xcheck equivalence-grade-reader equivalence-grade-top
+                  grade-level-checks grade-pins grade-xcheck equivalence-grade-reader equivalence-grade-top
 SIGNOFF_LOG     = $(SO_DIR)/signoff_checks.log
 
 signoff: layout

@@ -60,11 +60,15 @@ results_of = $(abspath $(LAYOUT_WORK_$(1)))/results/asap7/$(1)/base
 # A speed grade's constraints $(1) source the 900 MHz grade's file
 # constraints/$(2).sdc, which then counts as an input too
 grade_sdc = $(1)$(if $(SPEED_GRADE),$(comma)constraints/$(2).sdc)
+# A speed grade places the pins of level $(1) as the 900 MHz grade's layout
+# in GRADE_PINS_FROM did (flow/scripts/grade_pins.tcl): the hook and that
+# layout's pin placement count as inputs of the floorplan
+grade_pins = $(if $(SPEED_GRADE),$(comma)$(SCRIPTS)/grade_pins.tcl$(comma)$(GRADE_PINS_FROM)/$(1)/results/asap7/$(1)/base/3_2_place_iop.tcl)
 PARTITION_VIEWS := $(PARTITION_LEF),$(BUILD)/handoff/reader/reader_slow.lib,$(BUILD)/handoff/reader/reader_fast.lib
 SCRIPTS := flow/scripts
 STEP_INPUTS_reader := \
     1_synth:$(CONFIG_reader),$(NETLIST_reader),$(call grade_sdc,$(SDC_reader),reader.func),constraints/grade.tcl \
-    2_1_floorplan:$(SCRIPTS)/reader_floorplan.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/reader_pins.tcl \
+    2_1_floorplan:$(SCRIPTS)/reader_floorplan.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/reader_pins.tcl$(call grade_pins,reader) \
     2_2_floorplan_macro:$(SCRIPTS)/reader_macros.tcl \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/reader_pdn.tcl \
@@ -74,7 +78,7 @@ STEP_INPUTS_reader := \
     5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
 STEP_INPUTS_bourgeon_eq := \
     1_synth:$(CONFIG_bourgeon_eq),$(NETLIST_bourgeon_eq),$(call grade_sdc,$(SDC_bourgeon_eq),bourgeon_eq.func),constraints/grade.tcl,$(PARTITION_VIEWS) \
-    2_1_floorplan:$(SCRIPTS)/top_floorplan.tcl,$(SCRIPTS)/top_geometry.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/top_pins.tcl \
+    2_1_floorplan:$(SCRIPTS)/top_floorplan.tcl,$(SCRIPTS)/top_geometry.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/top_pins.tcl$(call grade_pins,bourgeon_eq) \
     2_2_floorplan_macro:$(SCRIPTS)/top_macros.tcl \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/top_pdn.tcl \

@@ -27,8 +27,16 @@ GRADE_READER_SOURCES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(READER_SOURCES))
 GRADE_TOP_SOURCES    := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_SOURCES) $(ECO_NEW_RTL))
 
 # A make of the grade: the same rules on the grade's folder and its copy of
-# the RTL, whose top folder holds release 1.3's new acquisition rule too
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=$(GRADE) RTL_DIR=$(GRADE_SRC)/rtl
+# the RTL, whose top folder holds release 1.3's new acquisition rule too,
+# with the pins of the 900 MHz grade's layout in this build
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=$(GRADE) RTL_DIR=$(GRADE_SRC)/rtl \
+             GRADE_PINS_FROM=$(LAYOUT_DIR)
+
+# The 900 MHz grade's pin placement of level $(1), which the grade's pins
+# take (flow/scripts/grade_pins.tcl); its absence stops the grade's layout
+grade_pins_file    = $(call results_of,$(1))/3_2_place_iop.tcl
+require_grade_pins = [ -s $(call grade_pins_file,$(1)) ] || \
+	{ echo "the 900 MHz grade's pin placement of $(1) is missing: $(call grade_pins_file,$(1)); make layout builds it"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -52,14 +60,21 @@ grade-synth: $(GRADE_DESIGN)
 	$(GRADE_MAKE) synth
 
 # The partition through placement, with its floorplan check and the slow
-# corner's report by path group (PATH_GROUP_SLACK ps, default 0)
+# corner's report by path group (PATH_GROUP_SLACK ps, default 0), after the
+# 900 MHz grade's partition placement, whose pins it takes
 grade-reader-place: $(GRADE_DESIGN)
+	$(MAKE) reader-place
+	@$(call require_grade_pins,reader)
 	$(GRADE_MAKE) synth-reader
 	$(GRADE_MAKE) reader-place
 	$(GRADE_MAKE) -k reader-check reader-timing
 
-# The partition first: its routed views are the top's macro
+# The partition first: its routed views are the top's macro. Both levels
+# take their pins from the 900 MHz grade's layout, which make layout builds
+# first.
 grade-layout: $(GRADE_DESIGN)
+	@$(call require_grade_pins,reader)
+	@$(call require_grade_pins,bourgeon_eq)
 	$(GRADE_MAKE) synth
 	$(GRADE_MAKE) reader-finish
 	$(GRADE_MAKE) reader-handoff reader-views
@@ -85,7 +100,30 @@ GRADE_CHECKS := checks reader-check
 grade-level-checks: $(GRADE_DESIGN)
 	$(GRADE_MAKE) -k $(GRADE_CHECKS)
 
-grade-checks: grade-level-checks grade-xcheck equivalence-grade-reader equivalence-grade-top
+grade-checks: grade-level-checks grade-pins grade-xcheck equivalence-grade-reader equivalence-grade-top
+
+# Both levels' pins against the 900 MHz grade's delivered DEFs in this
+# build, pin by pin (scripts/grade_pins_check.py)
+GRADE_PINS_DIR := $(GRADE_BUILD)/checks/pins
+grade_pins_check = python3 scripts/grade_pins_check.py --level $(1) --def $(2) --reference $(BUILD)/handoff/$(1)/$(1).def
+
+.PHONY: grade-pins grade-pins-bad
+grade-pins:
+	@mkdir -p $(GRADE_PINS_DIR); status=0; \
+	for level in reader bourgeon_eq; do \
+	    $(call grade_pins_check,$$level,$(GRADE_BUILD)/handoff/$$level/$$level.def) > $(GRADE_PINS_DIR)/$$level.log 2>&1 || status=1; \
+	    $(call show_verdicts,$(GRADE_PINS_DIR)/$$level.log); \
+	done; exit $$status
+
+# Bad input: the grade's partition with its first ADC data pin moved by one
+# track of M5 (0.048 um) along its edge
+grade-pins-bad:
+	@mkdir -p $(GRADE_PINS_DIR)/bad
+	awk '/^PINS/ { pins = 1 } pins && /^ *- adc_data/ { adc = 1 } \
+	    adc && !done && /\+ (FIXED|PLACED) \(/ { match($$0, /\( -?[0-9]+ /); \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3) + 48; sub(/\( -?[0-9]+ /, "( " x " "); done = 1 } { print }' \
+	    $(GRADE_BUILD)/handoff/reader/reader.def > $(GRADE_PINS_DIR)/bad/reader.def
+	@$(call expect_failure,$(call grade_pins_check,reader,$(GRADE_PINS_DIR)/bad/reader.def),$(GRADE_PINS_DIR)/bad/reader.log)
 
 # Release 1.4's reset check on the grade's copy, which is the same RTL
 # (-o: the copy is the grade's, made above, never remade by that rule)

@@ -38,7 +38,7 @@ GRADE_PARTITION_LATENCY       = 220.2
 ifeq ($(origin SPEED_GRADE) $(SPEED_GRADE),command line 1ghz)
 GRADE_BUILD_DIR               = $(BUILD)
 # The grade's routed partition (flow/scripts/partition_latency.tcl)
-GRADE_PARTITION_LATENCY       = 220.8
+GRADE_PARTITION_LATENCY       = 223.1
 endif
 
 # ----------------------------------------------------------------------------
@@ -99,6 +99,16 @@ export POST_FLOORPLAN_TCL     = $(SCRIPT_DIR)/scan_swap.tcl
 # Pins by interface
 export IO_CONSTRAINTS         = $(SCRIPT_DIR)/top_pins.tcl
 export PRE_IO_PLACEMENT_TCL   = $(SCRIPT_DIR)/top_pins.tcl
+
+# The 1 GHz grade places its pins where the 900 MHz grade's layout put them,
+# from that layout's pin placement in the 900 MHz build (GRADE_PINS_FROM,
+# its layout folder, given by flow/grade.mk); SPEED_GRADE from the make
+# command line alone
+ifeq ($(origin SPEED_GRADE) $(SPEED_GRADE),command line 1ghz)
+export PRE_IO_PLACEMENT_TCL   = $(SCRIPT_DIR)/grade_pins.tcl
+export GRADE_PIN_SCRIPT       = $(SCRIPT_DIR)/top_pins.tcl
+export GRADE_PIN_PLACEMENT    = $(PROJECT_DIR)/$(GRADE_PINS_FROM)/bourgeon_eq/results/asap7/bourgeon_eq/base/3_2_place_iop.tcl
+endif
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks
