@@ -46,7 +46,10 @@ crossing bound                ``.shift.sdc``, ``constraints/bourgeon_eq_1ghz
 Layout variant                ``flow/bourgeon_eq/config.mk``, section Speed
                               grade: the partition's views from the grade's
                               folder and the partition's register latency, to
-                              which the top's register tree is balanced
+                              which the top's register tree is balanced; in
+                              both levels' settings, the pins placed where
+                              the 900 MHz grade's layout put them
+                              (``flow/scripts/grade_pins.tcl``, section 6.6)
 Limits                        ``signoff/reader_1ghz.limits.toml`` and
                               ``bourgeon_eq_1ghz.limits.toml`` (locked): the
                               period, the top's port budgets and the macro
@@ -57,10 +60,11 @@ Sign-off configurations       ``signoff/reader_1ghz.toml`` and
                               ``bourgeon_eq_1ghz.toml``
 ============================= ===============================================
 
-The partition's layout settings have no grade entry: the floorplan, macro
-places, pins, grid and every hook are the 900 MHz grade's. The 900 MHz
-constraints files gained the lines that let a grade's file name its
-figures; with no grade named they set what they set before (section 6.4).
+Apart from the pins, the partition's layout settings have no grade entry:
+the floorplan, macro places, grid and every other hook are the 900 MHz
+grade's. The 900 MHz constraints files gained the lines that let a grade's
+file name its figures; with no grade named they set what they set before
+(section 6.4).
 
 2. Timing budget at 1.000 ns
 ============================
@@ -284,8 +288,9 @@ the tree and its hold repair are those of the 900 MHz grade.
 
 6.2 The partition's register latency, to which the top's register tree is
 balanced, is measured on the grade's routed partition
-(``flow/scripts/partition_latency.tcl``): 220.8 ps against 220.2 ps at 900
-MHz, well inside one balance step of 30 ps.
+(``flow/scripts/partition_latency.tcl``): 223.1 ps with the 900 MHz
+grade's pins (220.8 ps with its own in run 033) against 220.2 ps at 900
+MHz, inside one balance step of 30 ps.
 
 6.3 Utilization rose with the larger netlist; a grade that left the band
 would fail the floorplan check and stand in ``signoff/pending`` with its
@@ -295,7 +300,9 @@ figure, as the outline is not enlarged in this release.
 files (the lines that let a grade name its figures), ``flow/flow.mk``,
 ``tools/flow.mk`` and ``scripts/checks.mk`` (the grade's names of
 constraints, limits and RTL copy, which are the 900 MHz grade's when no
-grade is named), the top's layout settings (the grade's section), the
+grade is named), both levels' layout settings (the grade's sections), the
+routed-database ECO script (landings mended again after a repair, which
+the 900 MHz levels never reach, run 034), the
 placed report (path groups, a report alone) and, for release 1.3's
 hand-off clock-layer report, ``flow/eco.mk`` (section 7). The changed
 constraints change the stages' input stamps, so ``make`` lays the released
@@ -321,6 +328,18 @@ a constant that no file of the kit gives. The pointers move only when
 commands and responses do, far below the bound. It stays an open item of
 the release: a third stage would add a ``clk_core`` cycle to the link's
 command and response latency, which the locked bench compares.
+
+6.6 The pin placer orders each level's pins within their edge spans by the
+placement, so a netlist synthesized anew moves them: in run 035 the
+grade's partition abstract differed from the 900 MHz grade's in 430 lines
+of pin places, and the top's pins moved too. The grade's pre-pin-placement
+hook therefore places every signal pin of both levels from the place_pin
+commands that the stock flow wrote beside the 900 MHz grade's pin
+placement in the same build, after the level's own pins script, and fails
+unless every signal port was placed. ``make grade-layout`` stops when that
+placement is missing, so ``make layout`` lays the 900 MHz grade out first,
+and CI's share places the 900 MHz partition first. The grade's partition
+abstract then equals the 900 MHz grade's byte for byte (run 036).
 
 7. Release 1.3's clock-layer report
 ===================================
