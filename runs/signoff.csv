@@ -16,19 +16,19 @@ bourgeon_eq,timed_endpoints,17774
 bourgeon_eq,wire_length_um,294593
 bourgeon_eq_1ghz,bench_cycles,68970
 bourgeon_eq_1ghz,bench_eq_samples_per_cycle,2
-bourgeon_eq_1ghz,cell_area_um2,2966.71
+bourgeon_eq_1ghz,cell_area_um2,2975.75
 bourgeon_eq_1ghz,core_area_um2,67783.1
 bourgeon_eq_1ghz,die_area_um2,70149.8
 bourgeon_eq_1ghz,excepted_endpoints,504
 bourgeon_eq_1ghz,exceptions,14
-bourgeon_eq_1ghz,hold_slack_ns,0.005652
+bourgeon_eq_1ghz,hold_slack_ns,0.007002
 bourgeon_eq_1ghz,max_delays_ns,1
 bourgeon_eq_1ghz,period_ns,1
-bourgeon_eq_1ghz,power_mw,166.517
-bourgeon_eq_1ghz,setup_slack_ns,0.102252
+bourgeon_eq_1ghz,power_mw,166.791
+bourgeon_eq_1ghz,setup_slack_ns,0.122297
 bourgeon_eq_1ghz,synth_cells,11640
 bourgeon_eq_1ghz,timed_endpoints,17830
-bourgeon_eq_1ghz,wire_length_um,302770
+bourgeon_eq_1ghz,wire_length_um,302042
 bourgeon_eq_eco,bench_cycles,68961
 bourgeon_eq_eco,bench_eq_samples_per_cycle,2
 bourgeon_eq_eco,cell_area_um2,2946.79
@@ -75,15 +75,15 @@ reader,timed_endpoints,10766
 reader,wire_length_um,83222.1
 reader_1ghz,bench_cycles,68970
 reader_1ghz,bench_eq_samples_per_cycle,2
-reader_1ghz,cell_area_um2,3006.44
+reader_1ghz,cell_area_um2,2998.97
 reader_1ghz,core_area_um2,6545.84
 reader_1ghz,die_area_um2,7265.04
 reader_1ghz,excepted_endpoints,0
 reader_1ghz,exceptions,2
-reader_1ghz,hold_slack_ns,0.011169
+reader_1ghz,hold_slack_ns,0.011166
 reader_1ghz,period_ns,1
-reader_1ghz,power_mw,35.4321
-reader_1ghz,setup_slack_ns,0.018022
+reader_1ghz,power_mw,35.4989
+reader_1ghz,setup_slack_ns,0.03507
 reader_1ghz,synth_cells,18484
 reader_1ghz,timed_endpoints,10766
-reader_1ghz,wire_length_um,84345.4
+reader_1ghz,wire_length_um,85668.7
