@@ -715,8 +715,10 @@ same function cycle for cycle, laid out anew in the same outlines and with
 the same pins (specification, section 14). Either grade drops into the
 same place of the SoC floorplan: the die, the pin shapes, their places and
 order, the macros, the supply pins and the M8 and M9 mesh of the top are
-the 900 MHz grade's, and the abstract LEF of each level equals the 900 MHz
-grade's byte for byte (run 035).
+the 900 MHz grade's. The grade places every pin of both levels where the
+900 MHz grade's layout put it (``make grade-pins`` compares them pin by
+pin), and the partition's abstract LEF equals the 900 MHz grade's byte for
+byte (run 036).
 
 15.1 What changes for the SoC
 -----------------------------
@@ -769,7 +771,7 @@ grade does not time the other grade's top.
 -------------------------
 
 The figures of the grade that differ from the 900 MHz grade's are given in
-the table below, from run 034 (repeated by the release run); every other
+the table below, from run 036 (repeated by the release run); every other
 figure of sections 2 to 14 holds for the grade as given there. Power and
 IR drop rest on the macros' typical views and are estimates; the IR
 analysis takes the macros at the grade's scaled powers (2.3 mW for each
@@ -778,21 +780,23 @@ analysis takes the macros at the grade's scaled powers (2.3 mW for each
 =============================== ===================== ===================== =====
 Figure                          900 MHz (release 1.4) 1 GHz                 Run
 =============================== ===================== ===================== =====
-Partition setup / hold at SS    +35.2 / +31.5 ps      +18.0 / +32.2 ps      034
-Partition hold at FF            +11.1 ps              +11.2 ps              034
-Top setup / hold at SS          +151.3 / +24.2 ps     +102.3 / +22.1 ps     034
-Top hold at FF                  +7.9 ps               +5.7 ps               034
-Flat setup, hold at SS and FF   +29.2, +23.4, +8.1 ps +13.2, +21.9, +5.6 ps 034
-Worst clock pin at SS (flat)    47.3 ps               45.9 ps               034
-Partition mean register latency 220.2 ps              220.8 ps              034
+Partition setup / hold at SS    +35.2 / +31.5 ps      +35.1 / +31.9 ps      036
+Partition hold at FF            +11.1 ps              +11.2 ps              036
+Top setup / hold at SS          +151.3 / +24.2 ps     +122.3 / +7.0 ps      036
+Top hold at FF                  +7.9 ps               +7.9 ps               036
+Flat setup, hold at SS and FF   +29.2, +23.4, +8.1 ps +29.7, +10.7, +6.9 ps 036
+Worst clock pin at SS (flat)    47.3 ps               49.4 ps               036
+Partition mean register latency 220.2 ps              223.1 ps              036
 at SS
-Placed cells, partition / top   21,451 / 18,538       22,074 / 18,286       034
-Power on the workload           148.79 mW             166.52 mW             034
-IR drop, partition / top        0.34% / 1.19%         0.45% / 1.33%         034
+Placed cells, partition / top   21,451 / 18,538       22,034 / 18,547       036
+Power on the workload           148.79 mW             166.79 mW             036
+IR drop, partition / top        0.34% / 1.19%         0.38% / 1.33%         036
 =============================== ===================== ===================== =====
 
 The top's register tree is balanced to the grade's partition latency of
-220.8 ps, so a SoC that times the grade's top flat needs the grade's
+223.1 ps, so a SoC that times the grade's top flat needs the grade's
 partition netlist and parasitics with it, as section 11 describes for the
 900 MHz grade. The supply current rises with the power, about 12%; the
-drop limits of section 7 hold with the bump grid given there.
+drop limits of section 7 hold with the bump grid given there. The worst
+clock pin of the grade's top, 49.4 ps at SS, is 0.6 ps inside the grade's
+50 ps limit.

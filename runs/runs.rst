@@ -74,6 +74,10 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +102.3 ps 0     +5.7 ps  1         0     70,150
 034  1 GHz, both  sign-off, recorded   +18.0 ps  0     +11.2 ps 11        0     7,265      034_grade_signoff
                                        +102.3 ps 0     +5.7 ps  1         0     70,150
+035  all          clean, stopped after n/a       n/a   n/a      n/a       n/a   n/a        035_clean_run_stopped
+                  layout
+036  1 GHz, both  sign-off, recorded   +35.1 ps  0     +11.2 ps 4         0     7,265      036_grade_pins
+                                       +122.3 ps 0     +7.9 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -115,10 +119,10 @@ levels of run 026 are
 ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
 hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
 
-Runs 033 and 034 are the 1 GHz grade (``reader_1ghz`` and
+Runs 033, 034 and 036 are the 1 GHz grade (``reader_1ghz`` and
 ``bourgeon_eq_1ghz``): run 033's first row is the grade's placed partition
 at the flow's estimate, then the routed partition and top by sign-off's
-timing checks alone; run 034 lists the partition and the top. Their
-overflow is the global route's last, and detailed routing completed it
-with no violation. The grade's routed pictures are
+timing checks alone; runs 034 and 036 list the partition and the top, run
+036 with the 900 MHz grade's pins. Their overflow is the global route's
+last, and detailed routing completed it with no violation. The grade's routed pictures are
 ``reader_1ghz_routed.png`` and ``bourgeon_eq_1ghz_routed.png``.
