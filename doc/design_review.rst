@@ -318,12 +318,12 @@ GR-3   Serious  Nothing showed the grade's figures in       The plan names where
                                                             configuration's budgets, the macro power of    clock (runs 034,
                                                             the IR analysis from the locked limits, and    035)
                                                             runs the bench at ``design.json``'s period.
-GR-4   Serious  The top's layout settings gained a grade    ``SPEED_GRADE`` is taken from a make command   Make's own expansion
-                switch; a value left in the environment     line alone, in ``flow/flow.mk`` and in the     of both grades, shown
-                could build the 900 MHz top on the grade's  top's settings (an environment value is        in run 034's record;
-                partition or the reverse.                   ignored); the grade's configurations name the  sign-off's levels
-                                                            grade's partition views and its partition      check
-                                                            run (``report``).
+GR-4   Serious  The top's layout settings gained a grade    ``SPEED_GRADE`` is taken from a make command   Make's expansion of
+                switch; a value left in the environment     line alone, in ``flow/flow.mk`` and in the     both grades with and
+                could build the 900 MHz top on the grade's  top's settings (an environment value is        without the value in
+                partition or the reverse.                   ignored); the grade's configurations name the  the environment, by
+                                                            grade's partition views and its partition      hand; sign-off's
+                                                            run (``report``).                              levels check
 GR-5   Serious  No hand-off views or integration notes for  ``make handoff`` writes the grade's views into ``make handoff`` of
                 the grade, whose port budgets leave the SoC ``build/grade_1ghz/handoff``; integration      the release run;
                 less time.                                  notes section 15 gives the SoC's budgets of    integration notes 15

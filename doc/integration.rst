@@ -717,8 +717,8 @@ same place of the SoC floorplan: the die, the pin shapes, their places and
 order, the macros, the supply pins and the M8 and M9 mesh of the top are
 the 900 MHz grade's. The grade places every pin of both levels where the
 900 MHz grade's layout put it (``make grade-pins`` compares them pin by
-pin), and the partition's abstract LEF equals the 900 MHz grade's byte for
-byte (run 036).
+pin), and both levels' abstract LEFs and the top's pin map equal the 900
+MHz grade's byte for byte (runs 036 and 037).
 
 15.1 What changes for the SoC
 -----------------------------

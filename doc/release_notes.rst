@@ -1,11 +1,249 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
+.. Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
 ==========================
 Bourgeon-EQ release notes
 ==========================
+
+Release 1.5
+===========
+
+1.5.1 Release
+-------------
+
+Release 1.5 adds a 1 GHz speed grade of release 1.4's block
+(specification, section 14): ``clk_core`` at 1.000 ns, release 1.4's
+function cycle for cycle, at the long-life grade, in the outlines and with
+the pins of the 900 MHz grade. Its sign-off configurations are
+``reader_1ghz`` and ``bourgeon_eq_1ghz``, with the locked limits of the
+grade. The 900 MHz releases keep theirs: ``reader``, ``bourgeon_eq``
+(release 1.2's top), ``bourgeon_eq_eco`` (1.3's) and ``bourgeon_eq_pullin``
+(1.4's).
+
+Run 037 took a clean checkout of commit 840168a through ``make signoff``
+(the 900 MHz releases' layouts and the grade's, six configurations and
+every project check), ran the sign-off command with ``--release`` on each
+configuration, each in its own folder, and ``make handoff`` on the same
+build, then compared the released levels' views with run 032's build
+(``make released-unchanged``). Every configuration gave SIGNOFF PASS, the
+release bars included, every project check passed, and the released
+levels' netlists, DEFs and constraints equal run 032's byte for byte. The
+hand-off of the grade's views stopped once on a fault of the graded-view
+writer, mended in commit 855591c and written again on the same build (run
+record 037). The tagged commit differs from 840168a in that script, which
+neither the layout nor the sign-off reads, and in documents and run
+records.
+
+1.5.2 Changes since 1.4
+-----------------------
+
+- Specification section 14 and datasheet 2.4 give what the grade changes
+  (period, port budgets, crossing bound, macro power of the IR analysis)
+  and what it keeps. The plan (``doc/grade_1ghz.rst``) gives the budget at
+  1.000 ns, the partition's path groups that fail at placement of release
+  1.4's netlist (seven units, -45.9 to -98.6 ps, -9.5 ns in all), the
+  fixes in order with their expected gains, and the goals. A reviewer who
+  had no part in it and got the requirements, the specification and the
+  plan found 20 faults (design review, section 7); each was fixed or is
+  listed below.
+- No RTL change. Synthesis at the grade's period (F1) took the partition's
+  placement from -98.6 ps to -10.9 ps, for 805 more synthesized cells
+  (+4.6%) and 2.5% more area; placement, the tree and the routed-database
+  repair (F2) took it to +18.0 ps at sign-off. Sizing and Vt swap beyond
+  the flow's (F3), useful skew (F4) and restructuring (F5) were not
+  needed. The grade's RTL is release 1.4's patched copy
+  (``make grade-source``), and the equivalence tool proves both routed
+  netlists equal to it.
+- Build: the grade runs the 900 MHz grade's own rules and scripts in
+  ``build/grade_1ghz`` with ``SPEED_GRADE=1ghz`` (``flow/grade.mk``). Its
+  settings stand in one place a level: constraints by mode
+  (``constraints/*_1ghz.*.sdc``, which name the figures that differ and
+  source the 900 MHz files) and each level's layout section of the grade
+  (the top: the partition's views and its measured register latency,
+  223.1 ps; both: the pins).
+- Pins: the pin placer orders pins within their edge spans by the
+  placement, so the grade's first layouts had the partition's and the
+  top's pins in other places (run 035). The grade now places every pin of
+  both levels from the 900 MHz grade's pin placement in the same build
+  (``flow/scripts/grade_pins.tcl``); the grade's partition abstract equals
+  the 900 MHz grade's byte for byte, and ``make grade-pins`` compares both
+  levels' pins pin by pin.
+- The routed-database ECO mends the clock-trunk landings once more after a
+  repair that routes a trunk net anew: on the grade's top the clock-slew
+  repair left 0.19 um of a trunk net below M6, which failed the clock-
+  layer check (run 034). The 900 MHz levels' ECO finds nothing to fix, so
+  their layouts do not change.
+- Release 1.3's hand-off clock-layer report is read from its own delivered
+  DEF; its database and every other view are unchanged.
+- ``make signoff`` signs off six configurations and runs the grade's
+  checks; ``make handoff`` writes the grade's views into
+  ``build/grade_1ghz/handoff``; CI runs the grade's lock check and its
+  partition through placement with the early sign-off (``make
+  ci-grade``, about 4 minutes). CI passed on commit 0d6f6ed in 21
+  minutes, beside run 037's sign-off on the same machine; it leaves the
+  grade's top out, whose early sign-off needs the routed partition.
+
+1.5.3 The 1 GHz grade against the 900 MHz grade
+-----------------------------------------------
+
+The grade's figures are those of run 036, which the release run 037
+repeated; the 900 MHz grade's are run 032's, its top release 1.4's
+(``bourgeon_eq_pullin``) and, for cells by class, release 1.2's top, of
+which release 1.4's differs by its 90 added and 77 removed cells. Setup
+and hold are the sign-off command's at each level (its worst path, with
+the grade's derates) and the flat timing check's across the hierarchy;
+TNS is 0 in every row. Power and IR drop rest on the macros' typical views
+and are estimates.
+
+================================= ===================== =====================
+Figure                            900 MHz (run 032)     1 GHz (run 036)
+================================= ===================== =====================
+Period of ``clk_core``            1.111 ns              1.000 ns
+Partition setup at SS, TNS        +35.2 ps, 0           +35.1 ps, 0
+Partition hold at SS / FF         +31.5 / +11.1 ps      +31.9 / +11.2 ps
+Top setup at SS, TNS              +151.3 ps, 0          +122.3 ps, 0
+Top hold at SS / FF               +24.2 / +7.9 ps       +7.0 / +7.9 ps
+Flat setup at SS, TNS             +29.2 ps, 0           +29.7 ps, 0
+Flat hold at SS / FF              +23.4 / +8.1 ps       +10.7 / +6.9 ps
+Partition placed cells            21,451                22,034
+- synthesized                     17,430                18,401
+- timing buffers, restructuring   598, 137              555, 0
+- slew and capacitance repair     1,566                 1,384
+- hold (functional, shift, mixed) 599, 97, 1            553, 98, 1
+- clock tree                      121                   140
+- ports, scan, ties               410, 296, 196         410, 296, 196
+Top placed cells                  18,434 (1.2),         18,547
+                                  18,538 (1.4)
+- synthesized                     11,382                11,554
+- slew and capacitance repair     5,281                 5,125
+- planned and built tree          442, 505              443, 492
+- hold (functional, shift)        263, 97               344, 125
+- ports, scan                     168, 296              168, 296
+SLVT share, partition / top / all 10.4 / 2.3 / 8.9%     16.03 / 3.43 / 13.84%
+Partition utilization, routed     52.2%                 52.96%
+Worst clock pin at SS (flat)      47.3 ps               49.4 ps
+Power, partition                  31.68 mW              35.50 mW (+12.1%)
+Power, top with four partitions   148.79 mW             166.79 mW (+12.1%)
+IR drop, partition / top          0.34% / 1.19%         0.38% / 1.33%
+Synchronizer MTBF a bit           about 2.1e15 s        about 7.5e12 s
+(estimate, plan 6.5)
+================================= ===================== =====================
+
+What each fix gained, on the partition at SS:
+
+====================================== ========================= ==================
+Step                                   Worst slack, TNS          Gain
+====================================== ========================= ==================
+Release 1.4's netlist placed at 1.000  -98.6 ps, -9,528 ps       --
+ns (run 033)
+F1: synthesis at the grade's period,   -10.9 ps, -22.6 ps        +87.7 ps; 805
+placed (run 033)                                                 more synthesized
+                                                                 cells (+4.6%)
+F2: tree, routing and the routed-      +18.0 ps, 0 (own pins,    +28.9 ps
+database repair, sign-off              run 034)
+The 900 MHz grade's pins (run 036)     +35.1 ps, 0               +17.1 ps
+F3 to F5                               not used                  --
+====================================== ========================= ==================
+
+Power rose by 12.1%, of which 11.1% is the clock; the other 1.5 mW, by
+class: in each partition (run 036 against run 032) clock power rose 12.0%,
+sequential 11.0%, combinational 13.7% (0.11 mW over the clock's share,
+with 4.6% more synthesized cells) and the register files 11.9% (0.18 mW
+over it), while leakage, which does not follow the clock, rose 2.9%; four
+partitions give 1.2 mW. The partitions are timed and powered under
+release 1.4's bench, where release 1.4's 900 MHz top took run 026's
+partitions under release 1.2's, and no run separated that from the
+register files' excess. The top's own clock, sequential and combinational
+power rose 0.24 mW over the clock's share (clock 1.091 to 1.327 mW,
+combinational 1.800 to 2.130 mW: the top synthesized anew at 1.000 ns, its
+tree built anew). The table macros rose by the clock's share alone.
+
+1.5.4 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+033     The partition's path groups at 1.000 ns on release 1.4's placement
+        and on the grade's synthesis, and the grade's trial layout of both
+        levels, timed by sign-off's timing checks; the clock-transition row
+        tried again
+034     The grade's whole sign-off runs, recorded, and its project checks:
+        three faults mended (the partition's bench list, a trunk net below
+        M6 after the routed-database repair, a partition GDS written anew)
+035     A clean ``make signoff`` of 02e9f3f, stopped after the layout: the
+        released views equalled run 032's, and the grade's pins had moved
+036     The grade laid out again with the 900 MHz grade's pins and the
+        partition's new latency, signed off whole and recorded, and its
+        project checks
+037     ``make signoff`` of six configurations, ``signoff run --release``
+        on each and ``make handoff`` from a clean checkout
+======= ======================================================================
+
+1.5.5 Open items
+----------------
+
+- ``clock_transition_ss`` (tool): the sign-off command's electrical check
+  still judges clock pins at SS against the 90 ps data limit; tried again
+  in run 033 with a 20 ps clock-path limit on the grade's partition, it
+  passed every pin. The flat timing check's clock-transition item stands
+  in, at both grades.
+
+1.5.6 Known weaknesses
+----------------------
+
+- Synchronizer MTBF at 1 GHz is an estimate with an assumed resolution
+  constant (plan, section 6.5); at 25 ps in place of 20 ps it would fall
+  to about 31 years a bit. No file of the kit gives the constant, and a
+  third stage would add a core cycle to the link's latency, which the
+  locked bench compares.
+- The top's hold is 7.0 ps at SS and 7.9 ps at FF, flat 6.9 ps at FF,
+  against 24.2, 7.9 and 8.1 ps at 900 MHz; it passes, with less room at
+  SS.
+- The grade top's worst clock pin is 49.4 ps at SS, 0.6 ps inside the
+  50 ps limit.
+- The partition's routed utilization is 52.96%, 1.04 points inside its
+  band of 52 +- 2 (projected from placement 53.64%).
+- The partition's SLVT share came out at 16.03% (all levels 13.84%),
+  within the 32% limit but 5.2 points above the plan's expectation from
+  run 033 (10.84% with the grade's own pins). The layout with the 900
+  MHz grade's pins was placed and repaired anew; which of its steps chose
+  the added SLVT cells was not analysed.
+- The power rise of 12.1% is 1.0 point over the clock's share; the
+  register files' part of it (0.18 mW a partition) is put to the bench
+  under which the partitions are measured, which no run separated.
+- The grade's figure lines in the constraints files set the variables
+  ``name`` and ``value`` of the scope that reads them; the graded-view
+  writer read its view's name from ``name`` after them and wrote the
+  grade's partition view as ``library (port_budget)`` until it was mended
+  (run 037). Other scripts that read the constraints were checked by
+  reading them for a later use of either name, not by a run of each. The
+  hook itself is left, since private names would change the 900 MHz files
+  and lay every released level out again.
+- The 900 MHz constraints files, ``flow/flow.mk``, ``tools/flow.mk``,
+  ``scripts/checks.mk``, the top's layout settings and the routed-database
+  ECO script gained grade lines; the released levels are laid out again
+  by ``make``. Run 037 compares their views with run 032's
+  (section 1.5.1).
+- ``make handoff`` runs the stock flow's GDS merge of every level again,
+  which writes each GDS with new time stamps; release runs made before it
+  judged GDS files that differ from the delivered ones in those alone, and
+  a level run made before it no longer matches for the levels check (run
+  037).
+- The grade's equivalence bad input (release 1.3's RTL) comes out
+  INCONCLUSIVE, not with a counterexample.
+- The grade's top stays out of CI, which takes the grade's partition
+  through placement only: the top's early sign-off needs the routed
+  partition's views.
+- Carried over from 1.4: the worst clock pin of release 1.4's top equals
+  its 47.3 ps target; release 1.4's hand mutant M8 survives; release 1.3's
+  mutants and coverage are not in CI; no v1.0 or v1.1 tags.
+- Release 1.3's hand-off clock-layer report was read from release 1.2's
+  DEF in releases 1.3 and 1.4; from release 1.5 on it is read from release
+  1.3's own DEF, and the views of release 1.3 delivered before are faulty
+  in that report alone.
 
 Release 1.4
 ===========

@@ -78,6 +78,12 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                   layout
 036  1 GHz, both  sign-off, recorded   +35.1 ps  0     +11.2 ps 4         0     7,265      036_grade_pins
                                        +122.3 ps 0     +7.9 ps  1         0     70,150
+037  all          release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      037_release
+                                       +153.5 ps 0     +7.9 ps  1         0     70,150
+                                       +151.4 ps 0     +7.9 ps  1         0     70,150
+                                       +151.3 ps 0     +7.9 ps  1         0     70,150
+                                       +35.1 ps  0     +11.2 ps 4         0     7,265
+                                       +122.3 ps 0     +7.9 ps  1         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -124,5 +130,7 @@ Runs 033, 034 and 036 are the 1 GHz grade (``reader_1ghz`` and
 at the flow's estimate, then the routed partition and top by sign-off's
 timing checks alone; runs 034 and 036 list the partition and the top, run
 036 with the 900 MHz grade's pins. Their overflow is the global route's
-last, and detailed routing completed it with no violation. The grade's routed pictures are
-``reader_1ghz_routed.png`` and ``bourgeon_eq_1ghz_routed.png``.
+last, and detailed routing completed it with no violation. Run 037 lists the partition, release 1.2's,
+1.3's and 1.4's tops, then the grade's partition and top. The grade's
+routed pictures are ``reader_1ghz_routed.png`` and
+``bourgeon_eq_1ghz_routed.png``, from run 037.

@@ -7,23 +7,43 @@ buffers, resamples and scales each reader under its own timing and gain
 loops, equalizes the four together with one FIR branch per reader, and
 delivers two equalized samples a clock (1.8 GS/s) to the detector, whose
 decisions return to form the error for the loops and the sign-sign LMS tap
-update. It is built on ASAP7 at 900 MHz at the long-life grade: four
-hardened reader partitions and a top, with 14 SRAM macros.
+update. It is built on ASAP7 at 900 MHz at the long-life grade, and from
+release 1.5 also in a 1 GHz speed grade (2.0 GS/s) of the same RTL, pins
+and outlines: four hardened reader partitions and a top, with 14 SRAM
+macros.
 
 ![Routed top level of release 1.4 (run 032)](runs/bourgeon_eq_pullin_routed.png)
 
+![Routed top level of the 1 GHz grade, release 1.5 (run 037)](runs/bourgeon_eq_1ghz_routed.png)
+
 ## Status
 
-**Release 1.4 is signed off.** `make signoff` from a clean clone of commit
-9cd1f4b (run 032; the tag `v1.4` is on a later commit that differs from
-it in documents and run records alone) builds release 1.2's layout, release 1.3's acquisition-rule ECO on
-it and release 1.4's pull-in length ECO on that, and gives
-`SIGNOFF PASS reader`, `SIGNOFF PASS bourgeon_eq` (release 1.2's top),
-`SIGNOFF PASS bourgeon_eq_eco` (release 1.3's top) and
-`SIGNOFF PASS bourgeon_eq_pullin` (release 1.4's top), with the aging
-derates and transition limits in force and every project check passing on
-every top; `signoff run --release` then passed on each configuration on the
-same build. The notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.5 is signed off.** `make signoff` from a clean clone of commit
+840168a (run 037; the tag `v1.5` is on a later commit that differs from it
+in documents, run records and the hand-off's graded-view writer, which
+neither layout nor sign-off reads) builds the 900 MHz releases' layouts
+and the 1 GHz grade's, and gives `SIGNOFF PASS` at all six
+configurations: `reader`, `bourgeon_eq` (release 1.2's top),
+`bourgeon_eq_eco` (1.3's), `bourgeon_eq_pullin` (1.4's), and the 1 GHz
+grade's `reader_1ghz` and `bourgeon_eq_1ghz`, with every project check
+passing; `signoff run --release` then passed on each configuration, and
+`make handoff` wrote every view (the grade's after a fault of the graded-view
+writer was mended, commit 855591c; run record 037). The released levels' netlists, DEFs and
+constraints equal release 1.4's (run 032) byte for byte. The notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
+
+Release 1.5 adds a 1 GHz speed grade of release 1.4's block
+([doc/grade_1ghz.rst](doc/grade_1ghz.rst), specification section 14):
+`clk_core` at 1.000 ns, release 1.4's RTL and function cycle for cycle,
+synthesized and laid out anew at the long-life grade in the same outlines
+and with every pin of both levels at its 900 MHz place, so the SoC's
+floorplan takes either grade. Synthesis at the grade's period closed the
+partition (release 1.4's netlist placed at -98.6 ps; the grade's at -10.9
+ps, routed +35.1 ps); no RTL change was needed. The port budgets keep the
+900 MHz grade's share of the period (ADC 500 ps, equalized output and
+decisions 400 ps); the SoC's side is in
+[doc/integration.rst](doc/integration.rst), section 15. The 900 MHz
+releases 1.2, 1.3 and 1.4 build unchanged and keep signing off.
 
 Release 1.4 bounds release 1.3's forced acquisition. A sector under the
 acquisition rule (the first after a zone load that is not a reload of the
@@ -40,7 +60,7 @@ without moving or removing any cell of release 1.2.
 
 One item stays open in `signoff/pending`, a fault of the sign-off command:
 its electrical check does not hold clock pins to the grade's 50 ps clock
-limit at SS (tried again in run 030), so the flat timing check's
+limit at SS (tried again in runs 030 and 033), so the flat timing check's
 clock-transition item stands in (row `clock_transition_ss`). Release 1.3's
 open item `eco_vectors_window` is closed: under release 1.4's rule the case
 `window` meets its limit (error rms 5.22 against 6.0). Release 1.3's own
@@ -50,13 +70,15 @@ release 1.4's model check in its place.
 
 RTL freeze was declared at commit 6b7b140; the changes after it are listed
 in the specification, section 13. Releases 1.1 (run 023), 1.2 (run 026,
-tag `v1.2`) and 1.3 (run 029, tag `v1.3`) were signed off; release 1.0 (run
-016) was not. This checkout holds no tags of 1.0 and 1.1.
+tag `v1.2`), 1.3 (run 029, tag `v1.3`) and 1.4 (run 032, tag `v1.4`) were
+signed off; release 1.0 (run 016) was not. This checkout holds no tags of 1.0 and 1.1.
 
 ## Targets and results
 
-Each figure names its run. Runs 026, 029 and 032 are clean `make signoff`
-runs of releases 1.2, 1.3 and 1.4. Run 032 built commit 9cd1f4b; its
+Each figure names its run. Runs 026, 029, 032 and 037 are clean `make
+signoff` runs of releases 1.2, 1.3, 1.4 and 1.5; run 037's figures of the
+900 MHz configurations equal run 032's, and those of the 1 GHz grade run
+036's. Run 032 built commit 9cd1f4b; its
 sign-off figures of the partition and of the two earlier tops (slack,
 power, IR drop) equal runs 026's and 029's, and its release 1.4 top equals
 run 031's, byte for byte in the delivered DEF. Figures that involve the SRAM macros rest on their typical-only
@@ -92,12 +114,41 @@ views and are estimates.
 | Error rms, window's 20,000-cycle sector (model) | < 6.0 | 5.22 (release 1.3: 6.61) | model |
 | DRC, LVS, router violations | none | pass, 0 | 032 |
 
+### 1 GHz grade (release 1.5)
+
+The grade's configurations are `reader_1ghz` and `bourgeon_eq_1ghz`, with
+the locked limits of the grade; its plan is
+[doc/grade_1ghz.rst](doc/grade_1ghz.rst). Figures of the macros' paths,
+power and IR drop rest on typical-only views and are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk_core setup at SS, 1.000 ns, OCV and aging derate | >= 0 | partition +35.1 ps, top +122.3 ps, flat +29.7 ps; TNS 0 | 036, 037 |
+| Hold at SS and FF | >= 0 | partition +31.9 / +11.2 ps, top +7.0 / +7.9 ps, flat +10.7 / +6.9 ps | 036, 037 |
+| Port budgets | ADC 500, eq 400, dec 400, seq 1,125 ps; partition 550 ps | sdc check passes at both levels | 036, 037 |
+| Crossing bound | one core period, 1,000 ps | exceptions check, `max_delays_ns` 1 | 036, 037 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 49.4 ps (flat timing) | 036, 037 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | pass at both levels | 036, 037 |
+| SLVT share | <= 32% | partition 16.03%, top 3.43%, all 13.84% | 036, 037 |
+| Partition utilization | 52% +- 2 | 52.96% routed (53.64% projected from placement) | 036, 037 |
+| Static IR drop, scaled macro power | 0.8% partition, 1.7% top | 0.38% (estimate), 1.33% (estimate) | 036, 037 |
+| Power, sign-off workload | about 11% over run 032 from the clock | 166.79 mW, +12.1% (partition 35.50 mW, +12.1%); by class in the release notes | 036, 037 |
+| Die areas | 7,266 and 70,150 um2 (same outlines) | 7,265.0 and 70,149.8 um2 | 036, 037 |
+| Throughput | `FIGURE eq_samples_per_cycle` >= 2.0 (2.0 GS/s) | 2.0 from the workload run on the RTL and both netlists | 036, 037 |
+| Equivalence of the routed netlists with the grade's RTL | proved | EQUIVALENT at both levels | 036, 037 |
+| Bench, mutants, coverage | release 1.4's bench unchanged, 90% lines and branches | 12 runs pass at each level; top mutants 96.7% / 80%, lines 98.2%, branches 97.6% | 036, 037 |
+| Scan shift | every chain | every chain of both levels shifts, 0 wrong bits | 036, 037 |
+| Pins and outlines | those of the 900 MHz grade | every pin of both levels at its 900 MHz place (`make grade-pins`); partition abstract equal byte for byte | 036, 037 |
+| DRC, LVS, router violations | none | pass, 0 | 036, 037 |
+
 ## Hand-off views
 
 `make handoff` runs the layout and then writes every view of each level
 into `build/handoff/reader/` and `build/handoff/bourgeon_eq/`, release
 1.3's top's into `build/handoff/bourgeon_eq_eco/` and release 1.4's top's
-into `build/handoff/bourgeon_eq_pullin/`: GDS (the top
+into `build/handoff/bourgeon_eq_pullin/`, and the 1 GHz grade's into
+`build/grade_1ghz/handoff/reader/` and `build/grade_1ghz/handoff/bourgeon_eq/`:
+GDS (the top
 with the partitions merged) and DEF, abstract LEF, Liberty at slow, typical
 and fast with the grade applied, the routed and the LVS netlists, SPEF, SDC
 by mode with the grade script, timing reports of each level and flat
@@ -123,6 +174,7 @@ level's own.
 | [doc/verification.rst](doc/verification.rst) | Verification plan, reference model and case files |
 | [doc/eco.rst](doc/eco.rst) | The acquisition-rule ECO of release 1.3: patches, cells, layout stage, goals |
 | [doc/eco_pullin.rst](doc/eco_pullin.rst) | The pull-in length ECO of release 1.4: patches, cells, layout stage, goals |
+| [doc/grade_1ghz.rst](doc/grade_1ghz.rst) | The 1 GHz speed grade of release 1.5: budget, path groups, fixes, goals |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and the runs that cover them |
 | [doc/release_notes.rst](doc/release_notes.rst) | The release, the runs it rests on and the open items |
 | [runs/runs.rst](runs/runs.rst) | Runs table and the records of the runs that decided something |
@@ -156,22 +208,32 @@ levels, applies the ECO's patches to a copy and runs the lock, design and
 bench checks of its configuration, its four-state bench runs and its early
 sign-off (`make ci-eco`), does the same for release 1.4's patches with its
 mutants, coverage, four-state reset check and model check as well (`make
-ci-pullin`), synthesizes both levels, takes the partition through
+ci-pullin`), runs the lock check of the 1 GHz grade's two configurations
+and takes the grade's partition through synthesis and placement with its
+early sign-off (`make ci-grade`), synthesizes both levels, takes the partition through
 placement and checks it (floorplan and scan targets, constraints,
 endpoints, macros, supplies, equivalence with the RTL), runs the early
-sign-off at both levels and the four-state reset check.
+sign-off at both levels and the four-state reset check. CI leaves the 1 GHz
+grade's top out: its early sign-off needs the grade's routed partition
+views, and laying out and signing off both levels would take CI well past
+20 minutes; `make signoff` runs them.
 
     make signoff
 
 rebuilds every level from the committed files to GDS (`make layout`, with
 the scripted timing ECO stage on each routed database, then the
 acquisition-rule ECO on the routed top and the pull-in length ECO on that),
-runs the sign-off command on the partition and the three tops in turn, and
+runs the sign-off command on the partition and the three tops in turn, then
+lays out the 1 GHz grade anew in `build/grade_1ghz` (`make grade-layout`)
+and signs off its partition and top, and
 runs the project's own checks on every top (flat timing across the
 hierarchy, clock layers, SLVT share, scan shift through every chain,
 floorplan and scan targets as placed and as routed, four-state reset, and
 on release 1.4's top the clock pins against 47.3 ps), the equivalence tool
-on both ECOs' routed netlists and release 1.4's model check of the cases.
+on both ECOs' routed netlists and release 1.4's model check of the cases;
+on the grade, the same project checks (`make grade-checks`), release 1.4's
+reset check on its copy and the equivalence tool on both its routed
+netlists.
 Release 1.3's model check is left out: it fails on the case `eco/window`,
 which release 1.4 mends (`make eco-check-vectors`).
 
@@ -184,8 +246,8 @@ which release 1.4 mends (`make eco-check-vectors`).
 | `model/` | Reference model and the case generator |
 | `tests/cases/` | Generated cases (see `tests/cases/README.rst`), release 1.3's in `tests/cases/eco/`, release 1.4's in `tests/cases/pullin/`; `tests/faults/` holds planted faults |
 | `eco/` | The acquisition-rule ECO's patches to the RTL, model and bench, and the wrapper of its cells; release 1.4's in `eco/pullin/` |
-| `constraints/` | Constraints by level and mode, and the grade script |
-| `flow/` | Layout settings and hooks by level, and the layout make rules |
+| `constraints/` | Constraints by level and mode, the 1 GHz grade's (`*_1ghz.*.sdc`), and the grade script |
+| `flow/` | Layout settings and hooks by level, and the layout make rules (`grade.mk` for the 1 GHz grade) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the open items (`signoff/pending`) |
 | `runs/` | Runs table, run records, layout pictures and report excerpts |
