@@ -51,7 +51,8 @@ records.
 - No RTL change. Synthesis at the grade's period (F1) took the partition's
   placement from -98.6 ps to -10.9 ps, for 805 more synthesized cells
   (+4.6%) and 2.5% more area; placement, the tree and the routed-database
-  repair (F2) took it to +18.0 ps at sign-off. Sizing and Vt swap beyond
+  repair (F2) took it to +18.0 ps at sign-off with the grade's own pins
+  (run 034), +35.1 ps with the 900 MHz grade's (run 036). Sizing and Vt swap beyond
   the flow's (F3), useful skew (F4) and restructuring (F5) were not
   needed. The grade's RTL is release 1.4's patched copy
   (``make grade-source``), and the equivalence tool proves both routed
