@@ -21,9 +21,10 @@ set port_load        2
 
 # A speed grade's constraints name their own figures in speed_grade (pairs
 # of a name above and its value) and then source this file, so that both
-# grades share every other line (constraints/*_1ghz.*.sdc)
+# grades share every other line (constraints/*_1ghz.*.sdc). Only the named
+# figures are set in the scope that reads this file.
 if {[info exists speed_grade]} {
-    foreach {name value} $speed_grade { set $name $value }
+    apply {{figures} {foreach {name value} $figures {uplevel 1 [list set $name $value]}}} $speed_grade
 }
 
 # Sourced files lie beside this one, or where CONSTRAINTS_DIR names them for a
@@ -78,11 +79,13 @@ set_output_delay {*}$outside -min 0                $eq_ports
 set_input_delay  {*}$outside -max $detector_budget $dec_ports
 set_input_delay  {*}$outside -min 0                $dec_ports
 
-# Scan chains 0 to 18; chain 19 runs through the clk_seq registers and is
-# timed on clk_seq below
+# Scan. The last chain (19, or 11 in the two-reader derivative) runs through
+# the clk_seq registers and is timed on clk_seq below; it is found by the
+# number of scan ports.
+set link_chain    [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in  {}
 set core_scan_out {}
-for {set bit 0} {$bit < 19} {incr bit} {
+for {set bit 0} {$bit < $link_chain} {incr bit} {
     lappend core_scan_in  "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -107,9 +110,9 @@ set_input_delay  {*}$outside -min 0            $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0            $link_outputs
 
-# Scan chain 19
-set link_scan_in  [get_ports {scan_in[19]}]
-set link_scan_out [get_ports {scan_out[19]}]
+# Last scan chain
+set link_scan_in  [get_ports "scan_in\[$link_chain\]"]
+set link_scan_out [get_ports "scan_out\[$link_chain\]"]
 set_input_delay  {*}$outside -max $scan_budget $link_scan_in
 set_input_delay  {*}$outside -min 0            $link_scan_in
 set_output_delay {*}$outside -max $scan_budget $link_scan_out

@@ -18,9 +18,10 @@ set port_load        2
 
 # A speed grade's constraints name their own figures in speed_grade (pairs
 # of a name above and its value) and then source this file, so that both
-# grades share every other line (constraints/*_1ghz.*.sdc)
+# grades share every other line (constraints/*_1ghz.*.sdc). Only the named
+# figures are set in the scope that reads this file.
 if {[info exists speed_grade]} {
-    foreach {name value} $speed_grade { set $name $value }
+    apply {{figures} {foreach {name value} $figures {uplevel 1 [list set $name $value]}}} $speed_grade
 }
 
 # Sourced files lie beside this one, or where CONSTRAINTS_DIR names them for a

@@ -170,16 +170,22 @@ include tools/grade.mk
 # Released builds
 # ----------------------------------------------------------------------------
 
-# The grade shares the 900 MHz grade's rules and constraints files, which
-# gained the lines that let a grade name its figures. The released levels'
-# delivered views are therefore compared, byte for byte, with those of a
-# signed-off build named by REFERENCE (its build folder): the synthesized
-# and routed netlists, the delivered DEFs and the delivered constraints of
-# the partition, release 1.2's top and the ECO'd tops of releases 1.3 and
-# 1.4. A missing file fails.
+# The grade and the two-reader derivative share the 900 MHz grade's rules,
+# constraints and top scripts, which gained the lines that let a grade name
+# its figures and a top count its partitions and tables. The released
+# levels' delivered views are therefore compared, byte for byte, with those
+# of a signed-off build named by REFERENCE (its build folder): the
+# synthesized and routed netlists, the delivered DEFs and the delivered
+# constraints of the partition, release 1.2's top, the ECO'd tops of
+# releases 1.3 and 1.4 and both levels of the 1 GHz grade, and the
+# partition's abstract and timing views, which the derivative places. A
+# missing file fails.
 RELEASED_VIEWS := syn/reader/synth.v syn/bourgeon_eq/synth.v \
                   $(foreach level,reader bourgeon_eq,$(addprefix handoff/$(level)/$(level),.def .v .func.sdc .shift.sdc)) \
-                  $(foreach eco,bourgeon_eq_eco bourgeon_eq_pullin,$(addprefix handoff/$(eco)/bourgeon_eq,.def .v .func.sdc .shift.sdc))
+                  $(foreach eco,bourgeon_eq_eco bourgeon_eq_pullin,$(addprefix handoff/$(eco)/bourgeon_eq,.def .v .func.sdc .shift.sdc)) \
+                  $(addprefix handoff/reader/reader,.lef _slow.lib _typical.lib _fast.lib) \
+                  $(addprefix grade_1ghz/,syn/reader/synth.v syn/bourgeon_eq/synth.v \
+                      $(foreach level,reader bourgeon_eq,$(addprefix handoff/$(level)/$(level),.def .v .func.sdc .shift.sdc)))
 
 .PHONY: released-unchanged released-unchanged-bad
 released-unchanged:

@@ -78,12 +78,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# A speed grade's constraints set their figures through the variables name
-# and value of the scope that reads them (constraints/*.sdc, the speed_grade
-# lines), which clobbered this script's view name in release 1.5's first
-# hand-off (run 037): it is set again here
-set name ${level}_${corner}_graded
-
 # The insertion delay stays in the arcs, and no source latency is counted
 set_clock_latency -source 0 [all_clocks]
 

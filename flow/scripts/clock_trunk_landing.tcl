@@ -18,10 +18,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set trunk_low [[[ord::get_db_tech] findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
 
 # Landing allowances in um, beside a cell or port and beside a partition pin
-#                 cell   partition pin
+#                      cell   partition pin
 set landing_allowances {
-    reader       {  0.047  0.000 }
-    bourgeon_eq  {  0.059  0.179 }
+    reader            {  0.047  0.000 }
+    bourgeon_eq       {  0.059  0.179 }
+    bourgeon_eq_dual  {  0.059  0.179 }
 }
 lassign [dict get $landing_allowances $::env(DESIGN_NAME)] cell_allowance pin_allowance
 set ::cell_margin [expr {int(round($cell_allowance * $dbu))}]

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "reader"} { lappend readers $inst }
 }
 set readers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $readers]
-if {[llength $readers] != 4} { utl::error FLW 931 "[llength $readers] partitions, not four" }
+if {[llength $readers] ni {2 4}} { utl::error FLW 931 "[llength $readers] partitions, not two or four" }
 
 set pins {}
 foreach inst $readers {
@@ -78,16 +78,17 @@ foreach inst $readers {
 
 # Partition pins at the centres of the north edges, one pitch apart; the
 # root sits midway between the middle two, the bar ends midway between
-# each pair, so every arm runs half a pitch across and the same way down
+# each pair, so every arm runs half a pitch across and the same way down.
+# Two partitions make a T: the root drives both drops from the bar's
+# centre, half a pitch across each way.
 set master     [$db findMaster $::env(TOP_CLOCK_BUFFER)]
 set ::trunk_cell_w [expr {double([$master getWidth]) / $dbu}]
 set cell_h     [expr {double([$master getHeight]) / $dbu}]
 set pin_x      [lmap iterm $pins { lindex [pin_centre $iterm] 0 }]
 set pin_y      [lindex [pin_centre [lindex $pins 0]] 1]
 set bar_y      [expr {$pin_y + $::env(TOP_CLOCK_BAR)}]
-set root_x     [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
-set west_x     [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
-set east_x     [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
+set middle     [expr {[llength $pins] / 2}]
+set root_x     [expr {([lindex $pin_x [expr {$middle - 1}]] + [lindex $pin_x $middle]) / 2}]
 set drop_y     [expr {$pin_y + 1.0}]
 
 # Cells on the row grid, centred on their points
@@ -123,13 +124,23 @@ set root [trunk_buffer clk_core_h_root $master {*}[cell_origin $root_x $bar_y]]
 set bar_net [trunk_net clk_core_h_bar]
 [$root findITerm Y] connect $bar_net
 
-set arms {}
-foreach side {west east} x [list $west_x $east_x] {
-    set end [trunk_buffer clk_core_h_$side $master {*}[cell_origin $x $bar_y]]
-    [$end findITerm A] connect $bar_net
-    set arm_net [trunk_net clk_core_h_${side}_arm]
-    [$end findITerm Y] connect $arm_net
-    lappend arms $arm_net $arm_net
+set arms       {}
+set trunk_names {clk_core_h_entry clk_core_h_root}
+set trunk_nets  {clk_core_h_bar}
+if {[llength $pins] == 4} {
+    set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
+    set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
+    foreach side {west east} x [list $west_x $east_x] {
+        set end [trunk_buffer clk_core_h_$side $master {*}[cell_origin $x $bar_y]]
+        [$end findITerm A] connect $bar_net
+        set arm_net [trunk_net clk_core_h_${side}_arm]
+        [$end findITerm Y] connect $arm_net
+        lappend arms $arm_net $arm_net
+        lappend trunk_names clk_core_h_$side
+        lappend trunk_nets clk_core_h_${side}_arm
+    }
+} else {
+    set arms [list $bar_net $bar_net]
 }
 
 set trunk_cells [list $root]
@@ -175,17 +186,19 @@ while {[llength $unloaded] > 0} {
 }
 global_connect
 
-foreach name {clk_core_h_entry clk_core_h_root clk_core_h_west clk_core_h_east} {
+foreach name $trunk_names {
     set_dont_touch [get_cells $name]
 }
 foreach iterm $pins { set_dont_touch [get_cells [[$iterm getInst] getName]_clock_drop] }
-foreach net {clk_core_h_bar clk_core_h_west_arm clk_core_h_east_arm} { set_dont_touch [get_nets $net] }
+foreach net $trunk_nets { set_dont_touch [get_nets $net] }
 
 puts "Core clock H"
 puts [format "  %-28s %8.3f %8.3f" root $root_x $bar_y]
-puts [format "  %-28s %8.3f %8.3f" "west and east ends" $west_x $east_x]
+if {[llength $pins] == 4} {
+    puts [format "  %-28s %8.3f %8.3f" "west and east ends" $west_x $east_x]
+}
 puts [format "  %-28s %8.3f um across, %.3f um down" "each arm" \
-          [expr {$root_x - $west_x + $west_x - [lindex $pin_x 0]}] [expr {$bar_y - $drop_y}]]
+          [expr {$root_x - [lindex $pin_x 0]}] [expr {$bar_y - $drop_y}]]
 
 # ----------------------------------------------------------------------------
 # Register tree balance

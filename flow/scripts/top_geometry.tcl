@@ -33,6 +33,16 @@ proc master_size {name} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# Instances of a master in the netlist: the partitions and the table macros
+# are counted, never assumed
+proc top_master_count {name} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $name} { incr count }
+    }
+    return $count
+}
+
 # Partition pitch and channel: the widest channel of at most the limit that
 # keeps every partition origin on the x step
 proc top_partition_pitch {} {
@@ -58,7 +68,8 @@ proc top_geometry {} {
 
     # Partitions in reader order along the south edge, over the port rows
     set py0 [expr {$core_y0 + $top_south_rows}]
-    for {set reader 0} {$reader < 4} {incr reader} {
+    set readers [top_master_count reader]
+    for {set reader 0} {$reader < $readers} {incr reader} {
         set x0 [expr {$core_x0 + $reader * $pitch}]
         dict set geometry u_reader$reader [list $x0 $py0 [expr {$x0 + $width}] [expr {$py0 + $height}]]
     }
@@ -72,13 +83,17 @@ proc top_geometry {} {
     dict set geometry keepout [list $kx0 [expr {$core_y1 - $side}] [expr {$kx0 + $side}] $core_y1]
 
     # Table macros against the north edge, facing each other: A at the east
-    # end of reader 1, B with its pin face TABLE_FACE_GAP east of A's
+    # end of the reader west of the die's centre (reader 1 of four, reader 0
+    # of two), B with its pin face TABLE_FACE_GAP east of A's. A one-table
+    # top has A alone.
     lassign [master_size fakeram7_64x256] table_w table_h
     set ty [expr {$core_y0 + [top_floor [expr {$core_y1 - $core_y0 - $table_h}] $top_step_y]}]
-    lassign [dict get $geometry u_reader1] r1x0 r1y0 r1x1
+    lassign [dict get $geometry u_reader[expr {$readers / 2 - 1}]] r1x0 r1y0 r1x1
     set ax0 [top_floor [expr {$r1x1 - $table_w}] $top_site_w]
     dict set geometry table_a [list $ax0 $ty [expr {$ax0 + $table_w}] [expr {$ty + $table_h}]]
-    set bx0 [top_floor [expr {$ax0 + $table_w + $::env(TABLE_FACE_GAP)}] $top_site_w]
-    dict set geometry table_b [list $bx0 $ty [expr {$bx0 + $table_w}] [expr {$ty + $table_h}]]
+    if {[top_master_count fakeram7_64x256] > 1} {
+        set bx0 [top_floor [expr {$ax0 + $table_w + $::env(TABLE_FACE_GAP)}] $top_site_w]
+        dict set geometry table_b [list $bx0 $ty [expr {$bx0 + $table_w}] [expr {$ty + $table_h}]]
+    }
     return $geometry
 }

@@ -32,7 +32,7 @@ puts "Macro placement"
 
 # Reader order follows the instance names, u_reader0 at the west
 set readers [instances_of $block reader]
-if {[llength $readers] != 4} { utl::error FLW 922 "[llength $readers] partitions, not four" }
+if {[llength $readers] < 2} { utl::error FLW 922 "[llength $readers] partitions, not two or more" }
 foreach inst $readers {
     place_fixed $inst [dict get $geometry [$inst getName]] R0
 }
@@ -42,11 +42,13 @@ foreach inst $readers {
 # ----------------------------------------------------------------------------
 
 # The first by name is A, west of the controller with its pins turned east;
-# B keeps its pins on the west edge
+# B, where there is one, keeps its pins on the west edge
 set tables [instances_of $block fakeram7_64x256]
-if {[llength $tables] != 2} { utl::error FLW 923 "[llength $tables] table macros, not two" }
+if {[llength $tables] ni {1 2}} { utl::error FLW 923 "[llength $tables] table macros, not one or two" }
 place_fixed [lindex $tables 0] [dict get $geometry table_a] MY
-place_fixed [lindex $tables 1] [dict get $geometry table_b] R0
+if {[llength $tables] == 2} {
+    place_fixed [lindex $tables 1] [dict get $geometry table_b] R0
+}
 
 # Each table has 521 signal pins on its one M4 face, a pin on every second
 # track. Cells in front of the face take the tracks that the pins need to

@@ -38,7 +38,7 @@ proc constrain {block patterns edge low high} {
 # ----------------------------------------------------------------------------
 
 # As on the partition, the ADC beat in the west part and scan in the east
-for {set reader 0} {$reader < 4} {incr reader} {
+for {set reader 0} {[dict exists $geometry u_reader$reader]} {incr reader} {
     lassign [dict get $geometry u_reader$reader] x0 y0 x1
     set width [expr {$x1 - $x0}]
     constrain $block [list "adc${reader}_*"] bottom [expr {$x0 + 1.0}] [expr {$x0 + 0.45 * $width}]
@@ -56,7 +56,10 @@ for {set reader 0} {$reader < 4} {incr reader} {
 lassign [dict get $geometry band] bx0 band_y0 bx1 band_y1
 lassign [dict get $geometry keepout] kx0 ky0 kx1 ky1
 set top_scan {scan_en}
-foreach bit {16 17 18 19} { lappend top_scan "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]" }
+set first_chain $::env(SCAN_FIRST_CHAIN)
+for {set bit $first_chain} {$bit < $first_chain + $::env(SCAN_CHAIN_COUNT)} {incr bit} {
+    lappend top_scan "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+}
 constrain $block $top_scan left [expr {$band_y0 + 1.0}] [expr {$ky0 - 1.0}]
 
 # ----------------------------------------------------------------------------
