@@ -199,6 +199,46 @@ Grade     ``clk_core``       ``clk_seq``        Scan shift     ``eq_data`` rate
 1 GHz     1 GHz, 1.000 ns    400 MHz, 2.5 ns    100 MHz, 10 ns 2.0 GS/s
 ========= ================== ================== ============== ================
 
+2.5 Two-reader derivative
+-------------------------
+
+The derivative ``bourgeon_eq_dual`` (specification, section 15) has the
+ports of section 2.1 for two readers. Its ports that differ from the
+four-reader top's are listed in the table below. Every other port, with its
+name, width, clock and transfer rule, is that of section 2.1.
+
+======================== ===== ===== ========= ==========================================
+Port                     Dir   Width Clock     Function
+======================== ===== ===== ========= ==========================================
+``adcR_data`` (R = 0..1) in    16    clk_core  Reader R samples, ``[7:0]`` first
+``adcR_valid``           in    1     clk_core  Beat holds real samples
+``adcR_ta``              in    1     clk_core  Thermal-asperity flag
+``eq_valid``             out   1     clk_core  Both readers valid for this beat
+``eq_ta``                out   1     clk_core  Either reader flagged TA for this beat
+``scan_in``              in    12    --        Scan chain inputs
+``scan_out``             out   12    --        Scan chain outputs
+======================== ===== ===== ========= ==========================================
+
+Scan chains 4R to 4R+3 run through reader R, and chains 8 to 11 through the
+top's own registers. The register map is that of section 3 with the
+changes of the table below.
+
+============== =========================================================
+Address        Derivative
+============== =========================================================
+0x00 to 0x3F   Registers of readers 0 and 1, as section 3.1
+0x40 to 0x7F   Readers 2 and 3 are absent. A write has no effect and a
+               read returns 0 four cycles after the address, as a
+               partition read does.
+0x80 CONTROL   ``[0]`` REF_SELECT, reader 0 or 1; bit 1 reads as 0
+============== =========================================================
+
+A TABLE_WRITE or TABLE_READ with ARG bit 6 set names word B, which the
+derivative does not have. The packet is parsed, checked and counted as any
+other and keeps its place in the order of the commands. A TABLE_WRITE of
+word B writes nothing. A TABLE_READ of word B is answered with the
+command's header, ARG bit 7 clear, and 16 payload words of zero.
+
 3. Registers
 ============
 
@@ -538,4 +578,22 @@ Response FIFO    A response longer than     The response builder pushes its word
                                             18 free entries.
 Link output      ``rst_seq_n`` while a      The response is cut and not resumed;   Specification 8.1
                  response leaves            the words already sent stand.
+Zone table       A TABLE_WRITE of word B    Nothing is written and no written bit  Section 2.5
+derivative       (ARG bit 6 set)            is set. The packet is checked and
+                                            counted as any other, and the commands
+                                            behind it wait for it as for any table
+                                            write.
+Zone table       A TABLE_READ of word B     Answered in the order of the responses Section 2.5
+derivative                                  with ARG bit 7 clear and 16 words of
+                                            zero; the macro is not read.
+Zone table       A link write of word A and The save is served first; the link     Specification 15.2
+derivative       a save in one cycle        write follows and clears the saved-row
+                                            flag, so a reload of that row sets the
+                                            acquisition rule.
+Registers        A REG_WRITE or REG_READ of No register changes; the read returns  Section 2.5
+derivative       an address from 0x40 to    0 after four cycles, in its place in
+                 0x7F                       the order of the responses.
+Registers        A write of 2 or 3 to       Bit 1 is not stored, so reader 0 or 1  Section 2.5
+derivative       CONTROL.REF_SELECT         is selected by bit 0 and the read
+                                            returns bit 0 alone.
 ================ ========================== ====================================== ====================

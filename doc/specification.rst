@@ -1622,3 +1622,149 @@ Top limits                 ``bourgeon_eq.limits.toml``  ``bourgeon_eq_1ghz.limit
 
 The 900 MHz top of release 1.4 is signed off by the configuration of its
 ECO, ``bourgeon_eq_pullin``, which takes the limits of ``bourgeon_eq``.
+
+15. Two-reader derivative
+=========================
+
+15.1 Description
+----------------
+
+A drive family with a two-reader head needs the block for two readers.
+Release 1.6 adds the derivative ``bourgeon_eq_dual`` for it. It is release
+1.4's block at two readers: the released reader partition is placed twice,
+as ``u_reader0`` and ``u_reader1``, under a new top that sums two branches
+into the one equalized stream of two samples a clock (1.8 GS/s) and
+broadcasts the error to both partitions. Reader 0 is the reference reader
+after reset. The zone table holds 64 zones of 256 bits, two records of 128
+bits, in one 64x256 single-port macro, so the derivative has 7 macros: four
+1R1W 32x46 and two 1R1W 64x64 in the partitions and the table.
+
+The partition is not built again. The derivative takes the hard block of
+release 1.4's 900 MHz grade, its RTL, netlist, abstract, GDS and timing
+views, as they are. The top is new RTL, release 1.4's top at two readers,
+and is synthesized and laid out in an outline of its own. The derivative
+runs at the 900 MHz grade's clocks and port budgets, with the long-life
+grade of section 10.3.
+
+15.2 What changes
+-----------------
+
+The derivative changes the items of the table below. Every other rule of
+sections 4 to 10 holds as written, with "both partitions" in place of "all
+four partitions".
+
+=============================== ==============================================
+Item                            Derivative
+=============================== ==============================================
+Readers                         Two, ``u_reader0`` and ``u_reader1``, with the
+                                ports ``adc0_*`` and ``adc1_*``
+Branch summer (5.1)             ``s(n) = b0(n) + b1(n)`` in 17 bits and
+                                ``eq(n) = sat10((s(n) + 1) >>> 1)`` when
+                                valid, else 0. ``eq_valid`` is set when both
+                                branches are valid and ``eq_ta`` when either
+                                has TA. The stages and their cycles are those
+                                of section 5.1, with the two-way sum in place
+                                of the four-way sum.
+Error former (5.2)              The error register feeds both partitions
+Reference broadcast (5.3)       ``CONTROL.REF_SELECT`` is one bit, ``[0]``,
+                                selecting reader 0 or 1. Bit 1 of the
+                                register is not stored and reads as 0.
+Zone table (5.5)                64 rows of 256 bits in one macro, the word A
+                                of every row. Reader ``R`` takes bits
+                                ``[128R+127:128R]``. There is one written bit
+                                a row, 64 in all.
+Zone load (5.4)                 A row is loaded when its word A has been
+                                written since ``rst_core_n`` was released.
+                                The row is driven on both ``zone_state_in``
+                                buses.
+Save (5.4)                      The top takes both records and both
+                                partitions' status, and the save is blocked
+                                when either partition shows OVERFLOW or
+                                UNDERFLOW. It writes word A of the loaded
+                                zone's row.
+Saved-row flag (5.4)            The table marks each write in the cycle after
+                                it, with its source. The flag is set at the
+                                end of a cycle that follows a save's write,
+                                and cleared at the end of every ACQUIRE or
+                                TRACK cycle and of every cycle that follows a
+                                link write of word A to any row.
+Word B                          TABLE_WRITE and TABLE_READ with ARG bit 6 set
+                                name word B, which the derivative does not
+                                have. Such a packet is parsed, checked and
+                                counted as any other and executed in the
+                                order of the commands, but it never reaches
+                                the macro. A TABLE_WRITE of word B writes
+                                nothing and marks nothing. A TABLE_READ of
+                                word B is answered in its place with the
+                                command's header, ARG bit 7 clear, and 16
+                                payload words of zero.
+Absent readers                  Link register addresses 0x40 to 0x7F name the
+                                registers of readers 2 and 3. A REG_WRITE to
+                                them has no effect, and a REG_READ returns 0
+                                after the same four cycles as a partition
+                                read.
+Scan                            12 chains. Chains ``4R`` to ``4R+3`` run
+                                through reader ``R`` and chains 8 to 11
+                                through the top's own registers.
+Macros                          7: two 1R1W 32x46 and one 1R1W 64x64 in each
+                                partition, one 64x256 at the top
+Spare cells                     The top carries spare cells for changes in
+                                the metal layers alone (``dual.rst``,
+                                section 8). They have no function until an
+                                ECO connects them.
+=============================== ==============================================
+
+15.3 What it keeps
+------------------
+
+The derivative keeps the items of the table below from release 1.4.
+
+=============================== ============================================ ===========
+Item                            Kept                                         Section
+=============================== ============================================ ===========
+Reader partition                RTL, netlist, abstract, GDS and timing       4, 12.1
+                                views of release 1.4's 900 MHz grade, byte
+                                for byte
+Read path latency               13 cycles from buffer read data to           9
+                                ``eq_data``, against the limit of 14
+Phase-accumulator update        One cycle                                    4.4
+Decision latency                ``DEC_LATENCY`` 0 to 49, the error's cycles  5.2, 9
+Loop latencies                  As listed for the detector latency ``L``     9
+Acquisition rule                Pull-in length of 2,048 cycles, gap          4.8, 5.4
+                                condition of more than 500 cycles, the
+                                reload of the saved row left out
+Sequencer link                  Packets, opcodes, check word, parser rules,  6, interface
+                                responses, flow control and their latency    datasheet 4
+Clock-domain crossing           Both FIFOs, synchronizers and resets         7, 8
+Minimum reset length            16 ``clk_seq`` cycles                        8.2
+Top registers                   Every address of 0x80 to 0x89 with its       Interface
+                                fields, but for ``REF_SELECT``               datasheet 3.3
+Clocks and budgets              900 MHz grade, its port budgets and          10, 14.2
+                                uncertainty
+Long-life grade                 Derates, transition limits, trunk layers     10.3
+Routing layers                  M1-M7 at the top, M8-M9 for power            10.1, 10.4
+Throughput                      Two equalized samples a clock                1
+=============================== ============================================ ===========
+
+15.4 Names
+----------
+
+The derivative's files are listed in the table below. Its RTL is a patch
+set on release 1.4's patched copy of the sources, so the released levels'
+RTL, scripts and databases stay as they are.
+
+=========================== ==================================================
+Item                        File
+=========================== ==================================================
+Top module                  ``bourgeon_eq_dual``
+RTL, model and bench        ``dual/rtl.patch``, ``dual/model.patch`` and
+                            ``dual/bench.patch`` on release 1.4's copy
+Cases                       ``tests/cases/dual/``
+Constraints                 ``constraints/bourgeon_eq.func.sdc`` and
+                            ``bourgeon_eq.shift.sdc``, which find the scan
+                            chains by query
+Layout settings             ``flow/bourgeon_eq_dual/config.mk``
+Sign-off configuration      ``signoff/bourgeon_eq_dual.toml``
+Limits                      ``signoff/bourgeon_eq_dual.limits.toml``
+Plan                        ``doc/dual.rst``
+=========================== ==================================================
