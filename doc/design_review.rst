@@ -378,3 +378,79 @@ GR-20  Minor    The goals restated run 033's timing as if   The setup and hold r
 ====== ======== =========================================== ============================================== ======================
 
 F3 to F5 were not used, so GR-16 to GR-18 change no layout.
+
+8. Findings against the plan of the two-reader derivative
+=========================================================
+
+The derivative's section of the specification (section 15), its rows of
+the interface datasheet and its plan (``dual.rst``) were reviewed before
+the derivative's first layout, by a reviewer who had no part in them and
+who got only the requirements, the specification, the datasheet and the
+plan. The reviewer recomputed the outline, the keep-out, the trunk, the
+branch-sum budget, the spare-cell count, the cell estimate, the summer's
+widths, the read-path latency and the address split, and found them right;
+the findings below are the rest. DR-3 was confirmed by the first placement
+(run 039) before it was fixed.
+
+====== ======== =========================================== ============================================== ======================
+Id     Severity Failing case                                Fix                                            Covered by
+====== ======== =========================================== ============================================== ======================
+DR-1   Serious  The four-reader top's floorplan, geometry,  Specification 15.5 says which shared files      ``make released-
+                trunk and constraint files are changed to   gained the count-by-query lines and that every unchanged`` on the
+                count partitions, while 15.5 says the       released level's database stays as it was; the rebuilt build (run
+                released scripts stay as they are, and an   released levels were laid out again with them  038, 36 views, bad
+                ECO's frozen scripts must rebuild its       and their views compared with run 037's byte   input
+                database.                                   for byte.                                      ``released-unchanged-
+                                                                                                           bad``)
+DR-2   Serious  The repository holds one design; a second   Specification 15.1: the derivative is the same Specification 15.1
+                top with its own limits and configuration   design in a second product configuration, its
+                has no stated relation to it.               top patched from the released RTL, its
+                                                            partition the released hard block.
+DR-3   Moderate The table covers 33 um of reader 0's north  A reserve of 18.36 um under the table, sized   Run 039 (three
+                edge 6.48 um above it; about 175 nets must  at the first global route with three reserves reserves); the
+                leave through that slot.                    (plan section 3): 6.48 um overflowed 336       routed layout
+                                                            tracks, 19.44 um left none. Die 28,512 um2.
+DR-4   Moderate The broadcast share was 1,111 - 33 - 611;   611 - 220.2 = 390.8 ps, about 340 ps after the Flat timing items of
+                the top's registers are clocked 220.2 ps    derates (plan section 7).                      the broadcasts
+                after the partition's clock pin.
+DR-5   Moderate No hold budget across the boundary at SS    Plan section 7: no logic to spend; measured at Flat timing hold at
+                or FF with the new tree.                    SS and FF in both modes, each interface by its SS and FF
+                                                            own item.
+DR-6   Moderate Section 10.1 requires an H of four arms.    Specification 15.2 gains the trunk row (a T of Clock-layer report
+                                                            two equal arms on M6-M7).                      of the derivative
+DR-7   Moderate "Reader 0 is the reference after reset" is  15.1: REF_SELECT selects reader 0 after reset; Bench runs set the
+                false: every partition's CONTROL flag       software sets reader 0's flag before the first flag
+                resets to 0.                                sector, as in the four-reader block.
+DR-8   Moderate A word-B TABLE_WRITE after a save: 15.2     15.2 and a datasheet row: a word-B write is    Model (``dual/
+                leaves the saved-row flag set, 5.4 sets the not a table write for the flag or the rule.    model.patch``) and
+                rule after any link table write.                                                           the bench
+DR-9   Moderate The outline is 1.157:1 against about 1.8:1, 15.2 and plan section 3 record the departure:  Floorplan check's area
+                with no departure recorded.                 1.8:1 needs 48,190 um2 against the 28,800 um2  item
+                                                            goal.
+DR-10  Moderate The goal's comment allows a band of 70 um,  Plan section 3: at most 68.07 um, 66.42 um on  Floorplan check's area
+                which gives 29,136 um2.                     the table's step, the derivative's band.       item
+DR-11  Moderate Both past changes landed in the sequencer,  The sequencer's cluster holds four sets (16    Spare-cell log of the
+                whose cluster held a quarter of one.        flops, 24 inverters, 56 two-input and 32       placement
+                                                            complex gates).
+DR-12  Moderate Spare cells break "every cell serves the    Recorded as the one exception, with its        Specification 15.2
+                function" without a reason.                 reason, in 15.2 and plan section 8.
+DR-13  Minor    A placement growth of 35% does not follow   Rederived by class: about 48%, 13,400 cells.   Cells by class, run
+                from run 026's classes.                                                                    record
+DR-14  Minor    The pull-in length rests on four-reader     Pull-in check at two readers: slowest 631      ``make dual-check-
+                fits.                                       cycles, 3.25 times under 2,048 (15.4).         vectors``
+DR-15  Minor    "Four readers" stands in 4.4, 4.8, 4.9 and  15.2 reads every mention of four readers,      Specification 15.2
+                the datasheet's description.                readers 2 and 3 or both words for two.
+DR-16  Minor    6.48 um against 5.4 um under the table; the The slot is now 19.44 um with 5.4 um of rows;  Plan sections 3 and 4
+                link pins' side and ``rst_seq_n``.          the link pins and ``rst_seq_n`` stand north
+                                                            east of the keep-out.
+DR-17  Minor    3,685 flops against 3,688; the IR figure's  3,688; run 032 with run 022 as its first.      Plan sections 6 and 9
+                run.
+DR-18  Minor    Where the branch capture register stands.   Plan section 7 budgets the span pins to adder, Flat timing items of
+                                                            wherever the capture register is placed.       the branch sums
+DR-19  Minor    Spare flops drive the next scan input and   Plan section 8 says so, and that the clusters  Scan shift of every
+                may end a chain; their order with the       are placed before the chains are stitched.     chain
+                stitching was not given.
+DR-20  Minor    15.2 cited the plan by file name.           Cited by title and section.                    Specification 15.2
+DR-21  Minor    Whether a word-B access waits for the       It waits for a free table cycle, as any link   Datasheet 2.5
+                table.                                      table access.
+====== ======== =========================================== ============================================== ======================

@@ -75,37 +75,68 @@ its pins meet the top's M5 tracks: a pitch of floor(90.082 / 0.432) x
 The height is the least that holds the band's contents. Under the
 partitions a strip of eight rows (2.16 um) holds the south ports' buffers,
 as in the four-reader top. Above them the band must hold the table macro
-(46.8 um high) against the north edge with 5.4 um of rows for the hold
-buffers of its inputs below it, which gives a core of 2.16 + 90.72 + 46.8
-+ 5.4 = 145.08 um. The table's north edge must meet the core's edge within
-a row while its origin stays on the 2.16 um step, which raises the core to
-146.34 um and the die to 150.66 um. The band is then 53.46 um high.
+(46.8 um high) against the north edge, and under the table a reserve: 5.4
+um of rows for the hold buffers of its inputs, and a slot through which
+reader 0's north-edge nets leave the 33.3 um of that edge that the table
+covers. The table stands over about 175 of the partition's 414 north-edge
+pins, whose nets run to the controller, the summer and the error former
+east of it. The table blocks the layers below M5, so each such net rises
+into the slot and turns there on M4 or M6.
+
+The slot was sized at the first placement and global route, with the same
+netlist and settings and three reserves; the outcomes are listed in the
+table below (run 039).
+
+============== ========== ============ ======================= ==============
+Reserve        Slot under Die area     Route overflow, placed  Overflow left
+               the table                                       at global route
+============== ========== ============ ======================= ==============
+5.40 um        6.48 um    26,253.7 um2 336 tracks, under the   --
+                                       table
+11.88 um       12.96 um   27,383.0 um2 4 tracks                6 tracks
+18.36 um       19.44 um   28,512.1 um2 7 tracks                none
+============== ========== ============ ======================= ==============
+
+The derivative takes the reserve of 18.36 um, the least tried that leaves
+no overflow. With it the core is 2.16 + 90.72 + 46.8 + 18.36 = 158.04 um.
+The table's north edge must meet the core's edge within a row while its
+origin stays on the 2.16 um step, which raises the core to 159.30 um and
+the die to 163.62 um. The band is then 66.42 um high.
 
 The band's other contents fit in that height. The monitor keep-out is a
-tenth of the die's width, 17.426 um square. The top's cells, about 13,000
+tenth of the die's width, 17.426 um square. The top's cells, about 13,600
 after placement at a mean of 0.15 um2 (the four-reader top's 18,434 placed
-cells of run 026 cover about 2,700 um2), take about 1,950 um2. The band
-offers 169.94 x 53.46 = 9,085 um2, less 1,556 um2 of table and 304 um2 of
-keep-out, which leaves 7,225 um2: the cells fill 27% of it, against about
+cells of run 026 cover about 2,700 um2), take about 2,050 um2. The band
+offers 169.94 x 66.42 = 11,287 um2, less 1,556 um2 of table and 304 um2 of
+keep-out, which leaves 9,427 um2: the cells fill 22% of it, against about
 6% in the four-reader top's band. Placement density stays at the
 four-reader top's 0.35, above the cells' share.
+
+The requirements' outline of about 1.8:1 is the four-reader block's. At
+1.8:1 the derivative's width of 174.258 um gives a height of 96.8 um, below
+the 163.62 um that the partitions and the table need, and that height
+would need a width of 294.5 um and 48,190 um2, above the locked goal. The
+derivative's outline is therefore 1.065:1.
 
 The outline is listed in the table below against the locked goal.
 
 =========================== ======================= ========================
 Figure                      Derivative              Four-reader top
 =========================== ======================= ========================
-Die                         174.258 x 150.660 um    353.970 x 198.180 um
-Area                        26,253.7 um2            70,149.8 um2
+Die                         174.258 x 163.620 um    353.970 x 198.180 um
+Area                        28,512.1 um2            70,149.8 um2
 Goal ``die_area_um2``       at most 28,800 um2      at most 70,150 um2
-Core                        169.938 x 146.340 um    349.650 x 193.860 um
+Core                        169.938 x 159.300 um    349.650 x 193.860 um
 Channel                     9.774 um, one           9.774 um, three
-Logic band                  53.460 um               100.980 um
+Logic band                  66.420 um               100.980 um
+Slot under the table        19.440 um               54.000 um
 Keep-out                    17.426 um square        35.397 um square
 =========================== ======================= ========================
 
-The locked goal's comment takes a band of at most 70 um. The derivative's
-band is 53.46 um, so the die lies 2,546 um2 below the goal. The floorplan
+The locked goal's comment takes a band of at most 70 um above the
+partitions without the port rows; with them the goal allows at most
+28,800 / 174.258 - 97.20 = 68.07 um of band, and on the table's 2.16 um
+step at most 66.42 um, which is the derivative's band. The floorplan
 script (``flow/scripts/top_floorplan.tcl``) computes these figures from the
 partition's abstract and the counted macros. The derivative's settings
 give no aspect ratio, so the least height applies.
@@ -119,14 +150,15 @@ to both partitions' ``zone_state_in`` buses and comes back from their
 north edge. Its 521 pins stand on its west face (the M4 pin face), so it is
 turned (MY) to face east, toward the controller over the channel, and
 placed flush against the north edge with its east edge at reader 0's east
-end. The zone-state buses then run from the controller south to both
-partitions' north edges without crossing the macro, each partition within
-about 50 um, and the link enters from the north edge east of the table.
-This is the four-reader top's table A, at the reader west of the die's
-centre; the geometry script finds that reader from the counted partitions.
+end. The zone-state buses run from the controller to both partitions'
+north edges, reader 1's directly and reader 0's partly through the slot
+under the table (section 3), and the link enters from the north edge east
+of the keep-out. This is the four-reader top's table A, at the reader west
+of the die's centre; the geometry script finds that reader from the
+counted partitions.
 
 The monitor keep-out sits in the north-west corner of the band, over reader
-0, against the west and north edges, off the band's centre. It leaves 36.0
+0, against the west and north edges, off the band's centre. It leaves 49.0
 um of band under it for the nets between reader 0 and the summer.
 
 The places are listed in the table below.
@@ -136,15 +168,16 @@ Object                      Place
 =========================== ===================================================
 Partitions                  Along the south, reader 0 at the west, unrotated,
                             origins at x 2.160 and 92.016 um, y 4.320 um
-Table macro                 Origin (48.978, 101.520) um, MY, pins facing east
-Monitor keep-out            (2.160, 131.074) to (19.586, 148.500) um; no
+Table macro                 Origin (48.978, 114.480) um, MY, pins facing east
+Monitor keep-out            (2.160, 144.034) to (19.586, 161.460) um; no
                             cells and no signal wires on M1 to M7
 ADC pins                    South edge under each partition's west part
 Scan pins                   Chains 0 to 7 on the south edge under their
                             partition's east part; chains 8 to 11 and
                             ``scan_en`` on the west edge below the keep-out
 Detector pins               East edge, within the band
-Link pins and ``clk_seq``   North edge, east of the keep-out
+Link pins, ``clk_seq`` and  North edge, east of the keep-out; those above
+``rst_seq_n``               the table reach the band over it on M5 and above
 ``clk_core``, ``rst_core_n`` North edge, centre
 =========================== ===================================================
 
@@ -184,7 +217,8 @@ the partition, which the released partition meets (0.34%, estimate, run
 by the current that each partition draws through the M7 straps over it and
 the bumps' distance. Each partition draws the same current as in the
 four-reader top under the same strap and bump density, so its drop there
-(1.19%, estimate, run 032) is the expected figure, with the 40 um bump grid
+(1.19%, estimate, run 032, first reached in run 022) is the expected
+figure, with the 40 um bump grid
 placed on the smaller die. The table macro's 6 mW is half the four-reader
 top's 12 mW. The supply points of ``signoff/bourgeon_eq_dual.toml`` follow
 the same rule on the derivative's die.
@@ -194,12 +228,13 @@ the same rule on the derivative's die.
 
 The clock, uncertainty and port budgets are release 1.4's. The paths that
 cross the new outline are the branch sums, from each partition's
-``branch_*`` pins to the summer's capture registers, and the error and
-reference broadcasts, from the top's registers to both partitions'
-``error_*`` and ``reference_*`` pins. Both partitions' pins lie within 90
-um of the summer, which stands over the channel between them, and the
-broadcasts span at most 170 um, against 114 um and 280 um in the
-four-reader top (repair report of run 026).
+``branch_*`` pins to the summer's capture registers and on to the two-way
+adder, and the error and reference broadcasts, from the top's registers to
+both partitions' ``error_*`` and ``reference_*`` pins. The capture
+registers are placed where the placer finds room between the partitions'
+pins and the adder; the whole span from either partition's pins to the
+adder is within 90 um, and the broadcasts span at most 170 um, against
+114 um and 280 um in the four-reader top (repair report of run 026).
 
 The budget at SS is derived below. The partition's branch outputs leave
 359 ps after its clock pin (late arc of the graded slow view), of which
@@ -217,14 +252,30 @@ Left for the top's wire and buffers 914
 =================================== ==========
 
 A 90 um net on M5 to M7 with one repair buffer takes about 60 ps at SS, so
-the branch sums hold a wide margin. The broadcasts leave the top's error
-register and end at the partitions' input registers behind the 611 ps
-port budget that the partition was closed to, so the top's share is 1,111
-- 33 - 611 = 467 ps for clock to output, a 170 um net and its buffers. The
-four-reader top closed its 280 um broadcasts within the same share. The
-loop from ``eq_data`` through the error former back into the partitions
-keeps its cycles (specification, section 5.2), so no path gains a cycle
-and no multicycle path is set.
+the branch sums hold a wide margin, whether the long wire falls before or
+after the capture register. The broadcasts leave the top's error register
+and end at the partitions' input registers. The partition was closed with
+611 ps taken outside it, counted from the edge at its clock pin, and the
+top's registers are clocked 220.2 ps after that edge, so the top's share
+is 611 - 220.2 = 390.8 ps, and about 340 ps once the late and early
+derates are applied to the 300 ps of clock path that the two ends do not
+share. That share holds the error register's clock to output (about 50 ps)
+and a 170 um net with its buffers (about 150 ps at SS). The four-reader top
+closed its 280 um broadcasts within the same share. The loop from
+``eq_data`` through the error former back into the partitions keeps its
+cycles (specification, section 5.2), so no path gains a cycle and no
+multicycle path is set.
+
+Hold across the boundary has no logic to spend: the partitions' inputs and
+outputs are registers, the top's ends are registers, and the top's tree is
+balanced to the partitions' registers at SS. At FF the cell-heavy
+partition tree and the wire-heavy trunk scale differently, so the skew
+between the two ends moves, and the hold repair after the tree and on the
+routed database pads the ends that fall below the 8 ps uncertainty and its
+5 ps margin. The budget is held by measurement: hold of both modes at SS
+and FF in the top and across the hierarchy (flat timing), each broadcast
+and branch-sum path by its own item, in the sign-off run of the routed
+derivative.
 
 The first placement's failing path groups, by unit, are listed in the run
 record before any fix, as for the 1 GHz grade.
@@ -233,23 +284,21 @@ record before any fix, as for the 1 GHz grade.
 ==============
 
 A later change of the top's function should be possible in the metal
-layers alone. The two changes that the top needed so far give the mix. The
-acquisition rule of release 1.3 was 90 cells (13 flops, 24 inverters, 32
-two-input gates and 21 complex gates), and the pull-in change of release
-1.4 was 88 cells (one new flop on 13 kept ones, 23 inverters, 31
-two-input gates, 6 XORs and 14 complex gates). One such change, spread
-over the units where changes land, sets the spare cells. The kit has no
-two-input multiplexer, so a select is an AO22 with an inverter, as
-synthesis builds it.
+layers alone, so the top carries spare cells, the one kind of cell that
+serves no function until a metal ECO connects it. The two changes that the
+top needed so far give the mix. The acquisition rule of release 1.3 was 90
+cells (13 flops, 24 inverters, 32 two-input gates and 21 complex gates),
+and the pull-in change of release 1.4 was 88 cells (one new flop on 13 kept
+ones, 23 inverters, 31 two-input gates, 6 XORs and 14 complex gates). Both
+landed in the sequencer. The kit has no two-input multiplexer, so a select
+is an AO22 with an inverter, as synthesis builds it.
 
-The spare cells stand in four clusters, one beside each of the sequencer,
-the registers, the link's command decoder and the summer. Each cluster
-holds the cells of the table below.
+The spare cells come in sets, each of the cells of the table below.
 
 =================== ===== ===================================================
 Cell                Count Use
 =================== ===== ===================================================
-Scan flop           4     A new register, with scan, clocked by ``clk_core``
+Scan flop (SDFHx1)  4     A new register, with scan, clocked by ``clk_core``
 INVx2               6     Inversions and the select's second term
 NAND2x1             6     Two-input logic
 NOR2x1              6     Two-input logic
@@ -259,41 +308,53 @@ AOI22x1             2     Inverted selects
 AO21x1              2     And-or terms
 OA211x2             2     Or-and terms (the ECOs' most used complex gate)
 BUFx4               2     Buffering a new net
-TIELOx1             1     Ties the cluster's inputs
 =================== ===== ===================================================
 
-The four clusters give 16 flops and 120 gates, 140 cells with the ties,
-more than either change needed. Each cluster is placed after global
-placement at the centroid of its unit's cells, and detailed placement
-legalizes it. Every input of a spare gate is tied low by the cluster's tie
-cell, so no spare gate toggles and none floats. The spare flops take the
-core clock from the tree, their data inputs are tied low and they are
-stitched into the top's scan chains like any other flop, so a metal change
-that uses one finds its clock and scan connections made, and the scan
-shift check tests them. Their outputs drive only the next scan input. In
-the functional mode, with ``scan_en`` low, no spare cell reaches an output
-or a register of the design, and the equivalence check of the routed
-netlist against the RTL takes the spare flops as registers without a
-counterpart that nothing observes. The cell tables count spare cells as a
-class of their own (``spare_`` names), and the power report gives their
-share, leakage and the flops' clock pins.
+The clusters stand beside the units where changes land. The sequencer's
+cluster holds four sets (16 flops, 24 inverters, 56 two-input gates and 32
+complex gates), enough for a repeat of release 1.3's change there alone.
+The registers, the link's command decoder and the summer hold one set
+each. That is 28 flops and 210 gates in seven sets, and with two tie cells
+a cluster, 246 cells.
+
+The clusters are placed after global placement, each at the centroid of
+its unit's placed cells, and the chains are stitched after that in the same
+step, so the spare flops join them; detailed placement legalizes the
+clusters. Every input of a spare gate is tied low by the cluster's tie
+cell, so no spare gate toggles and none floats. The gates and that tie cell
+are held against repair (dont_touch), which would otherwise remove a
+buffer behind a tie cell and split a tie cell of many loads. The spare
+flops have a tie cell of their own for their data inputs, take the core
+clock from the tree, and are stitched into the top's chains like any other
+flop, so a metal change that uses one finds its clock and scan connections
+made, and the scan shift check tests them. Their outputs drive the next
+scan input alone, or a chain's ``scan_out`` port where a spare flop ends a
+chain. With ``scan_en`` low no spare cell reaches a data input or a
+functional output, so the equivalence check of the routed netlist against
+the RTL meets the spare flops as registers without a counterpart that
+nothing observes. The cell tables count spare cells as a class of their
+own (``spare_`` names), and the power report gives their share.
 
 9. Cell estimate
 ================
 
 The lock's estimate is 13,000 placed cells for the top (ceiling 26,000).
-The four-reader top synthesized to 11,461 cells with 3,685 flops, and
+The four-reader top synthesized to 11,461 cells with 3,688 flops, and
 placement took it to 18,434 (run 026), chiefly with slew and length repair
 on the long nets of a 354 um die. At two readers the error former's delay
 line (1,167 flops) and the link, FIFOs and registers stay. The sequencer's
 record registers, the summer's captures and the reference select halve,
 and the table loses 64 written bits and one macro's read data. That takes
 about 700 flops and about 1,800 cells off the synthesized top, so the
-estimate is about 9,600 synthesized cells. The half-width die shortens the
-broadcasts and the branch nets, so placement adds about 35% in place of
-61%, about 13,000 cells, with the 140 spare cells on their own line. The
-first synthesis corrects this estimate, and the run record gives the
-placed cells by class.
+estimate was about 9,600 synthesized cells. The first synthesis gave 9,068
+cells with 2,997 registers. Of the four-reader top's placement growth, the
+additions that do not depend on the die's width (port buffers, the scan
+enable tree, fanout trees, the clock tree and hold buffers) and the repair
+of nets within the top's logic came to 34% of its synthesized cells, and
+the long nets to the partitions, the broadcasts and the tables another
+28%. The half-width die keeps the first share and about half the second,
+so placement adds about 48%, about 13,400 cells, with the 246 spare cells
+on their own line. The run record gives the placed cells by class.
 
 10. Verification and checks
 ===========================
@@ -320,10 +381,11 @@ The risks are listed in the table below with what answers each.
 ============================= ==============================================
 Risk                          Answer
 ============================= ==============================================
-Table pin face congestion in  The face strip kept clear by global placement,
-a band of 53 um               as in the four-reader top; judged at the first
-                              global route
-Hold at the table's inputs    5.4 um of rows under the macro
+Reader 0's nets under the     The slot of 19.44 um under the table, sized at
+table                         the first global route (section 3)
+Table pin face congestion     The face strip kept clear by global placement,
+                              as in the four-reader top
+Hold at the table's inputs    5.4 um of the slot's rows under the macro
 Spare flops in equivalence    The check is run on the routed netlist; a
                               failure caused by the spare flops is a finding
                               of this plan

@@ -235,9 +235,11 @@ Address        Derivative
 
 A TABLE_WRITE or TABLE_READ with ARG bit 6 set names word B, which the
 derivative does not have. The packet is parsed, checked and counted as any
-other and keeps its place in the order of the commands. A TABLE_WRITE of
-word B writes nothing. A TABLE_READ of word B is answered with the
-command's header, ARG bit 7 clear, and 16 payload words of zero.
+other, keeps its place in the order of the commands and waits for a free
+table cycle as any table access does. A TABLE_WRITE of word B writes
+nothing. A TABLE_READ of word B is answered with the command's header (ARG
+as in the command, so bit 6 set and bit 7 clear) and 16 payload words of
+zero.
 
 3. Registers
 ============
@@ -586,6 +588,10 @@ derivative       (ARG bit 6 set)            is set. The packet is checked and
 Zone table       A TABLE_READ of word B     Answered in the order of the responses Section 2.5
 derivative                                  with ARG bit 7 clear and 16 words of
                                             zero; the macro is not read.
+Sequencer,       ZONE_LOAD of the row that  The TABLE_WRITE of word B is not a     Specification 15.2
+derivative       the last save wrote, after table write for the acquisition rule:
+                 a TABLE_WRITE of word B    the saved-row flag stays set and the
+                                            load does not set the rule.
 Zone table       A link write of word A and The save is served first; the link     Specification 15.2
 derivative       a save in one cycle        write follows and clears the saved-row
                                             flag, so a reload of that row sets the

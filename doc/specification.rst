@@ -1634,10 +1634,18 @@ Release 1.6 adds the derivative ``bourgeon_eq_dual`` for it. It is release
 1.4's block at two readers: the released reader partition is placed twice,
 as ``u_reader0`` and ``u_reader1``, under a new top that sums two branches
 into the one equalized stream of two samples a clock (1.8 GS/s) and
-broadcasts the error to both partitions. Reader 0 is the reference reader
-after reset. The zone table holds 64 zones of 256 bits, two records of 128
-bits, in one 64x256 single-port macro, so the derivative has 7 macros: four
-1R1W 32x46 and two 1R1W 64x64 in the partitions and the table.
+broadcasts the error to both partitions, with reader 0 as the reference
+reader. After reset ``REF_SELECT`` selects reader 0, and, as in the
+four-reader block, software sets reader 0's ``CONTROL`` reference flag
+before the first sector. The zone table holds 64 zones of 256 bits, two
+records of 128 bits, in one 64x256 single-port macro, so the derivative has
+7 macros: four 1R1W 32x46 and two 1R1W 64x64 in the partitions and the
+table.
+
+The derivative is the same design in a second product configuration, not a
+second design. Its top is derived from the released top's RTL by patches,
+its partition is the released hard block, and the four-reader block is
+built, released and signed off unchanged beside it.
 
 The partition is not built again. The derivative takes the hard block of
 release 1.4's 900 MHz grade, its RTL, netlist, abstract, GDS and timing
@@ -1650,8 +1658,10 @@ grade of section 10.3.
 -----------------
 
 The derivative changes the items of the table below. Every other rule of
-sections 4 to 10 holds as written, with "both partitions" in place of "all
-four partitions".
+sections 4 to 10 holds as written, read for two readers: where those
+sections name four readers or partitions, readers 2 and 3, the four
+branches or both words of a row, the derivative has readers 0 and 1, two
+branches and word A alone.
 
 =============================== ==============================================
 Item                            Derivative
@@ -1687,14 +1697,19 @@ Saved-row flag (5.4)            The table marks each write in the cycle after
                                 end of a cycle that follows a save's write,
                                 and cleared at the end of every ACQUIRE or
                                 TRACK cycle and of every cycle that follows a
-                                link write of word A to any row.
+                                link write of word A to any row. A TABLE_WRITE
+                                of word B is not a table write for this flag
+                                or for the acquisition rule, and leaves the
+                                flag as it was.
 Word B                          TABLE_WRITE and TABLE_READ with ARG bit 6 set
                                 name word B, which the derivative does not
                                 have. Such a packet is parsed, checked and
                                 counted as any other and executed in the
-                                order of the commands, but it never reaches
-                                the macro. A TABLE_WRITE of word B writes
-                                nothing and marks nothing. A TABLE_READ of
+                                order of the commands. It waits for a free
+                                table cycle as any link table access does,
+                                and then never reaches the macro. A
+                                TABLE_WRITE of word B writes nothing and marks
+                                nothing. A TABLE_READ of
                                 word B is answered in its place with the
                                 command's header, ARG bit 7 clear, and 16
                                 payload words of zero.
@@ -1708,10 +1723,23 @@ Scan                            12 chains. Chains ``4R`` to ``4R+3`` run
                                 through the top's own registers.
 Macros                          7: two 1R1W 32x46 and one 1R1W 64x64 in each
                                 partition, one 64x256 at the top
+Clock trunk (10.1)              A T of placed buffers on M6 and M7 from the
+                                north-centre entry: the root midway between
+                                the two partitions' clock pins, one driver
+                                above each pin, two equal arms
+Outline (12.2)                  174.258 x 163.620 um, set by two partitions,
+                                one channel and a band that holds the table
+                                macro with a routing slot under it. At 1.8:1
+                                the partitions and the table would need a die
+                                of 271 x 151 um, above the derivative's
+                                locked area goal of 28,800 um2, so the outline
+                                is 1.07:1.
 Spare cells                     The top carries spare cells for changes in
-                                the metal layers alone (``dual.rst``,
-                                section 8). They have no function until an
-                                ECO connects them.
+                                the metal layers alone (the derivative's
+                                plan, section 8). They have no function until
+                                a metal ECO connects them, the one exception
+                                to the rule that every cell serves the
+                                function.
 =============================== ==============================================
 
 15.3 What it keeps
@@ -1746,12 +1774,51 @@ Routing layers                  M1-M7 at the top, M8-M9 for power            10.
 Throughput                      Two equalized samples a clock                1
 =============================== ============================================ ===========
 
-15.4 Names
+15.4 Case limits at two readers
+-------------------------------
+
+Two readers average less noise than four, so the derivative's cases are
+judged against limits of their own, derived from the reference model at two
+readers before any run of the derivative's RTL. Each four-reader limit
+divided by the model's highest figure under it gives that limit's margin.
+The two-reader limit is the model's highest figure at two readers times the
+same margin, rounded up to 0.1 of rms or 0.5% of gain. The four-reader
+limits stay as they are. The figures are listed in the table below.
+
+================================= ======== ======== ======== ======== ========
+Figure                            Four-    Model,   Model,   Two-     Margin
+                                  reader   four     two      reader
+                                  limit    readers  readers  limit
+================================= ======== ======== ======== ======== ========
+Error rms of a judged sector      6.0      5.40     6.05     6.8      1.12
+Error rms, zone cases, a sector   5.5      5.34     5.60     5.8      1.04
+Error rms, mean of 50 sectors     5.5      4.46     4.70     5.8      1.23
+Error rms after a zone switch     20.5     9.43     7.98     17.4     2.18
+Gain band                         8%       4.9%     5.0%     8.5%     1.70
+================================= ======== ======== ======== ======== ========
+
+The other bands of the cases (taps, delay to the reference, the spread of
+the zone cases, trends, slicer errors, the frequency moves of the step case
+and the saved frequency of the reload check) keep their four-reader values,
+which the two-reader model meets. The pull-in check of the cases runs at
+two readers too. Its slowest pull-in is 631 cycles (``L`` = 49, -100 ppm,
+a step of -0.49 bits), against 1,091 at four readers, so the pull-in length
+of 2,048 cycles is 3.25 times the slowest, more than the check's factor of
+1.5. The fitted share ``G`` is 0.0081 at ``L`` = 20 and 0.0078 at ``L`` =
+49, against 0.0103 and 0.0091 at four readers, because the reference reader's
+summed error holds one lagging follower in place of three.
+
+15.5 Names
 ----------
 
 The derivative's files are listed in the table below. Its RTL is a patch
 set on release 1.4's patched copy of the sources, so the released levels'
-RTL, scripts and databases stay as they are.
+RTL and patches stay as they are. The four-reader top's floorplan, pin,
+macro, trunk and constraint files serve the derivative too: they count the
+partitions, the table macros and the scan ports by query. That change
+leaves every released level's database as it was, which
+``make released-unchanged`` shows byte for byte on a rebuilt build (run
+038), so make still rebuilds every released level from its scripts.
 
 =========================== ==================================================
 Item                        File
