@@ -8,6 +8,7 @@ include scripts/checks.mk
 include flow/eco.mk
 include flow/pullin.mk
 include flow/grade.mk
+include flow/dual.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff

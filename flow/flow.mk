@@ -24,10 +24,15 @@ SDC_NAME_bourgeon_eq := bourgeon_eq$(GRADE_SUFFIX)
 LIMITS_reader        := signoff/reader$(GRADE_SUFFIX).limits.toml
 LIMITS_bourgeon_eq   := signoff/bourgeon_eq$(GRADE_SUFFIX).limits.toml
 
+# The two-reader derivative (flow/dual.mk) takes the four-reader top's
+# constraints at the 900 MHz grade, and limits of its own
+SDC_NAME_bourgeon_eq_dual := bourgeon_eq
+LIMITS_bourgeon_eq_dual   := signoff/bourgeon_eq_dual.limits.toml
+
 include tools/flow.mk
 
 PROJECT_DIR    := $(CURDIR)
-LEVELS         := reader bourgeon_eq
+LEVELS         := reader bourgeon_eq bourgeon_eq_dual
 STAGES         := floorplan place cts route finish
 
 # Work folder of a level, and the netlist and constraints it starts from
@@ -39,6 +44,10 @@ SDC_reader               ?= constraints/$(SDC_NAME_reader).func.sdc
 SDC_bourgeon_eq          ?= constraints/$(SDC_NAME_bourgeon_eq).func.sdc
 CONFIG_reader            := flow/reader/config.mk
 CONFIG_bourgeon_eq       := flow/bourgeon_eq/config.mk
+LAYOUT_WORK_bourgeon_eq_dual ?= $(LAYOUT_DIR)/bourgeon_eq_dual
+NETLIST_bourgeon_eq_dual     ?= $(BUILD)/dual/syn/bourgeon_eq_dual/synth.v
+SDC_bourgeon_eq_dual         ?= constraints/$(SDC_NAME_bourgeon_eq_dual).func.sdc
+CONFIG_bourgeon_eq_dual      := flow/bourgeon_eq_dual/config.mk
 LAYOUT_THREADS           ?= $(TOOL_THREADS)
 
 # Partition outline from the placed partition, before hardening, and the
@@ -83,6 +92,16 @@ STEP_INPUTS_bourgeon_eq := \
     2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
     2_4_floorplan_pdn:$(SCRIPTS)/top_pdn.tcl \
     3_3_place_gp:$(SCRIPTS)/scan_stitch.tcl,$(SCRIPTS)/top_scan.tcl,$(SCRIPTS)/top_fanout_trees.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/repair_alone.tcl \
+    4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/repair_alone.tcl,$(SCRIPTS)/clock_strap_clearance.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,tools/repair_focus.tcl \
+    5_1_grt:$(SCRIPTS)/top_global_route.tcl,tools/clock_trunk_routing.tcl,tools/repair_focus.tcl \
+    5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
+STEP_INPUTS_bourgeon_eq_dual := \
+    1_synth:$(CONFIG_bourgeon_eq_dual),$(NETLIST_bourgeon_eq_dual),$(SDC_bourgeon_eq_dual),constraints/bourgeon_eq.crossings.sdc,constraints/grade.tcl,$(PARTITION_VIEWS) \
+    2_1_floorplan:$(SCRIPTS)/top_floorplan.tcl,$(SCRIPTS)/top_geometry.tcl,$(SCRIPTS)/scan_swap.tcl,$(SCRIPTS)/scan_common.tcl,$(SCRIPTS)/top_pins.tcl \
+    2_2_floorplan_macro:$(SCRIPTS)/top_macros.tcl \
+    2_3_floorplan_tapcell:$(SCRIPTS)/tapcell.tcl \
+    2_4_floorplan_pdn:$(SCRIPTS)/top_pdn.tcl \
+    3_3_place_gp:$(SCRIPTS)/top_place_spares.tcl,$(SCRIPTS)/spare_cells.tcl,$(SCRIPTS)/scan_stitch.tcl,$(SCRIPTS)/top_scan.tcl,$(SCRIPTS)/top_fanout_trees.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/repair_alone.tcl \
     4_1_cts:$(SCRIPTS)/post_cts.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/scan_leaf_order.tcl,$(SCRIPTS)/top_clock_trunk.tcl,$(SCRIPTS)/top_scan_enable.tcl,$(SCRIPTS)/repair_alone.tcl,$(SCRIPTS)/clock_strap_clearance.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,tools/repair_focus.tcl \
     5_1_grt:$(SCRIPTS)/top_global_route.tcl,tools/clock_trunk_routing.tcl,tools/repair_focus.tcl \
     5_3_fillcell:$(SCRIPTS)/route_eco.tcl,$(SCRIPTS)/clock_trunk_nets.tcl,$(SCRIPTS)/clock_slew.tcl,$(SCRIPTS)/clock_trunk_landing.tcl
@@ -308,6 +327,10 @@ CORNER_LIBS_bourgeon_eq_slow     := SLOW_LIB_FILES
 CORNER_LIBS_bourgeon_eq_typical  := TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 CORNER_LIBS_bourgeon_eq_fast     := FAST_LIB_FILES
 EXTRA_LIBS_bourgeon_eq_typical    = $(abspath $(HANDOFF_reader))/reader_typical.lib
+CORNER_LIBS_bourgeon_eq_dual_slow    := SLOW_LIB_FILES
+CORNER_LIBS_bourgeon_eq_dual_typical := TC_NLDM_LIB_FILES ADDITIONAL_LIBS
+CORNER_LIBS_bourgeon_eq_dual_fast    := FAST_LIB_FILES
+EXTRA_LIBS_bourgeon_eq_dual_typical   = $(abspath $(HANDOFF_reader))/reader_typical.lib
 
 # Port arcs of each level's timing views that are held against the routed
 # level, and the top's abstract details
@@ -318,6 +341,10 @@ ARC_OUTPUT_bourgeon_eq   := eq_valid
 ABSTRACT_ENV_reader      :=
 ABSTRACT_ENV_bourgeon_eq := KEEPOUT_LAYERS="M1 M2 M3 M4 M5 M6 M7" SUPPLY_LAYER=M9 \
                             LEF_OUT=$(abspath $(HANDOFF_bourgeon_eq))/bourgeon_eq.lef
+ARC_INPUT_bourgeon_eq_dual    := dec_valid
+ARC_OUTPUT_bourgeon_eq_dual   := eq_valid
+ABSTRACT_ENV_bourgeon_eq_dual := KEEPOUT_LAYERS="M1 M2 M3 M4 M5 M6 M7" SUPPLY_LAYER=M9 \
+                                 LEF_OUT=$(abspath $(BUILD)/handoff/bourgeon_eq_dual)/bourgeon_eq_dual.lef
 
 # Slack table of level $(1) at SS under constraints $(2), written to $(3);
 # the recipe sets the shell variable libs first
@@ -344,6 +371,10 @@ case $$$$corner in \
 	done; \
 	[ -n "$$$$(echo $$$$libs)" ] || { echo "no libraries for $(1) at $$$$corner"; exit 1; }
 endef
+
+CLOCK_LAYERS_RULE_reader           := clock-layers-reader
+CLOCK_LAYERS_RULE_bourgeon_eq      := clock-layers-top
+CLOCK_LAYERS_RULE_bourgeon_eq_dual := dual-clock-layers
 
 define handoff_rules
 HANDOFF_FOLDER_$(1) := $(BUILD)/handoff/$(1)
@@ -441,12 +472,13 @@ $(1)-handoff-timing: $$(FINAL_$(1)).odb $$(FINAL_$(1)).spef
 	    $$(call require_views,$$$$report); \
 	done
 
-# The clock-layer report in full. A failing report is a pending item of
-# sign-off and still delivered; a report that did not run to its end fails.
+# The clock-layer report in full, by the check's rule of each level. A
+# failing report is a pending item of sign-off and still delivered; a
+# report that did not run to its end fails.
 $(1)-handoff-clock-layers:
 	mkdir -p $$(HANDOFF_FOLDER_$(1))
 	rm -f $$(CHECKS_DIR)/clock_layers/$(1).txt $$(CHECKS_DIR)/clock_layers/$(1).log
-	-$$(MAKE) clock-layers-$(if $(filter reader,$(1)),reader,top)
+	-$$(MAKE) $(CLOCK_LAYERS_RULE_$(1))
 	grep -qE "^(PASS|FAIL)  no clock wire above its layers" $$(CHECKS_DIR)/clock_layers/$(1).log \
 	    || { echo "clock-layer report of $(1) did not run to its end"; exit 1; }
 	cp $$(CHECKS_DIR)/clock_layers/$(1).txt $$(HANDOFF_FOLDER_$(1))/$(1)_clock_layers.txt
@@ -487,9 +519,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-# Read-back at both levels
+# Read-back at both levels of the four-reader block
 .PHONY: sdc-readback sdc-readback-bad
-sdc-readback: $(addsuffix -sdc-readback,$(LEVELS))
+sdc-readback: reader-sdc-readback bourgeon_eq-sdc-readback
 
 # Bad input: the top's delivered functional constraints with the decisions'
 # input budget at 600 ps in place of 445, which must fail the read-back

@@ -26,6 +26,7 @@ set name_classes {
 proc name_class {inst} {
     set master [$inst getMaster]
     if {[$master isBlock]}                     { return macro }
+    if {[regexp {^spare_} [$inst getName]]}    { return spare }
     if {[regexp {^TIE} [$master getName]]}     { return tie }
     foreach {pattern class} $::name_classes {
         if {[regexp $pattern [$inst getName]]} { return $class }

@@ -21,7 +21,7 @@ foreach path $argv {
 if {[llength $stages] == 0} { error "no count files" }
 
 # Classes in the order of the flow, placed cells last
-set order {synthesized tie port_buffer scan planned_tree timing_buffer slew_cap_repair
+set order {synthesized tie spare port_buffer scan planned_tree timing_buffer slew_cap_repair
            clock_tree setup_restructure hold_shift hold_functional hold_mixed
            placed macro physical}
 foreach class [dict keys $counts] {

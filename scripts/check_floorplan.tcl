@@ -589,13 +589,31 @@ if {$level eq "reader"} {
 # Top
 # ----------------------------------------------------------------------------
 
+# The partitions carry the chains below the top's first chain, four each,
+# and each table macro holds the records of two readers
+set top_first_chain [setting $settings SCAN_FIRST_CHAIN]
+set top_chain_count [setting $settings SCAN_CHAIN_COUNT]
+set partitions      [expr {$top_first_chain / $scan_chains}]
+set table_count     [expr {$partitions / 2}]
+set top_chains      {}
+for {set chain $top_first_chain} {$chain < $top_first_chain + $top_chain_count} {incr chain} { lappend top_chains $chain }
+
 puts "Outline"
-set ratio [expr {$die_w / $die_h}]
-verdict [expr {$ratio >= 1.7 && $ratio <= 1.9}] "outline about 1.8:1" [format "%.3f" $ratio]
+set ratio  [expr {$die_w / $die_h}]
+set aspect [setting $settings FLOORPLAN_ASPECT]
+if {$aspect ne ""} {
+    verdict [expr {abs($ratio - $aspect) <= 0.1}] "outline about $aspect:1" [format "%.3f" $ratio]
+}
+if {[regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $limits_text -> area_goal]} {
+    verdict [expr {$die_w * $die_h <= $area_goal}] "die area within the goal" \
+        [format "%.1f um2, at most %.1f" [expr {$die_w * $die_h}] $area_goal]
+} else {
+    report FAIL "die area within the goal" "no die_area_um2 goal in $::env(CHECK_LIMITS)"
+}
 
 puts "Partitions"
 set readers [insts_of reader]
-verdict [expr {[llength $readers] == 4}] "four partitions" [llength $readers]
+verdict [expr {[llength $readers] == $partitions}] "$partitions partitions" [llength $readers]
 set spans {}
 set previous ""
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $readers] {
@@ -675,22 +693,28 @@ if {$keepout eq ""} {
     }
 }
 
+# Table A stands above the reader west of the die's centre (u_reader1 of
+# four, u_reader0 of two), B above the two east of it
 puts "Table macros"
 set tables [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [insts_of fakeram7_64x256]]
-verdict [expr {[llength $tables] == 2}] "table macros" [llength $tables]
-if {[llength $tables] == 2} {
-    lassign $tables table_a table_b
+verdict [expr {[llength $tables] == $table_count}] "table macros" [llength $tables]
+if {[llength $tables] == $table_count && [dict size $spans] == $partitions} {
+    set table_a [lindex $tables 0]
     check_macro $table_a MY {north}
-    check_macro $table_b R0 {north}
     lassign [box_um [$table_a getBBox]] ax0 ay0 ax1 ay1
-    lassign [box_um [$table_b getBBox]] bx0 by0 bx1 by1
-    lassign [dict get $spans u_reader1] r1x0 r1x1
-    lassign [dict get $spans u_reader2] r2x0 r2x1
-    lassign [dict get $spans u_reader3] r3x0 r3x1
+    set west_reader u_reader[expr {$partitions / 2 - 1}]
+    lassign [dict get $spans $west_reader] r1x0 r1x1
     verdict [expr {$keepout ne "" && $ax0 >= [lindex $keepout 2] && $ax0 < $r1x1 && $ax1 > $r1x0}] \
-        "table A east of the keep-out above u_reader1" [format "%.2f to %.2f" $ax0 $ax1]
-    verdict [expr {$bx0 < $r3x1 && $bx1 > $r2x0 && $bx0 >= $r2x0 - $channel_max}] \
-        "table B above u_reader2-3" [format "%.2f to %.2f" $bx0 $bx1]
+        "table A east of the keep-out above $west_reader" [format "%.2f to %.2f" $ax0 $ax1]
+    if {$table_count == 2} {
+        set table_b [lindex $tables 1]
+        check_macro $table_b R0 {north}
+        lassign [box_um [$table_b getBBox]] bx0 by0 bx1 by1
+        lassign [dict get $spans u_reader2] r2x0 r2x1
+        lassign [dict get $spans u_reader3] r3x0 r3x1
+        verdict [expr {$bx0 < $r3x1 && $bx1 > $r2x0 && $bx0 >= $r2x0 - $channel_max}] \
+            "table B above u_reader2-3" [format "%.2f to %.2f" $bx0 $bx1]
+    }
 }
 
 puts "Pins"
@@ -707,7 +731,7 @@ foreach name [dict keys $spans] {
 pin_verdict "ADC and partition scan pins south" $pin_rules
 set west_high [expr {$keepout eq "" ? $die_y1 : [lindex $keepout 1]}]
 pin_verdict "top scan pins west below the keep-out" \
-    [list [list scan_en west $die_y0 $west_high] {*}[lmap bit {16 17 18 19} {
+    [list [list scan_en west $die_y0 $west_high] {*}[lmap bit $top_chains {
         list "scan_\[io\]*\\\[$bit\\\]" west $die_y0 $west_high }]]
 pin_verdict "detector pins east within the band" \
     [list [list eq_* east $band_y0 $die_y1] [list dec_* east $band_y0 $die_y1]]
@@ -721,6 +745,6 @@ pin_verdict "core clock and reset north centre" \
 
 puts "Scan"
 set scan_flops [plain_flops]
-chain_verdicts 16 $scan_chains $scan_flops
+chain_verdicts $top_first_chain $top_chain_count $scan_flops
 scan_enable_verdict
 finish

@@ -14,8 +14,8 @@ from pathlib import Path
 
 PARTITION_MASTER = "reader"
 PARTITION_CHAINS = 4
-TOP_CHAINS = range(16, 20)
-PARTITION_INSTANCES = [f"u_reader{index}" for index in range(4)]
+TOP_CHAINS = "16:4"
+PARTITIONS = 4
 MARGIN_CYCLES = 32
 SHIFT_PERIOD_NS = 10.0
 QN_DELAY_NS = 0.05
@@ -313,9 +313,11 @@ def trace_level(module, chains, partition_chains, verdicts, label):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain")
-    parser.add_argument("--level", choices=["reader", "bourgeon_eq"], required=True)
+    parser.add_argument("--level", choices=["reader", "bourgeon_eq", "bourgeon_eq_dual"], required=True)
     parser.add_argument("--netlist", required=True, help="the level's final netlist")
     parser.add_argument("--partition-netlist", help="the partition's final netlist, for the top")
+    parser.add_argument("--partitions", type=int, default=PARTITIONS, help="partition instances of the top")
+    parser.add_argument("--top-chains", default=TOP_CHAINS, help="the top's own chains, FIRST:COUNT")
     parser.add_argument("--testbench", default="tb/scan/scan_shift_tb.sv")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -328,7 +330,10 @@ def main():
 
     # Netlists
     netlists = [arguments.netlist]
-    if arguments.level == "bourgeon_eq":
+    first_chain, _, chain_count = arguments.top_chains.partition(":")
+    top_chains = range(int(first_chain), int(first_chain) + int(chain_count))
+    partition_instances = [f"u_reader{index}" for index in range(arguments.partitions)]
+    if arguments.level != PARTITION_MASTER:
         if not arguments.partition_netlist:
             verdicts.report(False, "inputs", "the top needs --partition-netlist")
             return finish(verdicts)
@@ -359,10 +364,10 @@ def main():
     else:
         top = modules[arguments.level]
         instances = sorted(name for name, (master, _) in top.instances.items() if master == PARTITION_MASTER)
-        verdicts.report(instances == PARTITION_INSTANCES, "partition instances", " ".join(instances) or "none")
-        through = [chain for chain in range(4 * len(PARTITION_INSTANCES))]
-        chains = trace_level(top, list(through) + list(TOP_CHAINS), partition_chains, verdicts, arguments.level)
-        width = max(TOP_CHAINS) + 1
+        verdicts.report(instances == partition_instances, "partition instances", " ".join(instances) or "none")
+        through = [chain for chain in range(PARTITION_CHAINS * len(partition_instances))]
+        chains = trace_level(top, list(through) + list(top_chains), partition_chains, verdicts, arguments.level)
+        width = max(top_chains) + 1
 
     # Every scan flop of the level, partitions included, sits on a chain
     def scan_flops(module):

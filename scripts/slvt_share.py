@@ -105,6 +105,7 @@ def main():
     parser.add_argument("--partition", required=True, help="partition's final DEF or netlist")
     parser.add_argument("--top", help="top's final DEF or netlist; without it only the partition is judged")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="largest share in percent")
+    parser.add_argument("--partitions", type=int, default=PARTITION_INSTANCES, help="partition instances of the top")
     arguments = parser.parse_args()
     verdicts = Verdicts()
 
@@ -132,8 +133,8 @@ def main():
     # The whole design counts each partition instance with its own cells
     if arguments.top:
         if "reader" in counts and "bourgeon_eq" in counts:
-            verdicts.report(partition_instances == PARTITION_INSTANCES, "partition instances in the top",
-                            f"{partition_instances} of {PARTITION_MASTER}, {PARTITION_INSTANCES} expected")
+            verdicts.report(partition_instances == arguments.partitions, "partition instances in the top",
+                            f"{partition_instances} of {PARTITION_MASTER}, {arguments.partitions} expected")
             cells = counts["bourgeon_eq"][0] + partition_instances * counts["reader"][0]
             slvt = counts["bourgeon_eq"][1] + partition_instances * counts["reader"][1]
             verdicts.report(100.0 * slvt / cells <= arguments.limit, "whole design SLVT share", share_text(cells, slvt))
