@@ -121,7 +121,7 @@ ci-grade:
 	$(MAKE) grade-lock
 	$(MAKE) early-grade-reader
 
-CI_STEPS := tools-present check-vectors sim function ci-eco ci-pullin ci-grade synth placed-checks early xcheck
+CI_STEPS := tools-present check-vectors sim function ci-eco ci-pullin ci-grade ci-dual synth placed-checks early xcheck
 
 # Every step runs, and within a step every target that does not depend on a
 # failed one (-k); the target then fails with the list of failed steps. An
@@ -147,7 +147,8 @@ test: ci
 
 # The partition is hardened first: its routed views are the top's macro.
 # The ECO then starts from the routed top. The 1 GHz grade is laid out anew
-# in its own folder (flow/grade.mk).
+# in its own folder (flow/grade.mk), and the two-reader derivative's top
+# takes the partition's views (flow/dual.mk).
 layout:
 	$(MAKE) synth
 	$(MAKE) reader-finish
@@ -157,6 +158,7 @@ layout:
 	$(MAKE) eco eco-synth
 	$(MAKE) pullin pullin-synth
 	$(MAKE) grade-layout
+	$(MAKE) dual-layout
 
 # The views that chip integration receives, written after the layout
 handoff:
@@ -164,7 +166,7 @@ handoff:
 	$(MAKE) handoff-views
 
 HANDOFF_VIEWS := reader-handoff-views bourgeon_eq-handoff-views handoff-flat-timing eco-handoff-views \
-                 pullin-handoff-views grade-handoff-views
+                 pullin-handoff-views grade-handoff-views dual-handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -219,14 +221,16 @@ signoff-pullin:
 	@$(call signoff_passed,$(SO_DIR)/bourgeon_eq_pullin)
 
 # Every level from the committed files to GDS, the command at each level in
-# turn (the top's levels check reads the partition's run), six
-# configurations with the 1 GHz grade's two, then the project's own checks. The checks all run, even after one fails (-k), and
+# turn (the top's levels check reads the partition's run), seven
+# configurations with the 1 GHz grade's two and the two-reader derivative,
+# then the project's own checks. The checks all run, even after one fails (-k), and
 # the target then fails, as it does when any of them prints MISS for an
 # open item. Release 1.3's model check is left out: it fails on its case
 # eco/window, which release 1.4 mends (make eco-check-vectors shows it).
 SIGNOFF_CHECKS := checks reader-check xcheck eco-checks eco-xcheck equivalence-eco \
                   pullin-checks pullin-xcheck equivalence-pullin pullin-check-vectors \
-                  grade-level-checks grade-pins grade-xcheck equivalence-grade-reader equivalence-grade-top
+                  grade-level-checks grade-pins grade-xcheck equivalence-grade-reader equivalence-grade-top \
+                  dual-checks dual-xcheck equivalence-dual dual-check-vectors
 SIGNOFF_LOG     = $(SO_DIR)/signoff_checks.log
 
 signoff: layout
@@ -236,6 +240,7 @@ signoff: layout
 	$(MAKE) signoff-pullin
 	$(MAKE) signoff-grade-reader
 	$(MAKE) signoff-grade-top
+	$(MAKE) signoff-dual
 	$(MAKE) signoff-checks
 
 .PHONY: signoff-checks

@@ -398,7 +398,7 @@ Id     Severity Failing case                                Fix                 
 DR-1   Serious  The four-reader top's floorplan, geometry,  Specification 15.5 says which shared files      ``make released-
                 trunk and constraint files are changed to   gained the count-by-query lines and that every unchanged`` on the
                 count partitions, while 15.5 says the       released level's database stays as it was; the rebuilt build (run
-                released scripts stay as they are, and an   released levels were laid out again with them  038, 36 views, bad
+                released scripts stay as they are, and an   released levels were laid out again with them  038, 32 views, bad
                 ECO's frozen scripts must rebuild its       and their views compared with run 037's byte   input
                 database.                                   for byte.                                      ``released-unchanged-
                                                                                                            bad``)

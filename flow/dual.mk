@@ -137,3 +137,49 @@ dual-floorplan-routed: $(HANDOFF_DEF_bourgeon_eq_dual)
 	@$(DUAL_FLOORPLAN_CHECK) CHECK_DEF=$< openroad -exit -no_splash scripts/check_floorplan.tcl \
 	    > $(DUAL_CHECKS_DIR)/floorplan/routed.log 2>&1; \
 	status=$$?; $(call show_verdicts,$(DUAL_CHECKS_DIR)/floorplan/routed.log); exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: function-dual early-dual signoff-dual dual-handoff-views dual-handoff-flat-timing ci-dual dual-lock
+function-dual: $(DUAL_DESIGN)
+	$(SIGNOFF) run signoff/bourgeon_eq_dual.toml --only $(FUNCTION_CHECKS) --out $(DUAL_SO_DIR)/function
+
+# On the synthesized netlist: the top's placement needs the routed
+# partition's views, which continuous integration does not build
+early-dual: $(DUAL_TOP_V)
+	$(SIGNOFF) run signoff/bourgeon_eq_dual.toml --early $(DUAL_TOP_V) --out $(DUAL_SO_DIR)/early
+
+# Continuous integration's share: the lock check, the sources, synthesis and
+# the early sign-off on the synthesized netlist
+ci-dual:
+	$(MAKE) dual-lock
+	$(MAKE) early-dual
+
+dual-lock:
+	$(SIGNOFF) run signoff/bourgeon_eq_dual.toml --only lock --out $(DUAL_SO_DIR)/lock
+
+# The top's levels check reads the partition's run of this build
+signoff-dual: $(DUAL_DESIGN)
+	$(SIGNOFF) run signoff/bourgeon_eq_dual.toml --out $(DUAL_SO_DIR)/bourgeon_eq_dual
+	@$(call signoff_passed,$(DUAL_SO_DIR)/bourgeon_eq_dual)
+
+# Every hand-off view of the derivative in its own folder, with the flat
+# reports across its hierarchy
+dual-handoff-views: bourgeon_eq_dual-handoff-views dual-handoff-flat-timing
+
+DUAL_FLAT_REPORT_DIR = $(DUAL_HANDOFF)/timing
+dual-handoff-flat-timing:
+	mkdir -p $(DUAL_FLAT_REPORT_DIR)
+	rm -f $(foreach session,$(FLAT_SESSIONS),$(DUAL_CHECKS_DIR)/flat_timing/$(session).groups.rpt \
+	      $(DUAL_CHECKS_DIR)/flat_timing/$(session).log)
+	-$(MAKE) dual-flat-timing
+	for session in $(FLAT_SESSIONS); do \
+	    grep -qE "^Flat timing (passed|failed)" $(DUAL_CHECKS_DIR)/flat_timing/$$session.log \
+	        || { echo "flat timing $$session did not run to its end"; exit 1; }; \
+	    cp $(DUAL_CHECKS_DIR)/flat_timing/$$session.groups.rpt $(DUAL_FLAT_REPORT_DIR)/flat.$$session.rpt; \
+	    cp $(DUAL_CHECKS_DIR)/flat_timing/$$session.paths.rpt $(DUAL_FLAT_REPORT_DIR)/flat.$$session.boundary.rpt; \
+	    cp $(DUAL_CHECKS_DIR)/flat_timing/$$session.log $(DUAL_FLAT_REPORT_DIR)/flat.$$session.log; \
+	done
+	@$(call require_views,$(foreach session,$(FLAT_SESSIONS),$(DUAL_FLAT_REPORT_DIR)/flat.$(session).rpt))

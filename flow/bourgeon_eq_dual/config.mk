@@ -118,6 +118,7 @@ export SPARE_CELLS            = INVx2_ASAP7_75t_R 6 NAND2x1_ASAP7_75t_R 6 NOR2x1
 export SPARE_FLOPS            = 4
 export SPARE_FLOP_CELL        = SDFHx1_ASAP7_75t_L
 export SPARE_TIE_CELL         = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_LOADS        = 16
 export SCAN_FIRST_CHAIN       = 8
 export SCAN_CHAIN_COUNT       = 4
 export SCAN_SYNC_PATTERN      = *first_stage* *second_stage*
