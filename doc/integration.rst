@@ -800,3 +800,106 @@ partition netlist and parasitics with it, as section 11 describes for the
 drop limits of section 7 hold with the bump grid given there. The worst
 clock pin of the grade's top, 49.4 ps at SS, is 0.6 ps inside the grade's
 50 ps limit.
+
+16. The two-reader derivative of release 1.6
+============================================
+
+Release 1.6 adds ``bourgeon_eq_dual``, release 1.4's block for a head with
+two readers (specification, section 15). A SoC with a two-reader head
+places this block in place of the four-reader top. It holds two copies of
+the released reader partition, whose views are those of section 2
+unchanged, and one 64x256 table macro, 7 macros in all. The derivative runs
+at the 900 MHz grade: the clocks, port budgets, uncertainty, crossing
+bound, grade script and constraints of sections 4 to 6 hold as written,
+and the derivative's SDC files are the four-reader top's, written by the
+same rules from its routed database.
+
+16.1 Ports and registers
+------------------------
+
+The ports are those of section 1 less ``adc2_*`` and ``adc3_*``, with 12
+scan chains in place of 20 (datasheet, section 2.5). Chains 0 to 7 run
+through the two partitions and chains 8 to 11 through the top, chain 11 on
+``clk_seq``. ``eq_valid`` is set when both readers are valid. The register
+map is the four-reader map with the changes listed in the table below.
+
+================ ==========================================================
+Address          Derivative
+================ ==========================================================
+0x00 to 0x3F     Registers of readers 0 and 1
+0x40 to 0x7F     Readers 2 and 3 are absent: a write has no effect, a read
+                 returns 0 after the partition read's four cycles
+0x80 CONTROL     ``REF_SELECT`` is bit 0 alone; bit 1 reads 0
+================ ==========================================================
+
+Reader 0 is the reference after reset as far as the top's ``REF_SELECT``
+goes; as with the four-reader block, software sets reader 0's ``CONTROL``
+reference flag (address 0x00, bit 0) before the first sector.
+
+16.2 Zone table format
+----------------------
+
+A zone's row is 256 bits, one table word (word A): reader 0's record in
+bits ``[127:0]`` and reader 1's in ``[255:128]``, each in the record format
+of specification 4.9. TABLE_WRITE and TABLE_READ name word A with ARG bit 6
+clear and carry it as 16 payload words, word ``i`` holding bits
+``[16i+15:16i]``. A zone load needs word A written since the last
+``rst_core_n``. A TABLE_WRITE of word B is accepted, checked and counted as
+any packet and writes nothing, and a TABLE_READ of word B answers 16 zero
+words with ARG bit 7 clear, so firmware written for the four-reader block
+keeps its packet flow; it must write word A alone for a zone to load.
+
+16.3 Outline and pins
+---------------------
+
+The outline and supply pins are listed in the table below. The partitions
+stand along the south edge in reader order, over a strip of eight rows for
+the south ports' buffers, and the band above them holds the table macro
+against the north edge, the monitor keep-out in the north-west corner and
+the top's cells.
+
+=================== ======================== ============ ============================
+Level               Die                      Area         Supply pins
+=================== ======================== ============ ============================
+bourgeon_eq_dual    174.258 x 163.620 um     28,512.1 um2 ``VDD``, ``VSS`` straps on M9
+=================== ======================== ============ ============================
+
+The pins stand by interface, as the pin map ``bourgeon_eq_dual_pins.txt``
+lists them (127 pins): each reader's ADC pins on the south edge under the
+west part of its partition and its scan pins under the east part, the
+top's chains and ``scan_en`` on the west edge below the keep-out, the
+detector interface on the east edge within the band, and the sequencer
+link, ``clk_seq`` and ``rst_seq_n`` on the north edge east of the
+keep-out, with ``clk_core`` and ``rst_core_n`` at the north centre. The
+keep-out lies at (2.160, 144.034) to (19.586, 161.460) um, open on M1 to
+M7 in the abstract, and the SoC must keep it free of cells and of signal
+wires on M1 to M7 (section 8). The top's supply mesh and bump grid follow
+section 7 on the smaller die.
+
+16.4 Views
+----------
+
+``make handoff`` writes the derivative's views into
+``build/handoff/bourgeon_eq_dual/``, by the rules and under the names of
+section 2: GDS with the partitions merged and DEF, abstract LEF and pin
+map, Liberty at slow, typical and fast with the grade applied, each written
+in a session of its own, the routed and LVS netlists, SPEF, SDC by mode
+with ``grade.tcl``, the timing reports of the top and flat across the
+hierarchy, and the clock-layer report. The partition's views are the
+released ones in ``build/handoff/reader/``, which the derivative's
+Liberty and flat reports take as they are. A SoC that times the derivative
+flat takes both partitions' routed netlists and SPEF from there.
+
+16.5 Spare cells
+----------------
+
+The top carries 274 spare cells for changes in the metal layers alone:
+seven sets of 4 scan flops and 30 gates (inverters, NAND2, NOR2, XOR2,
+AO22, AOI22, AO21, OA211 and BUFx4), four sets beside the sequencer and
+one each beside the registers, the command decoder and the summer, and 36
+tie cells. Their instances are named ``spare_``; the gates' inputs are
+tied low by their cluster's tie cells and held against repair, and the
+flops are clocked by ``clk_core``, tied low at D and stitched into chains
+8 to 10. An ECO that uses one disconnects its inputs from the tie net and
+connects its output in the metal layers; a spare flop keeps its clock and
+scan connections.

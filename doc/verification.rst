@@ -375,3 +375,88 @@ grade-source``) at the grade's clock of 1.000 ns:
 No new case, mutant or hand mutant was written for the grade: with the RTL
 unchanged, release 1.4's stand. The grade changes no port cycle, which the
 bench compares cycle for cycle against the model.
+
+8. Runs of the two-reader derivative
+====================================
+
+The derivative's bench (``dual/bench.patch``) was written from section 15
+of the specification, datasheet 2.5 and the derivative's rows of datasheet
+6, by an engineer who did not write the derivative's RTL and did not read
+it. It is release 1.4's bench brought to ``bourgeon_eq_dual`` on a copy of
+the sources (``make dual-source``); the locked bench and the earlier
+patches stay as they are. Its twelve runs are release 1.4's at two readers,
+on the derivative's cases in ``tests/cases/dual/``, which the reference
+model writes at two readers (``--readers 2``) and judges against the
+limits of specification 15.4. The runs are listed in the table below.
+
+=================================== ============================================== ================
+Run                                 Content                                        Specification
+=================================== ============================================== ================
+``dual/workload``                   Two sectors of 32,768 cycles at the largest    1, 5.1, 9, 15.2
+                                    skew and offset, every ``eq`` cycle compared
+                                    with the model; prints ``FIGURE
+                                    eq_samples_per_cycle``, the power workload
+``dual/skew0_ta``, ``dual/step``    No skew, TA bursts, erasures; half-bit steps   4.3, 4.8, 5.4
+                                    pulled in
+``dual/zones``, ``dual/saves``      Twenty and forty sectors with save and         4.8, 5.4, 15.2
+                                    reload, a zone switch, the saved-row flag
+``dual/window``                     Steps of three at both ends of the delay       4.3, 4.4
+                                    range in reader 1, a 20,000-cycle sector
+``dual/gap``, ``dual/edges``        Long gap, overflow and blocked save; the       4.3, 5.4
+                                    edges of the pull-in length, gap and reload
+                                    exception
+``dual/clamp``, ``whole_sector``,   Clamps of ``delta``; release 1.3's rule edges  4.4, 5.4
+``whole_edges``                     under release 1.4's rule
+``table``                           Word A only: word-B writes store and mark      5.5, 15.2,
+                                    nothing, word-B reads answer zero with ARG     datasheet 2.5, 6
+                                    bit 7 clear, a reset in every cycle of a word
+                                    A and a word B write
+``link``                            Release 1.4's link checks; word-B packets      Datasheet 2.5,
+                                    checked and counted; every address 0x40 to     3, 4
+                                    0x7F written and read as 0 in its place;
+                                    CONTROL bit 1 not stored
+``resets``                          Each reset alone in mid-traffic with an        8.1, 8.2,
+                                    access in the first cycle after it, and both   datasheet 5
+                                    at their minimum length, alone and together,
+                                    at a random point of random traffic
+``fifo_reset``                      A reset of each domain at each offset of a     7, 8.1
+                                    transfer between the clocks
+``sequencer``                       Release 1.4's sequencer, acquisition and       4.2 to 4.9, 5.3,
+                                    pull-in checks at two readers; a word-B write  5.4, 15.2,
+                                    leaves the saved-row flag set; a save and a    datasheet 6
+                                    link write of the saved row about one cycle
+                                    apart; REF_SELECT bit 0 alone picks the
+                                    reference lane; exact loop latencies
+=================================== ============================================== ================
+
+The sign-off command's function groups on the derivative's RTL gave the
+figures of the table below (the bench engineer's runs on the final patch,
+four threads).
+
+=============================== ===============================================
+Check                           Result
+=============================== ===============================================
+Bench                           12 runs pass; ``FIGURE eq_samples_per_cycle
+                                2.0000`` from the workload
+Mutants, default draw           30 of 30 over all modules, 17 of 20 in control
+Mutants, draws 2 and 3          29 of 30 and 20 of 20; 26 of 30 and 18 of 20
+Coverage                        Lines 98.1%, branches 97.3%
+=============================== ===============================================
+
+A first draw 3 left 25 of 30 (below the bar of 85%); its two reachable
+survivors and three of draw 2 got new tests, which now catch them. The
+survivors left are registers that lose their reset for a single cycle,
+which the minimum reset length of 16 link cycles rules out, counts of the
+response FIFO that no port shows, and the window samples of erased beats.
+Two rest on reading, not proof: a slope-weight bit taken as equivalent from
+its expression, and the extension clock gate's enable, which a new test of
+the extension's clear at a zone load did not catch.
+
+The project's own checks run on the derivative's copy and layout too: the
+four-state reset check (``make dual-xcheck``; its bad input, the fill count
+without its reset, fails), scan shift through all twelve chains, and the
+equivalence tool on the routed netlist against the derivative's RTL
+(``make equivalence-dual``, EQUIVALENT; its bad input, the summer without
+its rounding bias, is NOT-EQUIVALENT with a counterexample). The spare
+flops are registers without a counterpart in the RTL, which the tool takes
+as free and unobserved with ``scan_en`` held at 0.

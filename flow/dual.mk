@@ -183,3 +183,9 @@ dual-handoff-flat-timing:
 	    cp $(DUAL_CHECKS_DIR)/flat_timing/$$session.log $(DUAL_FLAT_REPORT_DIR)/flat.$$session.log; \
 	done
 	@$(call require_views,$(foreach session,$(FLAT_SESSIONS),$(DUAL_FLAT_REPORT_DIR)/flat.$(session).rpt))
+
+# Cells by class of the derivative's top, stage by stage, spare cells on
+# their own line (scripts/cell_classes.tcl)
+.PHONY: dual-cell-classes
+dual-cell-classes:
+	$(call class_table,bourgeon_eq_dual,$(DUAL_RESULTS))

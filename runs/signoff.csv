@@ -29,6 +29,21 @@ bourgeon_eq_1ghz,setup_slack_ns,0.122297
 bourgeon_eq_1ghz,synth_cells,11640
 bourgeon_eq_1ghz,timed_endpoints,17830
 bourgeon_eq_1ghz,wire_length_um,302042
+bourgeon_eq_dual,bench_cycles,68065
+bourgeon_eq_dual,bench_eq_samples_per_cycle,2
+bourgeon_eq_dual,cell_area_um2,2097.55
+bourgeon_eq_dual,core_area_um2,27071.1
+bourgeon_eq_dual,die_area_um2,28512.1
+bourgeon_eq_dual,excepted_endpoints,504
+bourgeon_eq_dual,exceptions,14
+bourgeon_eq_dual,hold_slack_ns,0.00656
+bourgeon_eq_dual,max_delays_ns,1.111
+bourgeon_eq_dual,period_ns,1.111
+bourgeon_eq_dual,power_mw,75.4017
+bourgeon_eq_dual,setup_slack_ns,0.192769
+bourgeon_eq_dual,synth_cells,9065
+bourgeon_eq_dual,timed_endpoints,13654
+bourgeon_eq_dual,wire_length_um,123567
 bourgeon_eq_eco,bench_cycles,68961
 bourgeon_eq_eco,bench_eq_samples_per_cycle,2
 bourgeon_eq_eco,cell_area_um2,2946.79

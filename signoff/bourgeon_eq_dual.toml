@@ -49,6 +49,8 @@ lef   = "build/handoff/reader/reader.lef"
 gds   = "build/handoff/reader/reader.gds"
 lib   = { slow = "build/handoff/reader/reader_slow.lib", typical = "build/handoff/reader/reader_typical.lib", fast = "build/handoff/reader/reader_fast.lib" }
 model = ["$source/rtl/eq_pkg.sv", "$source/rtl/common/clock_gate.sv", "$source/rtl/common/sram_32x46.sv", "$source/rtl/common/sram_64x64.sv", "$source/rtl/reader/*.sv"]
+# The partition's own run in this build, which the levels check reads
+report = "build/so/reader/report.json"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
