@@ -314,17 +314,19 @@ The clusters stand beside the units where changes land. The sequencer's
 cluster holds four sets (16 flops, 24 inverters, 56 two-input gates and 32
 complex gates), enough for a repeat of release 1.3's change there alone.
 The registers, the link's command decoder and the summer hold one set
-each. That is 28 flops and 210 gates in seven sets, and with two tie cells
-a cluster, 246 cells.
+each. That is 28 flops and 210 gates in seven sets, and with the tie
+cells, one for at most 16 inputs (36 in all), 274 cells. One tie cell for a
+whole cluster drove 220 inputs, whose net reached 161 ps of slew at SS
+(run 039).
 
 The clusters are placed after global placement, each at the centroid of
 its unit's placed cells, and the chains are stitched after that in the same
 step, so the spare flops join them; detailed placement legalizes the
-clusters. Every input of a spare gate is tied low by the cluster's tie
-cell, so no spare gate toggles and none floats. The gates and that tie cell
-are held against repair (dont_touch), which would otherwise remove a
-buffer behind a tie cell and split a tie cell of many loads. The spare
-flops have a tie cell of their own for their data inputs, take the core
+clusters. Every input of a spare gate is tied low by one of the cluster's
+tie cells, so no spare gate toggles and none floats. The gates and their
+tie cells are held against repair (dont_touch), which would otherwise
+remove a buffer behind a tie cell and split a tie cell of many loads. The
+spare flops have tie cells of their own for their data inputs, take the core
 clock from the tree, and are stitched into the top's chains like any other
 flop, so a metal change that uses one finds its clock and scan connections
 made, and the scan shift check tests them. Their outputs drive the next
@@ -353,8 +355,9 @@ enable tree, fanout trees, the clock tree and hold buffers) and the repair
 of nets within the top's logic came to 34% of its synthesized cells, and
 the long nets to the partitions, the broadcasts and the tables another
 28%. The half-width die keeps the first share and about half the second,
-so placement adds about 48%, about 13,400 cells, with the 246 spare cells
-on their own line. The run record gives the placed cells by class.
+so placement adds about 48%, about 13,400 cells, with the spare cells
+on their own line. The routed top of run 039 places 12,321 cells, 274 of
+them spare cells; the run record gives them by class.
 
 10. Verification and checks
 ===========================

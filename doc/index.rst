@@ -31,6 +31,9 @@ ECO plan               ``eco.rst``              The acquisition-rule ECO of rele
 1 GHz grade plan       ``grade_1ghz.rst``       The 1 GHz speed grade of release 1.5:
                                                 budget, path groups, fixes in order,
                                                 goals, checks and risks.
+Two-reader plan        ``dual.rst``             The two-reader derivative of release
+                                                1.6: outline, places, trunk, grid,
+                                                budgets, spare cells and cell estimate.
 Design review          ``design_review.rst``    Faults found in the plan and the
                                                 specification, with their fixes and the
                                                 runs that cover them.

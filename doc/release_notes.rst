@@ -1,11 +1,160 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
+.. Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
 ==========================
 Bourgeon-EQ release notes
 ==========================
+
+Release 1.6
+===========
+
+1.6.1 Release
+-------------
+
+RELEASE_STATE
+
+1.6.2 Changes since 1.5
+-----------------------
+
+- Specification section 15 and datasheet 2.5 give what the derivative
+  changes (reader count, the two-way sum, the error broadcast to two
+  partitions, REF_SELECT of one bit, the table's row of 256 bits in one
+  macro, the absent readers' registers, word-B accesses, the saved-row flag
+  by the write's source, 12 scan chains, the T trunk, the outline, spare
+  cells) and what it keeps (the partition's RTL and views, the 13-cycle
+  read path against 14, the one-cycle phase update, the link and its
+  latency, the decision latency). The case limits at two readers were
+  derived from the reference model before any run of the derivative's RTL
+  (section 15.4). The plan (``doc/dual.rst``) derives the outline, places,
+  pins, trunk, grid, budgets, spare cells and the cell estimate. A reviewer
+  who had no part in it and got the requirements, the specification, the
+  datasheet and the plan found 21 faults (design review, section 8, 2
+  Serious); each was fixed, and the first placement confirmed DR-3.
+- RTL, model and bench: ``dual/rtl.patch`` (the top at two readers, 9,068
+  cells at synthesis against 11,967 for release 1.4's top), ``dual/
+  model.patch`` (the reference model takes ``--readers``), ``dual/
+  bench.patch`` (written from the specification by an engineer who did not
+  read the derivative's RTL) and ``dual/checks.patch`` (the reset-check and
+  scan benches), applied after release 1.4's patches to a copy
+  (``make dual-source``). The derivative's eleven cases are in
+  ``tests/cases/dual/``.
+- Layout: the level ``bourgeon_eq_dual`` (``flow/dual.mk``,
+  ``flow/bourgeon_eq_dual/config.mk``) places the released partition twice
+  with the four-reader top's scripts, which now count the partitions and
+  the table macros by query; a reserve of 18.36 um under the table, sized at
+  the first global route, leaves reader 0's nets a slot of 19.44 um (run
+  039). Spare cells are placed after global placement
+  (``flow/scripts/spare_cells.tcl``).
+- The speed-grade hook of the constraints sets only the named figures; the
+  graded-view writer's workaround is gone. The top's constraints find the
+  last scan chain by the number of scan ports. With these and the scripts'
+  counts, every released level's database, netlist, DEF and constraints
+  stay as run 037 built them (run 038, 32 views).
+- ``make signoff`` signs off seven configurations and runs the
+  derivative's checks; ``make handoff`` writes its views into
+  ``build/handoff/bourgeon_eq_dual``; CI runs its lock check and its early
+  sign-off on the synthesized netlist (``make ci-dual``).
+- The README gives a table of releases with the commit that each
+  release's clean run built, since a fresh clone carries no tags.
+
+1.6.3 The derivative against release 1.4's top
+----------------------------------------------
+
+The derivative's figures are run 039's (SIGNOFF PASS, recorded); release
+1.4's top's are run 032's, and its cells by class are release 1.2's top,
+from which release 1.4's differs by 90 added and 77 removed cells. Setup
+and hold are the sign-off command's at the top with the grade's derates and
+the flat timing check's across the hierarchy; TNS is 0 in every row. Power
+and IR drop rest on the table macros' typical views and are estimates.
+
+================================= ===================== =====================
+Figure                            Release 1.4's top     Derivative (run 039)
+================================= ===================== =====================
+Outline                           353.970 x 198.180 um  174.258 x 163.620 um
+Area, against the goal            70,149.8 of 70,150    28,512.1 of 28,800 um2
+                                  um2
+Partitions, macros                4, 14                 2, 7
+Top placed cells                  18,538 (1.2: 18,434)  12,321
+- synthesized                     11,382 (1.2)          9,022
+- spare cells                     --                    274
+- slew and capacitance repair     5,281                 1,486
+- planned and built tree          442, 505              292, 335
+- hold (functional, shift)        263, 97               449, 51
+- ports, scan                     168, 296              116, 296
+Top cells over the free band      9.5% of 30,941 um2    22.3% of 9,427 um2
+Top setup at SS, TNS              +151.3 ps, 0          +192.8 ps, 0
+Top hold at SS / FF               +24.2 / +7.9 ps       +17.8 / +6.6 ps
+Flat setup at SS, TNS             +29.2 ps, 0           +29.2 ps, 0
+Flat hold at SS / FF              +23.4 / +8.1 ps       +20.0 / +7.2 ps
+Worst clock pin at SS (flat)      47.3 ps               49.1 ps
+SLVT share, top / all             2.3 / 8.9%            1.32 / 8.35%
+Power, top with its partitions    148.79 mW             75.40 mW
+IR drop at the top                1.19%                 0.97% (VDD), 0.88%
+                                                        (VSS)
+Mutants, all / control            96.7 / 80%            100 / 85%
+Lines, branches                   98.0%, 97.4%          98.1%, 97.3%
+================================= ===================== =====================
+
+The flat setup figure is the partition's own worst path in both, which the
+derivative's top does not change. The top's hold at FF, +6.6 ps, is the
+port path from ``scan_in[11]`` (minimum input delay 0) to the command
+FIFO's scan input.
+
+1.6.4 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+038     The released levels rebuilt with the shared scripts and constraints
+        changed: all 32 compared views equal run 037's
+039     The derivative's first synthesis and placement with three reserves
+        under the table, the spare-cell and sign-off faults mended, the
+        routed derivative signed off whole and recorded, its project checks
+        and hand-off views; the clock-transition row tried again
+040     ``make signoff`` of seven configurations from a clean checkout,
+        then ``signoff run --release`` on each and ``make handoff``
+======= ======================================================================
+
+1.6.5 Open items
+----------------
+
+- ``clock_transition_ss`` (tool): the sign-off command's electrical check
+  judges clock pins at SS against the 90 ps data limit; tried again in run
+  039 with a 20 ps clock-path limit on the derivative's top, it passed
+  every pin. The flat timing check's clock-transition item stands in.
+
+1.6.6 Known weaknesses
+----------------------
+
+- The derivative's worst clock pin is 49.1 ps at SS, 0.9 ps inside the
+  50 ps limit, on a leaf of the table's staging clock gate.
+- The top's hold at FF is +6.6 ps (flat +7.2 ps), on a scan input port
+  path.
+- The derivative's cases are the four-reader cases with readers 2 and 3
+  removed, not a channel of a two-reader head; their limits rest on the
+  model at two readers with the four-reader margins. The case ``dual/clamp``
+  passes with no margin (the reference's delta clamped high 10 times
+  against the least of 10).
+- Mutant survivors of the extra draws that rest on reading, not proof: a
+  slope-weight bit taken as equivalent, and the extension clock gate's
+  enable (verification plan, section 8).
+- The shift mode's crossing from the command FIFO to the table's staging
+  clock gate is listed as scheme ``other`` with a reason; the four-reader
+  top's netlist shows no such path in that mode, and why synthesis of the
+  derivative's decoder brings it out was not analysed.
+- The spare cells' tie cells and gates are held against repair
+  (dont_touch); an ECO must release the cells it uses.
+- The derivative's bump points follow the four-reader top's rule by
+  ``scripts/bump_points.py``, which gives the four-reader top 9 points more
+  (at y = 190.76 um) than its configuration lists.
+- The detailed router leaves 62 spacing markers between the supply straps
+  on M8, as it leaves 76 on the four-reader top; the sign-off DRC and
+  routing checks pass.
+- The derivative's early sign-off in CI runs on the synthesized netlist:
+  its placement needs the routed partition's views, which CI does not build.
 
 Release 1.5
 ===========

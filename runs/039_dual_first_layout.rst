@@ -154,3 +154,10 @@ minutes (``ci: 12 steps passed; open items met in them: none``).
 The hold at FF of +6.6 ps is the port path from ``scan_in[11]``, whose
 minimum input delay is 0, to the command FIFO's scan input; the worst
 clock pin, 49.1 ps, is a leaf of the table's staging clock gate.
+
+The open item ``clock_transition_ss`` (a fault of the sign-off command) was
+tried again on the derivative, in a scratch clone whose grade script set
+the clock-path limit to 20 ps: ``signoff run signoff/bourgeon_eq_dual.toml
+--only electrical -v`` passed every item, its worst slew item reading 76.1
+ps against 90 ps, while the derivative's clock pins reach 49.1 ps (flat
+timing). The row stays; the scratch clone was removed.

@@ -84,10 +84,16 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +151.3 ps 0     +7.9 ps  1         0     70,150
                                        +35.1 ps  0     +11.2 ps 4         0     7,265
                                        +122.3 ps 0     +7.9 ps  1         0     70,150
+038  all          layout, rebuilt      n/a       n/a   n/a      n/a       n/a   n/a        038_shared_scripts
+039  derivative   placement, three     +43.2 ps  0     n/a      336       n/a   26,254     039_dual_first_layout
+                  reserves             +13.6 ps  0     n/a      6         n/a   27,383
+                                       +28.6 ps  0     n/a      0         n/a   28,512
+                  sign-off, recorded   +192.8 ps 0     +6.6 ps  0         0     28,512
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
-after repair; the one track of runs 004 and 006 lies on one edge at table
+after repair (run 039's placement rows: the route of the placed design,
+then the global route of the flow); the one track of runs 004 and 006 lies on one edge at table
 A's pin face, and the three tracks of runs 008 and 009 lie one on each of
 three gcell edges. Detailed routing completed every such overflow with no
 violation. Run 011 reached only the sign-off command's slack, clocks and
@@ -134,3 +140,14 @@ last, and detailed routing completed it with no violation. Run 037 lists the par
 1.3's and 1.4's tops, then the grade's partition and top. The grade's
 routed pictures are ``reader_1ghz_routed.png`` and
 ``bourgeon_eq_1ghz_routed.png``, from run 037.
+
+Run 038 rebuilt every released level with the shared scripts and
+constraints changed and compared their views with run 037's (all equal).
+Run 039 is the two-reader derivative (``bourgeon_eq_dual``): its first
+placement with three reserves under the table macro, their overflow at
+placement and at the global route, then the routed top, signed off whole
+and recorded. Its detailed router leaves 62 spacing markers between the
+``VDD`` and ``VSS`` straps on M8, as it leaves 76 on the four-reader top;
+sign-off's DRC and routing checks pass. The derivative's routed picture is
+``bourgeon_eq_dual_routed.png``, from run 039.
+

@@ -10,13 +10,20 @@ decisions return to form the error for the loops and the sign-sign LMS tap
 update. It is built on ASAP7 at 900 MHz at the long-life grade, and from
 release 1.5 also in a 1 GHz speed grade (2.0 GS/s) of the same RTL, pins
 and outlines: four hardened reader partitions and a top, with 14 SRAM
-macros.
+macros. From release 1.6 a two-reader derivative, `bourgeon_eq_dual`,
+places the released partition twice under a top of its own with one table
+macro (7 macros), for a head with two readers.
 
 ![Routed top level of release 1.4 (run 032)](runs/bourgeon_eq_pullin_routed.png)
 
 ![Routed top level of the 1 GHz grade, release 1.5 (run 037)](runs/bourgeon_eq_1ghz_routed.png)
 
+![Routed two-reader derivative, release 1.6 (run 039)](runs/bourgeon_eq_dual_routed.png)
+
 ## Status
+
+STATUS_16
+
 
 **Release 1.5 is signed off.** `make signoff` from a clean clone of commit
 840168a (run 037; the tag `v1.5` is on a later commit that differs from it
@@ -72,6 +79,24 @@ RTL freeze was declared at commit 6b7b140; the changes after it are listed
 in the specification, section 13. Releases 1.1 (run 023), 1.2 (run 026,
 tag `v1.2`), 1.3 (run 029, tag `v1.3`) and 1.4 (run 032, tag `v1.4`) were
 signed off; release 1.0 (run 016) was not. This checkout holds no tags of 1.0 and 1.1.
+
+## Releases
+
+A fresh clone carries no tags, so the releases are listed in the table
+below with the commit that each release's clean run built, the commit that
+carries the tag where it differs, and the run that signed the release off.
+The tagged commits differ from the built ones in documents, run records and
+scripts that neither the layout nor the sign-off reads.
+
+| Release | Content | Built commit | Tag and its commit | Signed off by |
+|---|---|---|---|---|
+| 1.0 | Four-reader block, first closure | acb8838 | `v1.0` (not in this repository) | not signed off (run 016) |
+| 1.1 | Partition outline sized again | 2dd6ae4 | `v1.1` (not in this repository) | run 023 |
+| 1.2 | Top with the table faces 40 um apart | 8c70e79 | `v1.2`, 8c70e79 | run 026 |
+| 1.3 | Acquisition-rule ECO | 73a886c | `v1.3`, 157799a | run 029 |
+| 1.4 | Pull-in length ECO | 9cd1f4b | `v1.4`, ff01677 | run 032 |
+| 1.5 | 1 GHz speed grade | 840168a | `v1.5`, acd644e | run 037 |
+RELEASE_ROW_16
 
 ## Targets and results
 
@@ -141,13 +166,45 @@ power and IR drop rest on typical-only views and are estimates.
 | Pins and outlines | those of the 900 MHz grade | every pin of both levels at its 900 MHz place (`make grade-pins`); partition abstract equal byte for byte | 036, 037 |
 | DRC, LVS, router violations | none | pass, 0 | 036, 037 |
 
+### Two-reader derivative (release 1.6)
+
+The derivative's configuration is `bourgeon_eq_dual`, with the locked
+limits of the derivative; its plan is [doc/dual.rst](doc/dual.rst) and its
+function the specification, section 15. Each figure names its run and the
+commit that run built. Figures of the table macro's paths, power and IR
+drop rest on its typical-only view and are estimates.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 039 (working build of 7fcd9fc's sources) RUN040_SIGNOFF |
+| clk_core setup at SS, OCV and aging derate | >= 0 | top +192.8 ps, flat +29.2 ps; TNS 0 | 039 |
+| Hold at SS and FF | >= 0 | top +17.8 / +6.6 ps, flat +20.0 / +7.2 ps | 039 |
+| Branch sums and error broadcast across the hierarchy | >= 0 | setup +544.2 ps and more, hold +20.2 ps and more (flat timing items) | 039 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 49.1 ps (flat timing) | 039 |
+| Clock trunk layers | M6-M7 | 142 trunk nets, none below M6 | 039 |
+| SLVT share | <= 32% | top 1.32%, all 8.35% | 039 |
+| Die area | <= 28,800 um2 | 28,512.1 um2 (174.258 x 163.620 um) | 039 |
+| Channel, keep-out, pins, macro | plan, section 4 | 9.77 um; 17.43 um square north-west over reader 0; pins by side; table MY, flush north | 039 |
+| Routing layers | M1-M7, M8-M9 power | routing check passes | 039 |
+| Static IR drop, 6 mW for the table | 1.7% top | 0.97% VDD, 0.88% VSS (estimate) | 039 |
+| Power, sign-off workload | by level | 75.40 mW: top 12.04 mW, each partition 31.68 mW (estimate) | 039 |
+| Cells, top | 26,000 ceiling; 13,000 estimated | 12,321 placed, 274 of them spare cells; 9,068 synthesized | 039 |
+| Throughput | `FIGURE eq_samples_per_cycle` >= 2.0 | 2.0 from the workload run on the RTL and both netlists | 039 |
+| Bench, mutants, coverage | command's limits | 12 runs pass; mutants 100% / 85%; lines 98.1%, branches 97.3% | 039 |
+| Scan shift | every chain | 12 chains, 8,037 flops, 0 wrong bits | 039 |
+| Four-state reset check | no control output unknown | pass (bad input fails) | 039 |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT (bad input NOT-EQUIVALENT) | 039 |
+| Released levels unchanged | byte for byte | 32 views equal run 037's | 038 RUN040_UNCHANGED |
+| DRC, LVS | none | pass | 039 |
+
 ## Hand-off views
 
 `make handoff` runs the layout and then writes every view of each level
 into `build/handoff/reader/` and `build/handoff/bourgeon_eq/`, release
 1.3's top's into `build/handoff/bourgeon_eq_eco/` and release 1.4's top's
-into `build/handoff/bourgeon_eq_pullin/`, and the 1 GHz grade's into
-`build/grade_1ghz/handoff/reader/` and `build/grade_1ghz/handoff/bourgeon_eq/`:
+into `build/handoff/bourgeon_eq_pullin/`, the 1 GHz grade's into
+`build/grade_1ghz/handoff/reader/` and `build/grade_1ghz/handoff/bourgeon_eq/`,
+and the two-reader derivative's into `build/handoff/bourgeon_eq_dual/`:
 GDS (the top
 with the partitions merged) and DEF, abstract LEF, Liberty at slow, typical
 and fast with the grade applied, the routed and the LVS netlists, SPEF, SDC
@@ -175,6 +232,7 @@ level's own.
 | [doc/eco.rst](doc/eco.rst) | The acquisition-rule ECO of release 1.3: patches, cells, layout stage, goals |
 | [doc/eco_pullin.rst](doc/eco_pullin.rst) | The pull-in length ECO of release 1.4: patches, cells, layout stage, goals |
 | [doc/grade_1ghz.rst](doc/grade_1ghz.rst) | The 1 GHz speed grade of release 1.5: budget, path groups, fixes, goals |
+| [doc/dual.rst](doc/dual.rst) | The two-reader derivative of release 1.6: outline, places, trunk, grid, budgets, spare cells |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and the runs that cover them |
 | [doc/release_notes.rst](doc/release_notes.rst) | The release, the runs it rests on and the open items |
 | [runs/runs.rst](runs/runs.rst) | Runs table and the records of the runs that decided something |
@@ -210,13 +268,18 @@ sign-off (`make ci-eco`), does the same for release 1.4's patches with its
 mutants, coverage, four-state reset check and model check as well (`make
 ci-pullin`), runs the lock check of the 1 GHz grade's two configurations
 and takes the grade's partition through synthesis and placement with its
-early sign-off (`make ci-grade`), synthesizes both levels, takes the partition through
+early sign-off (`make ci-grade`), runs the two-reader derivative's lock
+check and its early sign-off on its synthesized netlist (`make ci-dual`,
+which makes its copy of the sources and synthesizes its top), synthesizes
+both levels, takes the partition through
 placement and checks it (floorplan and scan targets, constraints,
 endpoints, macros, supplies, equivalence with the RTL), runs the early
 sign-off at both levels and the four-state reset check. CI leaves the 1 GHz
-grade's top out: its early sign-off needs the grade's routed partition
-views, and laying out and signing off both levels would take CI well past
-20 minutes; `make signoff` runs them.
+grade's top out, and the derivative's placement, bench, mutants and
+equivalence: the grade's top and the derivative's placement need routed
+partition views, which CI does not build, and laying out and signing off
+those levels and the derivative's function checks would take CI well past
+20 minutes (it takes 20 now); `make signoff` runs them.
 
     make signoff
 
@@ -225,7 +288,8 @@ the scripted timing ECO stage on each routed database, then the
 acquisition-rule ECO on the routed top and the pull-in length ECO on that),
 runs the sign-off command on the partition and the three tops in turn, then
 lays out the 1 GHz grade anew in `build/grade_1ghz` (`make grade-layout`)
-and signs off its partition and top, and
+and signs off its partition and top, lays out the two-reader derivative's
+top on the 900 MHz partition (`make dual-layout`) and signs it off, and
 runs the project's own checks on every top (flat timing across the
 hierarchy, clock layers, SLVT share, scan shift through every chain,
 floorplan and scan targets as placed and as routed, four-state reset, and
@@ -233,7 +297,9 @@ on release 1.4's top the clock pins against 47.3 ps), the equivalence tool
 on both ECOs' routed netlists and release 1.4's model check of the cases;
 on the grade, the same project checks (`make grade-checks`), release 1.4's
 reset check on its copy and the equivalence tool on both its routed
-netlists.
+netlists; on the derivative, the same project checks (`make dual-checks`),
+its reset check, the equivalence tool on its routed netlist and its model
+check at two readers.
 Release 1.3's model check is left out: it fails on the case `eco/window`,
 which release 1.4 mends (`make eco-check-vectors`).
 
@@ -244,10 +310,11 @@ which release 1.4 mends (`make eco-check-vectors`).
 | `rtl/` | RTL: `eq_pkg.sv`, `reader/`, `top/`, wrappers in `common/`, memory models in `macros/` |
 | `tb/` | Self-checking testbench; `tb/xcheck/` and `tb/scan/` hold the benches of two own checks |
 | `model/` | Reference model and the case generator |
-| `tests/cases/` | Generated cases (see `tests/cases/README.rst`), release 1.3's in `tests/cases/eco/`, release 1.4's in `tests/cases/pullin/`; `tests/faults/` holds planted faults |
+| `tests/cases/` | Generated cases (see `tests/cases/README.rst`), release 1.3's in `tests/cases/eco/`, release 1.4's in `tests/cases/pullin/`, the derivative's in `tests/cases/dual/`; `tests/faults/` holds planted faults |
 | `eco/` | The acquisition-rule ECO's patches to the RTL, model and bench, and the wrapper of its cells; release 1.4's in `eco/pullin/` |
+| `dual/` | The two-reader derivative's patches to the RTL, model, bench and the benches of two own checks |
 | `constraints/` | Constraints by level and mode, the 1 GHz grade's (`*_1ghz.*.sdc`), and the grade script |
-| `flow/` | Layout settings and hooks by level, and the layout make rules (`grade.mk` for the 1 GHz grade) |
+| `flow/` | Layout settings and hooks by level, and the layout make rules (`grade.mk` for the 1 GHz grade, `dual.mk` for the derivative) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the open items (`signoff/pending`) |
 | `runs/` | Runs table, run records, layout pictures and report excerpts |
