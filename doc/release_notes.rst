@@ -13,7 +13,22 @@ Release 1.6
 1.6.1 Release
 -------------
 
-RELEASE_STATE
+Release 1.6 adds the two-reader derivative ``bourgeon_eq_dual`` of release
+1.4's block (specification, section 15), signed off at 900 MHz in its own
+configuration with the locked limits of the derivative, beside the six
+released configurations, which build and sign off unchanged.
+
+Run 040 took a clean checkout of commit 7fcd9fc through ``make signoff``
+(every level's layout, seven configurations and every project check, 141
+minutes), ran the sign-off command with ``--release`` on each
+configuration, each in its own folder and one at a time, then ``make
+handoff`` on the same build, and compared the released levels' views with
+run 037's build (``make released-unchanged``). Every configuration gave
+SIGNOFF PASS, the release bars included, every project check passed, the
+32 compared views equal run 037's byte for byte, and the derivative's
+delivered DEF and netlists equal run 039's. The tagged commit differs from
+7fcd9fc in documents, run records, the tools notes and the pending row's
+reason text, which neither the layout nor the sign-off reads.
 
 1.6.2 Changes since 1.5
 -----------------------
@@ -155,6 +170,13 @@ Run     Content
   routing checks pass.
 - The derivative's early sign-off in CI runs on the synthesized netlist:
   its placement needs the routed partition's views, which CI does not build.
+- Repeated code: the derivative's layout settings repeat most of the
+  four-reader top's (one settings file a design); ``scripts/
+  dual_source.py`` repeats about ten lines of ``grade_source.py``; the
+  derivative's equivalence rule has the shape of the ECOs'; the macro
+  script's instance lookup and the geometry script's new instance count
+  are two loops over the same instances. A shared file would change the
+  released levels' scripts, whose stamps would lay them out again.
 
 Release 1.5
 ===========

@@ -22,22 +22,35 @@ macro (7 macros), for a head with two readers.
 
 ## Status
 
-STATUS_16
-
-
-**Release 1.5 is signed off.** `make signoff` from a clean clone of commit
-840168a (run 037; the tag `v1.5` is on a later commit that differs from it
-in documents, run records and the hand-off's graded-view writer, which
-neither layout nor sign-off reads) builds the 900 MHz releases' layouts
-and the 1 GHz grade's, and gives `SIGNOFF PASS` at all six
-configurations: `reader`, `bourgeon_eq` (release 1.2's top),
-`bourgeon_eq_eco` (1.3's), `bourgeon_eq_pullin` (1.4's), and the 1 GHz
-grade's `reader_1ghz` and `bourgeon_eq_1ghz`, with every project check
+**Release 1.6 is signed off.** `make signoff` from a clean clone of commit
+7fcd9fc (run 040; the tag `v1.6` is on a later commit that differs from it
+in documents, run records, the tools notes and the pending row's reason
+text, which neither layout nor sign-off reads) builds every level and gives
+`SIGNOFF PASS` at all seven configurations: `reader`, `bourgeon_eq`
+(release 1.2's top), `bourgeon_eq_eco` (1.3's), `bourgeon_eq_pullin`
+(1.4's), the 1 GHz grade's `reader_1ghz` and `bourgeon_eq_1ghz`, and the
+two-reader derivative `bourgeon_eq_dual`, with every project check
 passing; `signoff run --release` then passed on each configuration, and
-`make handoff` wrote every view (the grade's after a fault of the graded-view
-writer was mended, commit 855591c; run record 037). The released levels' netlists, DEFs and
-constraints equal release 1.4's (run 032) byte for byte. The notes are in
+`make handoff` wrote every view. The released levels' netlists, DEFs,
+constraints and the partition's abstract and timing views equal release
+1.5's (run 037) byte for byte. The notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
+
+Release 1.6 adds the two-reader derivative of release 1.4's block
+([doc/dual.rst](doc/dual.rst), specification section 15): the released
+900 MHz reader partition placed twice, unchanged, under a new top that sums
+two branches into the one equalized stream (1.8 GS/s) and broadcasts the
+error to both partitions, with one 64x256 table macro (7 macros) and 274
+spare cells for metal-only changes, in a die of 174.258 x 163.620 um
+(28,512 um2 against the goal of 28,800). Its RTL, model and bench are
+patches in `dual/` on release 1.4's copy, and the released levels build
+unchanged beside it. It also mends the speed-grade hook of the constraints,
+which set two Tcl variables of the scope that read it.
+
+
+Release 1.5 was signed off by run 037, a clean `make signoff` of commit
+840168a with `SIGNOFF PASS` at its six configurations, its release runs
+and its hand-off (run record 037).
 
 Release 1.5 adds a 1 GHz speed grade of release 1.4's block
 ([doc/grade_1ghz.rst](doc/grade_1ghz.rst), specification section 14):
@@ -96,7 +109,7 @@ scripts that neither the layout nor the sign-off reads.
 | 1.3 | Acquisition-rule ECO | 73a886c | `v1.3`, 157799a | run 029 |
 | 1.4 | Pull-in length ECO | 9cd1f4b | `v1.4`, ff01677 | run 032 |
 | 1.5 | 1 GHz speed grade | 840168a | `v1.5`, acd644e | run 037 |
-RELEASE_ROW_16
+| 1.6 | Two-reader derivative `bourgeon_eq_dual` | 7fcd9fc | `v1.6`, the last commit of release 1.6's documents | run 040 |
 
 ## Targets and results
 
@@ -176,7 +189,7 @@ drop rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 039 (working build of 7fcd9fc's sources) RUN040_SIGNOFF |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 039 (working build of 7fcd9fc's sources); 040 (clean run of 7fcd9fc, the same figures, release bars passed) |
 | clk_core setup at SS, OCV and aging derate | >= 0 | top +192.8 ps, flat +29.2 ps; TNS 0 | 039 |
 | Hold at SS and FF | >= 0 | top +17.8 / +6.6 ps, flat +20.0 / +7.2 ps | 039 |
 | Branch sums and error broadcast across the hierarchy | >= 0 | setup +544.2 ps and more, hold +20.2 ps and more (flat timing items) | 039 |
@@ -186,7 +199,7 @@ drop rest on its typical-only view and are estimates.
 | Die area | <= 28,800 um2 | 28,512.1 um2 (174.258 x 163.620 um) | 039 |
 | Channel, keep-out, pins, macro | plan, section 4 | 9.77 um; 17.43 um square north-west over reader 0; pins by side; table MY, flush north | 039 |
 | Routing layers | M1-M7, M8-M9 power | routing check passes | 039 |
-| Static IR drop, 6 mW for the table | 1.7% top | 0.97% VDD, 0.88% VSS (estimate) | 039 |
+| Static IR drop, 6 mW for the table | 1.7% top, 0.8% partition | top 0.97% VDD, 0.88% VSS; partition 0.34% in its own run (estimates) | 039 |
 | Power, sign-off workload | by level | 75.40 mW: top 12.04 mW, each partition 31.68 mW (estimate) | 039 |
 | Cells, top | 26,000 ceiling; 13,000 estimated | 12,321 placed, 274 of them spare cells; 9,068 synthesized | 039 |
 | Throughput | `FIGURE eq_samples_per_cycle` >= 2.0 | 2.0 from the workload run on the RTL and both netlists | 039 |
@@ -194,7 +207,7 @@ drop rest on its typical-only view and are estimates.
 | Scan shift | every chain | 12 chains, 8,037 flops, 0 wrong bits | 039 |
 | Four-state reset check | no control output unknown | pass (bad input fails) | 039 |
 | Equivalence of the routed netlist with the RTL | proved | EQUIVALENT (bad input NOT-EQUIVALENT) | 039 |
-| Released levels unchanged | byte for byte | 32 views equal run 037's | 038 RUN040_UNCHANGED |
+| Released levels unchanged | byte for byte | 32 views equal run 037's | 038, 040 (clean run of 7fcd9fc) |
 | DRC, LVS | none | pass | 039 |
 
 ## Hand-off views
