@@ -409,7 +409,7 @@ DR-2   Serious  The repository holds one design; a second   Specification 15.1: 
 DR-3   Moderate The table covers 33 um of reader 0's north  A reserve of 18.36 um under the table, sized   Run 039 (three
                 edge 6.48 um above it; about 175 nets must  at the first global route with three reserves reserves); the
                 leave through that slot.                    (plan section 3): 6.48 um overflowed 336       routed layout
-                                                            tracks, 19.44 um left none. Die 28,512 um2.
+                                                            tracks, 19.44 um ended at 1. Die 28,512 um2.
 DR-4   Moderate The broadcast share was 1,111 - 33 - 611;   611 - 220.2 = 390.8 ps, about 340 ps after the Flat timing items of
                 the top's registers are clocked 220.2 ps    derates (plan section 7).                      the broadcasts
                 after the partition's clock pin.

@@ -93,12 +93,15 @@ Reserve        Slot under Die area     Route overflow, placed  Overflow left
 ============== ========== ============ ======================= ==============
 5.40 um        6.48 um    26,253.7 um2 336 tracks, under the   --
                                        table
-11.88 um       12.96 um   27,383.0 um2 4 tracks                6 tracks
-18.36 um       19.44 um   28,512.1 um2 7 tracks                none
+11.88 um       12.96 um   27,383.0 um2 4 tracks                10 tracks; 6
+                                                               after repair
+18.36 um       19.44 um   28,512.1 um2 7 tracks                1 track; none
+                                                               after repair
 ============== ========== ============ ======================= ==============
 
-The derivative takes the reserve of 18.36 um, the least tried that leaves
-no overflow. With it the core is 2.16 + 90.72 + 46.8 + 18.36 = 158.04 um.
+The derivative takes the reserve of 18.36 um, the least tried whose global
+route ends at one track and leaves no overflow to the incremental route
+after repair. With it the core is 2.16 + 90.72 + 46.8 + 18.36 = 158.04 um.
 The table's north edge must meet the core's edge within a row while its
 origin stays on the 2.16 um step, which raises the core to 159.30 um and
 the die to 163.62 um. The band is then 66.42 um high.

@@ -44,13 +44,21 @@ Reserve        Slot       Die area     Setup at   Overflow, placed   Overflow le
                                        placement                     global route
 ============== ========== ============ ========== ================== ===============
 5.40 um        6.48 um    26,253.7 um2 +43.2 ps   336 tracks         --
-11.88 um       12.96 um   27,383.0 um2 +13.6 ps   4 tracks           6 tracks
-18.36 um       19.44 um   28,512.1 um2 +28.6 ps   7 tracks           none
+11.88 um       12.96 um   27,383.0 um2 +13.6 ps   4 tracks           10 tracks, 6 after
+                                                                     repair
+18.36 um       19.44 um   28,512.1 um2 +28.6 ps   7 tracks           1 track, none
+                                                                     after repair
 ============== ========== ============ ========== ================== ===============
 
 The derivative takes 18.36 um (``flow/bourgeon_eq_dual/config.mk``), the
-least tried reserve that leaves no overflow, within the locked goal of
-28,800 um2.
+least tried reserve whose global route ends at one track and whose
+incremental route after repair reports no overflow, within the locked goal of
+28,800 um2. The settings file's comment says that 12.96 um left 6 tracks
+and 19.44 um none; those are the incremental routes after repair, and the
+global routes themselves ended at 10 tracks and 1. The routed derivative,
+with its spare cells, ended its global route at 1 track and its incremental
+route after repair at 6, and detailed routing left no violation on the
+signal layers.
 
 Spare cells
 ===========

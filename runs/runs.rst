@@ -86,16 +86,16 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +122.3 ps 0     +7.9 ps  1         0     70,150
 038  all          layout, rebuilt      n/a       n/a   n/a      n/a       n/a   n/a        038_shared_scripts
 039  derivative   placement, three     +43.2 ps  0     n/a      336       n/a   26,254     039_dual_first_layout
-                  reserves             +13.6 ps  0     n/a      6         n/a   27,383
-                                       +28.6 ps  0     n/a      0         n/a   28,512
-                  sign-off, recorded   +192.8 ps 0     +6.6 ps  0         0     28,512
+                  reserves             +13.6 ps  0     n/a      10        n/a   27,383
+                                       +28.6 ps  0     n/a      1         n/a   28,512
+                  sign-off, recorded   +192.8 ps 0     +6.6 ps  1         0     28,512
 040  all          release, clean       +35.2 ps  0     +11.1 ps 5         0     7,265      040_release
                                        +153.5 ps 0     +7.9 ps  1         0     70,150
                                        +151.4 ps 0     +7.9 ps  1         0     70,150
                                        +151.3 ps 0     +7.9 ps  1         0     70,150
                                        +35.1 ps  0     +11.2 ps 4         0     7,265
                                        +122.3 ps 0     +7.9 ps  1         0     70,150
-                                       +192.8 ps 0     +6.6 ps  0         0     28,512
+                                       +192.8 ps 0     +6.6 ps  1         0     28,512
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -155,7 +155,8 @@ placement with three reserves under the table macro, their overflow at
 placement and at the global route, then the routed top, signed off whole
 and recorded. Its detailed router leaves 62 spacing markers between the
 ``VDD`` and ``VSS`` straps on M8, as it leaves 76 on the four-reader top;
-sign-off's DRC and routing checks pass. The derivative's routed picture is
+sign-off's DRC and routing checks pass; the one track of its global route
+was completed by detailed routing. The derivative's routed picture is
 ``bourgeon_eq_dual_routed.png``, from run 039.
 Run 040 lists the partition, release 1.2's, 1.3's and 1.4's tops, the
 grade's partition and top, then the derivative.

@@ -47,7 +47,6 @@ patches in `dual/` on release 1.4's copy, and the released levels build
 unchanged beside it. It also mends the speed-grade hook of the constraints,
 which set two Tcl variables of the scope that read it.
 
-
 Release 1.5 was signed off by run 037, a clean `make signoff` of commit
 840168a with `SIGNOFF PASS` at its six configurations, its release runs
 and its hand-off (run record 037).
@@ -189,7 +188,7 @@ drop rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 039 (working build of 7fcd9fc's sources); 040 (clean run of 7fcd9fc, the same figures, release bars passed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed in 039 (working build of 7fcd9fc's sources, record not yet compared), 31 in 040 (clean run of 7fcd9fc, the same figures, release bars passed) | 039, 040 |
 | clk_core setup at SS, OCV and aging derate | >= 0 | top +192.8 ps, flat +29.2 ps; TNS 0 | 039 |
 | Hold at SS and FF | >= 0 | top +17.8 / +6.6 ps, flat +20.0 / +7.2 ps | 039 |
 | Branch sums and error broadcast across the hierarchy | >= 0 | setup +544.2 ps and more, hold +20.2 ps and more (flat timing items) | 039 |
