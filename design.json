@@ -26,7 +26,8 @@
       "+test=link",
       "+test=resets",
       "+test=fifo_reset",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=case +case=delay_ends"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,6 +4,7 @@
 # ============================================================================
 
 from arith import (FIR_TAPS, MAIN_TAP, BRANCH_BEATS, D_MIN, D_MAX, D_RESET,
+                   D_LOWEST, D_HIGHEST,
                    EXTENSION, FILL_COMPLETE, PHASE_ONE, HOLD, ACQUIRE, TRACK,
                    TAP_LSB, TAP_BITS, INTERPOLANT, SLOPE,
                    sat, usat, sgn, level_sign, signed, unsigned, clamp, round_shift)
@@ -295,14 +296,14 @@ class Reader:
         self.phi = total & (PHASE_ONE - 1)
         self.delta = next_delta
         if self.recentre is not None:
-            self.delay = self.delay + 2 - carry - self.recentre
+            self.delay = clamp(self.delay + 2 - carry - self.recentre, D_LOWEST, D_HIGHEST)
             self.overflow = self.delay > D_MAX
             self.underflow = self.delay < D_MIN
             self.prop = 0
             self.delta = 0
             self.recentre = None
         else:
-            self.delay = self.delay + 2 - carry
+            self.delay = clamp(self.delay + 2 - carry, D_LOWEST, D_HIGHEST)
             self.overflow = self.overflow or self.delay > D_MAX
             self.underflow = self.underflow or self.delay < D_MIN
 
