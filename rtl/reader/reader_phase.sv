@@ -30,8 +30,8 @@ module reader_phase (
   localparam logic signed [9:0]  DELAY_MIN     = 10'sd8;
   localparam logic signed [9:0]  DELAY_MAX     = 10'sd248;
   localparam logic signed [9:0]  DELAY_RESET   = 10'sd128;
-  localparam logic signed [10:0] BASE_HIGHEST  = 11'sd511;
-  localparam logic signed [10:0] BASE_LOWEST   = -11'sd509;
+  localparam logic signed [10:0] DELAY_HIGHEST = 11'sd511;
+  localparam logic signed [10:0] DELAY_LOWEST  = -11'sd512;
   localparam logic [7:0]         POINTER_RESET = 8'd128;
 
   logic signed [19:0] delta;
@@ -42,7 +42,9 @@ module reader_phase (
   logic [7:0]         pointer_next;
   logic signed [9:0]  delay_signed;
   logic signed [10:0] delay_sum;
-  logic signed [9:0]  delay_base;
+  logic signed [9:0]  delay_carry_one;
+  logic signed [9:0]  delay_carry_two;
+  logic signed [9:0]  delay_carry_three;
   logic signed [9:0]  delay_next;
   logic signed [9:0]  load_delay;
   logic [7:0]         load_pointer;
@@ -70,23 +72,36 @@ module reader_phase (
   assign pointer_base = recentre ? read_pointer + recentre_shift : read_pointer;
   assign pointer_next = pointer_base + {6'd0, carry};
 
-  // D is signed and one bit wider than its field, so no result outside the
-  // range wraps back into it or to the other side. The base is clamped so
-  // that a repeated re-centre cannot wrap either; the clamp is ahead of the
-  // carry and keeps it off the path.
+  // D is signed and one bit wider than its field (-512 to 511), so no result
+  // outside the range wraps back into it or to the other side. D' is
+  // D + 2 - carry - shift, and is clamped to the nearer end of D's range only
+  // where that result would leave it (a re-centre). The result is formed
+  // for each carry of 1 to 3 and the carry selects one, which keeps it off
+  // the path.
   assign delay_sum = recentre ? 11'(delay_signed) + 11'sd2 - 11'($signed(recentre_shift)) : 11'(delay_signed) + 11'sd2;
 
-  always_comb begin
-    if (delay_sum > BASE_HIGHEST) begin
-      delay_base = BASE_HIGHEST[9:0];
-    end else if (delay_sum < BASE_LOWEST) begin
-      delay_base = BASE_LOWEST[9:0];
+  function automatic logic signed [9:0] delay_in_range(input logic signed [10:0] value);
+    if (value > DELAY_HIGHEST) begin
+      return DELAY_HIGHEST[9:0];
+    end else if (value < DELAY_LOWEST) begin
+      return DELAY_LOWEST[9:0];
     end else begin
-      delay_base = delay_sum[9:0];
+      return value[9:0];
     end
-  end
+  endfunction
 
-  assign delay_next = delay_base - $signed({8'd0, carry});
+  assign delay_carry_one   = delay_in_range(delay_sum - 11'sd1);
+  assign delay_carry_two   = delay_in_range(delay_sum - 11'sd2);
+  assign delay_carry_three = delay_in_range(delay_sum - 11'sd3);
+
+  // The carry is 1 to 3: the phase sum lies between 1.5 and 3.5 samples
+  always_comb begin
+    case (carry)
+      2'd1:    delay_next = delay_carry_one;
+      2'd3:    delay_next = delay_carry_three;
+      default: delay_next = delay_carry_two;
+    endcase
+  end
 
   // P = 2 * wc - D from the cycle after the load
   assign next_write_count = write_count + 7'd1;
