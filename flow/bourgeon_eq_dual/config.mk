@@ -71,9 +71,9 @@ export GDS_ALLOW_EMPTY        = fake.*
 # the least that holds the table macro and the reserve under it: 5.4 um of
 # rows for its hold buffers and a slot of six row steps (12.96 um) for
 # reader 0's north-edge nets under the table (doc/dual.rst, section 3). With
-# 6.48 um in all the first placement's route overflowed 336 tracks under
-# the table, with 12.96 um 6 tracks were left at the global route, with
-# 19.44 um none: 174.258 x 163.620 um
+# 6.48 um in all the first placement's global route ended with 336 tracks
+# of overflow under the table, with 12.96 um with 10 and with 19.44 um with
+# 1, which the incremental route after repair clears: 174.258 x 163.620 um
 export PRE_FLOORPLAN_TCL      = $(SCRIPT_DIR)/top_floorplan.tcl
 export FLOORPLAN_MARGIN       = 2.16
 export FLOORPLAN_BAND_RESERVE = 18.36
