@@ -68,8 +68,9 @@ are stitched after placement (specification, section 10.2).
 --------------------
 
 Every port of the partition but the clock is registered inside the partition
-with no logic between pin and register, and the top registers the far end in
-the same way. The partition's ports are listed in the table below.
+with no logic between pin and register. The top registers the far end in the
+same way, but for ``adc_data``, ``adc_valid`` and ``adc_ta``, which the top's
+ADC pins drive directly. The partition's ports are listed in the table below.
 
 ========================== ===== ===== =================================================
 Port                       Dir   Width Function
@@ -244,6 +245,10 @@ zero.
 3. Registers
 ============
 
+Bits outside a register's listed fields are not stored and read as zero.
+The TARGET registers read zero-extended, and DEC_LATENCY reads as written,
+also above 49.
+
 3.1 Partition registers
 -----------------------
 
@@ -299,8 +304,8 @@ Bit   Name         Meaning
 
 Link register addresses with bit 7 set select the top's registers, listed in
 the table below. Addresses with bit 7 clear select the register ``[4:0]`` of
-partition ``[6:5]`` (section 3.1). All registers are cleared by
-``rst_core_n``.
+partition ``[6:5]`` (section 3.1). Addresses 0x8A to 0xFF read zero and
+ignore writes. All registers are cleared by ``rst_core_n``.
 
 ====== ============= ==== ===================================================
 Addr   Name          Acc  Fields
@@ -366,6 +371,10 @@ Opcode Name         Payload ARG                              Response payload
 0x7    LINK_STATUS  0       --                               1 word
 ====== ============ ======= ================================ ================
 
+A command ignores the ARG bits outside its listed fields, which are bits 7
+and 6 of ZONE_LOAD, bits 7 to 1 of SECTOR, bit 7 of TABLE_WRITE and
+TABLE_READ, and every bit of LINK_STATUS.
+
 Payload word ``i`` of a table word holds its bits ``[16i+15:16i]``. The check
 word is the CRC-16 with polynomial 0x1021, initial value 0xFFFF, no
 reflection and no final inversion, over the header and payload words, each
@@ -389,11 +398,22 @@ The parser applies the following rules to the accepted words.
 * ``seq_in_ready`` may fall for one cycle after a header that ends a packet,
   while the end of the old packet and the new header are both passed on.
 
+A command acts when it writes a register or a table word, or when it sends
+``zone_load`` or ``recentre``. With the decoder idle, the table free and the
+sequencer in IDLE, a command acts within 10 ``clk_core`` cycles after the
+``clk_seq`` edge that accepts its check word, in either grade. The bound is
+one ``clk_seq`` cycle into the command FIFO, up to three ``clk_core`` cycles
+through its synchronizer, and up to four in the decoder and the register bus
+or the sequencer. ZONE_LOAD and SECTOR received in ARMED are held until 16
+ARMED cycles have passed, so that the re-centre has reached
+``zone_state_out`` (section 6).
+
 4.3 Responses
 -------------
 
 REG_READ, TABLE_READ and LINK_STATUS are answered on ``seq_out`` with a
-header (DEST = ``LINK_ID``, the opcode and ARG of the command) marked by
+header (DEST = ``LINK_ID``, the opcode and ARG of the command, with the table
+word's written bit in ARG bit 7 for TABLE_READ) marked by
 ``seq_out_first``, the payload and the check word, formed as for commands.
 Responses leave in the order of their commands. LINK_STATUS passes through
 ``clk_core`` like the other commands, carrying the count as it stood when
@@ -411,11 +431,13 @@ reset.
 
 ``seq_in_ready`` is low when the command FIFO has fewer than three free
 entries, because the parser's input register and its end mark may each still
-need one, and while either domain's side of it is in reset. It falls two to
-three ``clk_seq`` cycles after ``rst_core_n`` is asserted; a word accepted in
-that window belongs to a packet cut by the reset and is never executed. A
-command that needs the table or the response FIFO waits for them, and the
-command FIFO fills behind it.
+need one, and while either domain's side of it is in reset. It falls at the
+third to fifth ``clk_seq`` edge after ``rst_core_n`` is asserted, that is,
+within five ``clk_seq`` cycles. A word accepted in that window belongs to a
+packet cut by the reset and is never executed. A packet whose check word is
+accepted after ``rst_seq_n`` is asserted but before ``seq_in_ready`` falls is
+executed wholly or not at all. A command that needs the table or the
+response FIFO waits for them, and the command FIFO fills behind it.
 
 5. Resets at the ports
 ======================
@@ -428,11 +450,13 @@ follows ``rst_core_n``.
 ================== ====================== ====================== ==============================
 Output             During rst_core_n      During rst_seq_n alone After the reset
 ================== ====================== ====================== ==============================
-``seq_in_ready``   Low. It falls two to   Low (section 4.4).     High once both sides of the
-                   three ``clk_seq``                             command FIFO are out of reset
-                   cycles after the pin                          (specification, section 8.2).
-                   is asserted (section
-                   4.4).
+``seq_in_ready``   Low. It falls at the   Low (section 4.4).     High once both sides of the
+                   third to fifth                                command FIFO are out of reset
+                   ``clk_seq`` edge after                        (specification, section 8.2).
+                   the pin is asserted,
+                   that is, within five
+                   ``clk_seq`` cycles
+                   (section 4.4).
 ``seq_out_data``,  The responder and both As during              Both FIFOs are empty, so only
 ``seq_out_first``, FIFOs are reset        ``rst_core_n``.        commands accepted after the
 ``seq_out_valid``  (specification,                               reset are answered.
@@ -483,6 +507,15 @@ Zone table       A sequencer load or save   The sequencer is served first and th
 Zone table       Two link table accesses    Served in the order of their commands. Specification 5.5
 Zone table       A TABLE_WRITE and a later  Executed in the order of the commands, Section 4.2
                  ZONE_LOAD of the same row  so the load reads the written word.
+Partition        A ZONE_LOAD and a later    Executed in the order of the commands, Section 4.2
+registers        REG_READ of PHASE, DELAY,  so the read returns the loaded values,
+                 FREQ, GAIN, a TAPj or a    also when it waits in the command FIFO
+                 counter                    right behind the load.
+Top and          A ZONE_LOAD and a REG_READ Executed before the load sets them,    Specification 5.4
+partition status of ZONE, STATUS or a       so the read returns ZONE,
+                 partition's STATUS that    STATUS.LOADED and the partition's
+                 waits in the command FIFO  OVERFLOW, UNDERFLOW and FILLED as
+                 right behind the load      they stood before the load.
 Zone table       ``rst_core_n`` during a    Every written bit is cleared and the   Specification 7, 8.1
                  table write                table contents are kept. A write whose
                                             packet was cut is never executed.
@@ -519,8 +552,10 @@ Registers        DEC_LATENCY or SPAN        Takes effect in the cycle after the 
 Registers        ACQ_LENGTH or              Acts from the next SECTOR command.     Specification 5.4
                  SECTOR_LENGTH written
                  during a sector
-Sequencer        ZONE_LOAD or SECTOR in     Executed. In ARMED it cancels the      Specification 5.4
-                 IDLE or ARMED              armed sector.
+Sequencer        ZONE_LOAD or SECTOR in     Executed in IDLE. In ARMED it waits,   Specification 5.4
+                 IDLE or ARMED              with the commands behind it, until 16
+                                            ARMED cycles have passed, and is then
+                                            executed and cancels the armed sector.
 Sequencer        ZONE_LOAD or SECTOR in     The command waits, and the commands    Specification 5.4
                  SETTLE, ACQUIRE, TRACK or  behind it wait in the command FIFO.
                  SAVE

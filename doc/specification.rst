@@ -143,8 +143,9 @@ and is stored in macro ``j mod 2`` at address ``j / 2``. The even beat waits
 in a holding register, and the word is written in the cycle of its odd beat,
 so each macro is written once every four cycles.
 
-**Read.** The read side keeps a 9-bit delay ``D`` in whole samples and a
-20-bit fractional phase ``phi``. The read pointer of cycle ``k`` is
+**Read.** The read side keeps a delay ``D`` in whole samples, a 10-bit
+two's-complement value from -512 to 511, and a 20-bit fractional phase
+``phi``. The read pointer of cycle ``k`` is
 ``P = (2 * wc - D) mod 256``, the buffer sample that the first output sample
 of the beat is based on. The output beat of cycle ``k`` interpolates at
 ``P + mu`` and ``P + 1 + mu`` with ``mu = phi / 2**20``, and needs samples
@@ -169,8 +170,13 @@ one reader is 5 to 149 beats. A loaded delay must keep one sector's drift of
 between ``D = 15`` and ``D = 241``, which gives 8.5 to 145.5 beats, 137 beats
 in all. That covers the 128 beats of skew between readers with 9 beats to
 spare; the window's samples are already inside the legal range of ``D``.
-``D`` is checked against the range as a signed value, so a re-centre that
-would take it below zero is an underflow.
+``D`` is checked against the range as a signed value. A loaded DELAY field
+is taken as 0 to 511, so a loaded delay of 249 to 511 sets the overflow bit
+and one below 8 the underflow bit. The DELAY register and the DELAY field of
+``zone_state_out`` show the low 9 bits of ``D``. ``D`` follows section 4.4
+exactly while the result lies in -512 to 511. A re-centre whose result would
+leave that range sets ``D`` to its nearer end (511 or -512), and the range
+check then sets the overflow or the underflow bit.
 
 **Fill count.** A count of cycles since reset or since the last zone load
 saturates at 128. Until it reaches 128 the buffer may hold words never
@@ -183,7 +189,7 @@ one of the samples ``P - 1`` to ``P + 3`` is valid, the fill count is
 complete and no fault hold is set (below). Its TA bit is the OR of those
 stored beats' TA bits. While the fill count is incomplete or a fault hold is
 set, the window register takes zero samples and its valid and TA bits are
-low.
+low. The fill count and the fault hold of the read cycle decide.
 
 **Overflow and underflow.** After every update of ``D`` (section 4.4), a
 value above ``D_MAX`` sets the sticky overflow bit and a value below
@@ -205,8 +211,8 @@ path:
    sum      = phi + 2 * 2**20 + delta          (22 bits, delta signed)
    carry    = sum[21:20]                       (1, 2 or 3)
    phi'     = sum[19:0]
-   P'       = P + carry
-   D'       = D + 2 - carry
+   P'       = P + carry + shift
+   D'       = D + 2 - carry - shift            (shift = recentre_shift at a re-centre, else 0)
 
 ``delta`` is a register computed in the cycle before:
 
@@ -692,12 +698,15 @@ zone load and the save that follows it.
 The sequencer has the states IDLE, SETTLE, ARMED, ACQUIRE, TRACK and SAVE. It
 drives ``loop_state`` to all partitions from a register: hold in IDLE,
 SETTLE, ARMED and SAVE, acquire in ACQUIRE and track in TRACK. The commands
-ZONE_LOAD and SECTOR (interface datasheet, section 4) are executed in IDLE
-and in ARMED, where they cancel the armed sector. In SETTLE, ACQUIRE, TRACK
-and SAVE the command waits, and the commands behind it wait in the command
-FIFO. Every zone load and every sector end passes through SETTLE for 16
-cycles, so that the partitions' ``zone_state_out`` shows the new state before
-the next command reads it.
+ZONE_LOAD and SECTOR (interface datasheet, section 4) are executed in IDLE,
+and in ARMED once 16 ARMED cycles have passed, where they cancel the armed
+sector. Those 16 cycles let the re-centre reach ``zone_state_out``, so that
+a second SECTOR takes the reference delay after the first re-centre. In the
+first 16 ARMED cycles and in SETTLE, ACQUIRE, TRACK and SAVE the command
+waits, and the commands behind it wait in the command FIFO. Every zone load
+and every sector end passes through SETTLE for 16 cycles, so that the
+partitions' ``zone_state_out`` shows the new state before the next command
+reads it.
 
 **Zone load.** ZONE_LOAD reads row ``z`` of the zone table. If both 256-bit
 words of the row have been written since ``rst_core_n`` was last released,
