@@ -209,6 +209,30 @@ xcheck:
 	grep -q "XCHECK PASS" $(XCHECK_DIR)/run.log || { tail -n 20 $(XCHECK_DIR)/run.log; exit 1; }
 	grep "XCHECK" $(XCHECK_DIR)/run.log
 
+# Delay and read pointer update of one reader against the rule of the
+# specification, sections 4.3 and 4.4, with loads and re-centres that reach
+# both ends of D's range. Bad input: the update as it was before release
+# 1.7 (tests/faults/reader_phase_clamp.patch), whose run must end in the
+# bench's own mismatch verdict.
+PHASE_DIR      := $(BUILD)/phase
+
+phase_run = mkdir -p $(2) && $(POPPY) sim $(1) tb/phase/reader_phase_tb.sv --top reader_phase_tb --seed 1 \
+	    > $(2)/run.log 2>&1
+
+.PHONY: phase-check phase-check-bad
+phase-check:
+	@$(call phase_run,rtl/reader/reader_phase.sv,$(PHASE_DIR)) && [ "$$(tail -n 1 $(PHASE_DIR)/run.log)" = "PHASE PASS" ] \
+	    || { tail -n 20 $(PHASE_DIR)/run.log; echo "PHASE CHECK FAIL"; exit 1; }
+	@grep "^PHASE" $(PHASE_DIR)/run.log
+
+phase-check-bad:
+	@rm -rf $(PHASE_DIR)/bad && mkdir -p $(PHASE_DIR)/bad/rtl/reader && cp rtl/reader/reader_phase.sv $(PHASE_DIR)/bad/rtl/reader/
+	@patch -p1 --no-backup-if-mismatch -s -d $(PHASE_DIR)/bad -i $(CURDIR)/tests/faults/reader_phase_clamp.patch
+	@$(call phase_run,$(PHASE_DIR)/bad/rtl/reader/reader_phase.sv,$(PHASE_DIR)/bad); \
+	    grep -q "^PHASE FAIL: [0-9]* mismatches$$" $(PHASE_DIR)/bad/run.log \
+	    || { tail -n 20 $(PHASE_DIR)/bad/run.log; echo "PHASE CHECK FAIL: the planted fault did not fail"; exit 1; }
+	@grep -m 2 "^PHASE FAIL" $(PHASE_DIR)/bad/run.log; echo "phase check: the planted fault fails"
+
 # The team's tools must be on the machine; a missing one fails the build
 .PHONY: tools-present
 tools-present:
