@@ -121,7 +121,7 @@ ci-grade:
 	$(MAKE) grade-lock
 	$(MAKE) early-grade-reader
 
-CI_STEPS := tools-present check-vectors sim function ci-eco ci-pullin ci-grade ci-dual synth placed-checks early xcheck
+CI_STEPS := tools-present check-vectors phase-check phase-check-bad sim function ci-eco ci-pullin ci-grade ci-dual synth placed-checks early xcheck
 
 # Every step runs, and within a step every target that does not depend on a
 # failed one (-k); the target then fails with the list of failed steps. An
@@ -227,7 +227,7 @@ signoff-pullin:
 # the target then fails, as it does when any of them prints MISS for an
 # open item. Release 1.3's model check is left out: it fails on its case
 # eco/window, which release 1.4 mends (make eco-check-vectors shows it).
-SIGNOFF_CHECKS := checks reader-check xcheck eco-checks eco-xcheck equivalence-eco \
+SIGNOFF_CHECKS := checks reader-check xcheck phase-check eco-checks eco-xcheck equivalence-eco \
                   pullin-checks pullin-xcheck equivalence-pullin pullin-check-vectors \
                   grade-level-checks grade-pins grade-xcheck equivalence-grade-reader equivalence-grade-top \
                   dual-checks dual-xcheck equivalence-dual dual-check-vectors
