@@ -199,25 +199,29 @@ liberty-arcs-bad:
 	@$(call expect_failure,$(LIBERTY_CHECK) --liberty $(BUILD)/handoff/reader/reader_slow.lib \
 	    --arcs $(BUILD)/handoff/reader/reader_slow_graded.arcs,$(HANDOFF_WORK)/liberty_arcs_bad.log)
 
+# Flags of every whole sign-off run: --record after a change that moves the
+# recorded figures (runs/signoff.csv), which is then committed
+SIGNOFF_FLAGS ?=
+
 # A configuration is signed off only with SIGNOFF PASS; OPEN, PARTIAL and
 # FAIL all fail the target
 signoff_passed = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json'))['verdict']; \
 	print('verdict of $(notdir $(1)):', verdict); sys.exit(verdict != 'PASS')"
 
 signoff-reader:
-	$(SIGNOFF) run signoff/reader.toml --out $(SO_DIR)/reader
+	$(SIGNOFF) run signoff/reader.toml $(SIGNOFF_FLAGS) --out $(SO_DIR)/reader
 	@$(call signoff_passed,$(SO_DIR)/reader)
 
 signoff-top:
-	$(SIGNOFF) run signoff/bourgeon_eq.toml --out $(SO_DIR)/bourgeon_eq
+	$(SIGNOFF) run signoff/bourgeon_eq.toml $(SIGNOFF_FLAGS) --out $(SO_DIR)/bourgeon_eq
 	@$(call signoff_passed,$(SO_DIR)/bourgeon_eq)
 
 signoff-eco:
-	$(SIGNOFF) run signoff/bourgeon_eq_eco.toml --out $(SO_DIR)/bourgeon_eq_eco
+	$(SIGNOFF) run signoff/bourgeon_eq_eco.toml $(SIGNOFF_FLAGS) --out $(SO_DIR)/bourgeon_eq_eco
 	@$(call signoff_passed,$(SO_DIR)/bourgeon_eq_eco)
 
 signoff-pullin:
-	$(SIGNOFF) run signoff/bourgeon_eq_pullin.toml --out $(SO_DIR)/bourgeon_eq_pullin
+	$(SIGNOFF) run signoff/bourgeon_eq_pullin.toml $(SIGNOFF_FLAGS) --out $(SO_DIR)/bourgeon_eq_pullin
 	@$(call signoff_passed,$(SO_DIR)/bourgeon_eq_pullin)
 
 # Every level from the committed files to GDS, the command at each level in

@@ -162,7 +162,7 @@ dual-lock:
 
 # The top's levels check reads the partition's run of this build
 signoff-dual: $(DUAL_DESIGN)
-	$(SIGNOFF) run signoff/bourgeon_eq_dual.toml --out $(DUAL_SO_DIR)/bourgeon_eq_dual
+	$(SIGNOFF) run signoff/bourgeon_eq_dual.toml $(SIGNOFF_FLAGS) --out $(DUAL_SO_DIR)/bourgeon_eq_dual
 	@$(call signoff_passed,$(DUAL_SO_DIR)/bourgeon_eq_dual)
 
 # Every hand-off view of the derivative in its own folder, with the flat

@@ -154,11 +154,11 @@ early-grade-reader: grade-reader-place
 	$(SIGNOFF) run signoff/reader_$(GRADE).toml --early $(GRADE_READER_PLACED_DEF) --out $(GRADE_SO_DIR)/early_reader
 
 signoff-grade-reader:
-	$(SIGNOFF) run signoff/reader_$(GRADE).toml --out $(GRADE_SO_DIR)/reader
+	$(SIGNOFF) run signoff/reader_$(GRADE).toml $(SIGNOFF_FLAGS) --out $(GRADE_SO_DIR)/reader
 	@$(call signoff_passed,$(GRADE_SO_DIR)/reader)
 
 signoff-grade-top:
-	$(SIGNOFF) run signoff/bourgeon_eq_$(GRADE).toml --out $(GRADE_SO_DIR)/bourgeon_eq
+	$(SIGNOFF) run signoff/bourgeon_eq_$(GRADE).toml $(SIGNOFF_FLAGS) --out $(GRADE_SO_DIR)/bourgeon_eq
 	@$(call signoff_passed,$(GRADE_SO_DIR)/bourgeon_eq)
 
 signoff-grade: signoff-grade-reader
