@@ -26,8 +26,7 @@
       "+test=link",
       "+test=resets",
       "+test=fifo_reset",
-      "+test=sequencer",
-      "+test=case +case=delay_ends"
+      "+test=sequencer"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,7 @@ class Case:
         self.data_cycles   = None
         self.reference     = 0
         self.reference_record = None
+        self.drawn_cycles  = None
 
     # last command group: the data ends after the drain, the model runs on
     def final_group(self, cycle, commands):
@@ -77,8 +78,14 @@ class Case:
     # Model run
     # ------------------------------------------------------------------------
 
+    # A case may draw its ADC streams over its first cycles alone and pad the
+    # rest with erasures, so that commands added after its data leave the
+    # drawn noise as it was
     def run(self, landing_scale=1.0, landing_start=20):
-        adc = self.channel.adc(self.cycles, self.segments, self.ta_bursts, self.erased)
+        drawn = self.drawn_cycles or self.cycles
+        adc = self.channel.adc(drawn, self.segments, self.ta_bursts, self.erased)
+        padding = [0] * (self.cycles - drawn)
+        adc = [(data + padding, valid + padding, ta + padding) for data, valid, ta in adc]
         core = Core(self.cycles, adc, self.channel.detector(self.reference),
                     self.bench_latency)
         key = 0

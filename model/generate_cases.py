@@ -505,32 +505,31 @@ def case_clamp():
         raise SystemExit('clamp: sector planned at the wrong cycle')
 
     wait = sector_data(case, first, sector_length)
-    case.final_group(wait, state_reads() + [link.reg_read(0x08)])
-    case.notes = dict(records=records)
+    commands = state_reads() + [link.reg_read(0x08)]
+    case.drawn_cycles = case.group(wait, commands)
+    case.notes = dict(records=records, expected=range_end_groups(case, case.drawn_cycles))
     return case
 
 
 # The top end of D's range (specification 4.3): a reference loaded at DELAY
 # 510 or 511 overflows and keeps that delay in hold, so the SECTOR behind the
-# load shifts no reader. No beat is valid, so the re-centre acts and no
-# sector starts, and the sequencer's acquisition rule does not change what
-# is read.
-ENDS_LENGTH   = 200
-ENDS_WAIT     = 300
-ENDS_ZONE     = 2
+# load shifts no reader. No beat is valid after the clamp case's data, so the
+# re-centre acts and no sector starts, and the acquisition rule of later
+# releases changes nothing that is read. Zone 0 is loaded again at the end,
+# which clears the overflow.
+RANGE_END_ZONE = 2
+RANGE_END_WAIT = 300
 
 
-def ends_records(delays):
+def range_end_records(delays):
     return [pack_record(0, delay, 0, 0, NOMINAL_GAIN, main_taps()) for delay in delays]
 
 
-def case_delay_ends():
-    channel = channel_for(21, 4000, 0.0, (10.0, 60.0, 120.0, 30.0), (1.0, 1.0, 1.0, 1.0))
-    case = new_case('delay_ends', channel)
+def range_end_groups(case, cycle):
     expected = []
-    count = 0
+    count = sum(len(commands) for _, commands in case.groups)
 
-    def land(cycle, commands, wait=0, final=False):
+    def land(commands, wait=0, final=False):
         nonlocal count
         for command, value in commands:
             if value is not None:
@@ -542,34 +541,30 @@ def case_delay_ends():
         return case.group(cycle, packets) + wait
 
     def delay_read(reader, value):
-        return link.reg_read(reader << 5 | 0x09), value & 0x1FF
+        return link.reg_read(reader << 5 | 0x09), value
 
-    def no_check(commands):
+    def unchecked(commands):
         return [(command, None) for command in commands]
 
-    # a DELAY of 510 and one of 511 kept through a load and a SECTOR
-    cycle = FIRST_CYCLE + 8
-    commands = no_check(config_commands(100, ENDS_LENGTH))
-    for zone_offset, top_delay in enumerate((510, 511)):
-        zone = ENDS_ZONE + zone_offset
-        commands += no_check(table_commands(zone, ends_records((top_delay, 100, 100, 100)))
-                             + [link.zone_load(zone)])
-        cycle = land(cycle, commands, 200)
-        commands = [delay_read(0, top_delay), delay_read(1, 100)] + no_check([link.sector(False)])
-        cycle = land(cycle, commands, ENDS_WAIT)
-        commands = [delay_read(0, top_delay), delay_read(1, 100)]
-
-    commands += no_check([link.reg_read(0x05), link.reg_read(0x25)])
-    land(cycle, commands, final=True)
-    case.notes = dict(expected=expected)
-    return case
+    commands = []
+    for offset, reference_delay in enumerate((510, 511)):
+        zone = RANGE_END_ZONE + offset
+        commands += unchecked(table_commands(zone, range_end_records((reference_delay, 100, 100, 100)))
+                              + [link.zone_load(zone)])
+        cycle = land(commands, RANGE_END_WAIT)
+        commands = [delay_read(0, reference_delay), delay_read(1, 100)] + unchecked([link.sector(False)])
+        cycle = land(commands, RANGE_END_WAIT)
+        commands = [delay_read(0, reference_delay), delay_read(1, 100)]
+    commands += unchecked([link.reg_read(0x05), link.zone_load(0)])
+    land(commands, final=True)
+    return expected
 
 
-def delay_ends_checks(case, core):
+def range_end_checks(case, core):
     failures = []
     for key, address, value in case.notes['expected']:
         result = core.results[key] & 0xFFFF
-        print('  read 0x%02x: %d (specification %d)' % (address, result, value))
+        print('  read 0x%02x: %d, by the specification %d' % (address, result, value))
         if result != value:
             failures.append('read 0x%02x gave %d, the specification %d' % (address, result, value))
     return failures
@@ -582,7 +577,6 @@ CASES = {'workload':   case_workload,
          'window':     case_window,
          'gap':        case_gap,
          'clamp':      case_clamp,
-         'delay_ends': case_delay_ends,
          'saves_long': case_saves_long}
 
 # Cases that the model alone runs, with no files for the bench
@@ -728,9 +722,8 @@ def check_case(name, case, core):
 
     # no fault outside the forced overflow
     faulted = [r.index for r in core.readers if r.fault()]
-    expect_fault = name in ('gap', 'delay_ends')
-    sectors_expected = {'workload': 2, 'skew0_ta': 1, 'window': 3, 'gap': 3, 'clamp': 1,
-                        'delay_ends': 0}
+    expect_fault = name == 'gap'
+    sectors_expected = {'workload': 2, 'skew0_ta': 1, 'window': 3, 'gap': 3, 'clamp': 1}
     if name in ZONE_CASES:
         planned = len(case.notes['zones'])
     else:
@@ -741,8 +734,7 @@ def check_case(name, case, core):
         failures.append('fault hold set in readers %s' % faulted)
     block_rms = []
     for index in range(len(core.sectors)):
-        if ((name == 'gap' and index == 2) or (name == 'window' and index < 2)
-                or name in ('clamp', 'delay_ends')):
+        if (name == 'gap' and index == 2) or (name == 'window' and index < 2) or name == 'clamp':
             continue
         rms, wrong, count = sector_figures(core, index)
         if name in ZONE_CASES and index in SWITCH_SECTORS:
@@ -773,8 +765,7 @@ def check_case(name, case, core):
         failures += gap_checks(case, core)
     if name == 'clamp':
         failures += clamp_checks(core)
-    if name == 'delay_ends':
-        failures += delay_ends_checks(case, core)
+        failures += range_end_checks(case, core)
     if name == 'workload':
         first_delay = unpack_record(case.notes['records'][0])['delay']
         low = min(r.delay for r in core.readers)
