@@ -1502,6 +1502,18 @@ they have it.
 Release 1.5 adds the 1 GHz speed grade of section 14, built from release
 1.4's RTL. It changes no function, and no figure of the 900 MHz grade.
 
+13.7 Changes of release 1.7
+---------------------------
+
+Releases 1.0 to 1.6 clamped ``D + 2 - shift`` to -509 to 511 in every cycle,
+ahead of the carry, so a loaded DELAY of 510 or 511 became 509 in the first
+cycle after the load and a ``D`` of -512 became -511. In release 1.7 the
+partition's ``D`` follows section 4.4 exactly within its range, and only a
+re-centre whose result would leave the range is clamped (section 4.3). The
+partition is laid out anew at both grades, and every top places it; the
+tops of releases 1.2 to 1.6 are built again from their own RTL and
+scripts.
+
 14. Speed grades
 ================
 

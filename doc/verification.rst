@@ -89,7 +89,9 @@ gap                  Long idle gap between sectors; forced          DR-7
                      overflow
 clamp                Reference reader acquiring with kp = 0 and
                      kf = 3, which drives ``delta`` into both of
-                     its clamps
+                     its clamps; then a reference loaded at DELAY
+                     510 and at 511, read back after the load and
+                     after a SECTOR
 table                Unwritten and half-written row loads; reset    DR-5, DR-6
                      in each cycle of a table write
 link                 Good, malformed, cut and foreign packets;      DR-4
@@ -460,3 +462,23 @@ equivalence tool on the routed netlist against the derivative's RTL
 its rounding bias, is NOT-EQUIVALENT with a counterexample). The spare
 flops are registers without a counterpart in the RTL, which the tool takes
 as free and unobserved with ``scan_en`` held at 0.
+
+9. Delay update of the partition
+================================
+
+The bench ``tb/phase/reader_phase_tb.sv`` (``make phase-check``) drives one
+reader's phase and delay unit alone and compares ``D``, the DELAY field, the
+read pointer and the overflow and underflow bits in every cycle with
+sections 4.3 and 4.4 of the specification, taking the carry from the unit.
+It loads 509 to 511 and holds them through hold cycles and a re-centre of
+zero, takes a load of 0 down to -512 with re-centres of 127 and holds it
+there, and then runs 40,000 cycles of random loads, re-centres and loop
+traffic. The run fails if ``D`` never stands at 511, 510 or -512, if no
+result is clamped at either end of the range, or if no carry of 1 or 3
+occurs. Its bad input (``make phase-check-bad``) is the update of releases
+1.0 to 1.6, which clamped ``D + 2 - shift`` to -509 to 511 ahead of the
+carry: the run reports 24,163 mismatches, the first a ``D`` of 509 for 510.
+The case ``clamp`` shows the same fault at the top: on the unmended RTL its
+DELAY reads give 0x01FD for a loaded 510 and 511, and reader 1 reads 101
+after the SECTOR.
+
