@@ -269,7 +269,7 @@ Addr   Name             Acc  Fields
 0x06   ERASURES         RO   Erased read beats outside hold, saturating 16 bits
 0x07   TA_BEATS         RO   TA read beats outside hold, saturating 16 bits
 0x08   PHASE            RO   ``phi[19:4]``
-0x09   DELAY            RO   [8:0] ``D``
+0x09   DELAY            RO   [8:0] the low 9 bits of ``D`` (specification, section 4.3)
 0x0A   FREQ             RO   ``f``
 0x0B   GAIN             RO   [11:0] ``g``
 0x10+j TAPj             RO   ``a(j)``
