@@ -164,20 +164,26 @@ pullin-checks: pullin
 	exit $$status
 
 # Every clock pin of the new top at SS, read from flat timing's clock
-# transition item of each mode, is held to release 1.2's worst clock pin.
-# A log without that item fails.
-PULLIN_CLOCK_PIN_LIMIT ?= 47.3
+# transition item of each mode, is held to release 1.2's worst clock pin in
+# the same build, read from release 1.2's flat timing (make checks). A log
+# without that item fails.
+PULLIN_BASE_FLAT_DIR   ?= $(BUILD)/checks/flat_timing/top
 PULLIN_FLAT_DIR        ?= $(PULLIN_CHECKS_DIR)/flat_timing/top
+flat_clock_pin = sed -n 's/^[A-Z]*  *clock transition .* worst \([0-9.]*\) ps at \([^ ]*\).*/\1 \2/p' $(1) 2>/dev/null
 pullin-clock-pins:
-	@failed=0; for session in func.slow shift.slow; do \
-	    worst=$$(sed -n 's/^[A-Z]*  *clock transition .* worst \([0-9.]*\) ps at \([^ ]*\).*/\1 \2/p' \
-	        $(PULLIN_FLAT_DIR)/$$session.log 2>/dev/null); \
+	@base=$$(for session in func.slow shift.slow; do $(call flat_clock_pin,$(PULLIN_BASE_FLAT_DIR)/$$session.log); done); \
+	if [ "$$(echo "$$base" | grep -c .)" -ne 2 ]; then \
+	    echo "FAIL  clock pins  no clock transition item of both modes in $(PULLIN_BASE_FLAT_DIR)"; exit 1; fi; \
+	limit=$$(echo "$$base" | sort -g | tail -n 1 | cut -d' ' -f1); \
+	echo "release 1.2's worst clock pin: $$(echo "$$base" | sort -g | tail -n 1)"; \
+	failed=0; for session in func.slow shift.slow; do \
+	    worst=$$($(call flat_clock_pin,$(PULLIN_FLAT_DIR)/$$session.log)); \
 	    if [ -z "$$worst" ]; then \
 	        echo "FAIL  clock pins $$session  no clock transition item in $(PULLIN_FLAT_DIR)/$$session.log"; failed=1; \
-	    elif awk -v worst=$${worst%% *} -v limit=$(PULLIN_CLOCK_PIN_LIMIT) 'BEGIN { exit !(worst <= limit) }'; then \
-	        echo "PASS  clock pins $$session  worst $${worst%% *} ps at $${worst#* }, limit $(PULLIN_CLOCK_PIN_LIMIT) ps"; \
+	    elif awk -v worst=$${worst%% *} -v limit=$$limit 'BEGIN { exit !(worst <= limit) }'; then \
+	        echo "PASS  clock pins $$session  worst $${worst%% *} ps at $${worst#* }, limit $$limit ps"; \
 	    else \
-	        echo "FAIL  clock pins $$session  worst $${worst%% *} ps at $${worst#* }, limit $(PULLIN_CLOCK_PIN_LIMIT) ps"; failed=1; \
+	        echo "FAIL  clock pins $$session  worst $${worst%% *} ps at $${worst#* }, limit $$limit ps"; failed=1; \
 	    fi; \
 	done; exit $$failed
 

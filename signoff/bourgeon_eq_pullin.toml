@@ -36,8 +36,11 @@ gds   = "build/handoff/bourgeon_eq_pullin/bourgeon_eq.gds"
 #   the change's gates and bits 12 to 15 their data nets again (the OR of
 #   bit 11 stays, with pull_in on its B pin);
 # - the new flop row_saved, an added sink of an existing leaf;
-# - gap_count[9] to [11], whose clock pins move from a leaf at 49.5 ps to
-#   one with room, with the tree's cells and places unchanged.
+# - release 1.3's flops that the change's script moves by their clock pins
+#   alone, from a leaf over its limit to one with room, with the tree's
+#   cells and places unchanged. Which flops and which buffer behind the
+#   gates these are follows release 1.3's routed top: in release 1.7's
+#   layout, load_unacquired (from a leaf at 48.6 ps) and load_slew43547.
 [frozen]
 start  = "build/handoff/bourgeon_eq_eco/bourgeon_eq.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -68,13 +71,11 @@ except = [
     "eco_acquisition_cell_142", "eco_acquisition_cell_143", "eco_acquisition_cell_144",
     "eco_acquisition_cell_145", "eco_acquisition_cell_146", "eco_acquisition_cell_147",
     "eco_acquisition_cell_148", "eco_acquisition_cell_149", "eco_acquisition_cell_150",
-    "eco_acquisition_cell_151", "load_slew42441",
+    "eco_acquisition_cell_151", "load_slew43547",
     "u_sequencer.u_acquisition_rule.row_saved*",
-    "u_sequencer.u_acquisition_rule.gap_count[9]*",
-    "u_sequencer.u_acquisition_rule.gap_count[10]*",
-    "u_sequencer.u_acquisition_rule.gap_count[11]*",
+    "u_sequencer.u_acquisition_rule.load_unacquired*",
 ]
-reason = "release 1.3's rule gates, among them the ORs that forced 65,535, and the buffer behind them are removed, the gates synthesized from the changed rule and the pull-in length taking their place; the new flop is an added sink, and three of release 1.3's flops move to another existing leaf by their clock pins alone"
+reason = "release 1.3's rule gates, among them the ORs that forced 65,535, and the buffer behind them are removed, the gates synthesized from the changed rule and the pull-in length taking their place; the new flop is an added sink, and one of release 1.3's flops moves to another existing leaf by its clock pin alone"
 
 # Derived in the plan: 88 cells of the change and 10 repair cells; 77
 # cells of release 1.3 removed; 240 nets with 30% for neighbours
