@@ -124,8 +124,15 @@ Leaf  Change                    Sinks Clock pin SS / FF Hold SS / FF
 ===== ========================= ===== ================= ================
 
 The project's checks of the new top (``make pullin-checks``) include a
-check that every clock pin at SS stays at 47.3 ps or below, release 1.2's
-worst, read from the flat timing check's clock-transition item.
+check that every clock pin at SS stays at or below release 1.2's worst,
+read from the flat timing check's clock-transition item of both tops in
+the same build (47.3 ps in runs 026 to 040).
+
+From release 1.7 the partition's new views rebuild release 1.2's and 1.3's
+tops, and the change's script takes its choices from the rebuilt release
+1.3 top: the one flop it moves by its clock pin is ``load_unacquired``,
+from a leaf at 48.6 ps, and the buffer behind the rule gates is another
+instance (run 041). The frozen table's exceptions name them.
 
 4. Frozen table and goals
 =========================
@@ -184,8 +191,8 @@ of ``signoff/bourgeon_eq.limits.toml`` in force:
   floorplan and scan targets of the routed top, the four-state reset check
   of the twice-patched RTL (``make pullin-xcheck``); static IR drop in
   sign-off.
-- Every clock pin at most 47.3 ps, release 1.2's worst. In release 1.3 a
-  flop that it added reaches 49.5 ps.
+- Every clock pin at most release 1.2's worst in the same build (47.3 ps in
+  runs 026 to 040). In release 1.3 a flop that it added reaches 49.5 ps.
 - Top power on the bench's workload within 0.5% of run 029's 148.762 mW, or
   the record says why.
 
