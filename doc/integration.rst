@@ -903,3 +903,30 @@ flops are clocked by ``clk_core``, tied low at D and stitched into chains
 8 to 10. An ECO that uses one disconnects its inputs from the tie net and
 connects its output in the metal layers; a spare flop keeps its clock and
 scan connections.
+
+17. Release 1.7
+===============
+
+Release 1.7 mends the reader partition's delay update (specification,
+sections 4.3 and 13.7). A zone record whose DELAY is 510 or 511 now keeps
+that delay after the load, and a SECTOR behind such a reference moves no
+reader; firmware needs no change. Every view of the partition is new at
+both grades, and so are those of every top that places it, since each top
+was laid out again with the new partition views. The block's ports,
+register map, outlines, pin rules, constraints and grade script are those
+of the earlier releases.
+
+The datasheet now also gives figures that firmware and the SoC can rely
+on: a command acts within 10 ``clk_core`` cycles of its check word with
+nothing ahead of it (datasheet 4.2), ``seq_in_ready`` falls within five
+``clk_seq`` cycles of ``rst_core_n`` (4.4), and a read of ZONE, STATUS or a
+partition's STATUS right behind a ZONE_LOAD returns the values from before
+the load, while the partition's other registers return the loaded ones
+(datasheet 6). Firmware that checks a load should read ZONE after another
+command or a short wait.
+
+The figures of run 041 are in the release notes, section 1.7.3. Two points
+are open: the four-reader tops at 900 MHz keep one clock trunk net with
+0.13 um on M5 past its landing allowance (release notes, section 1.7.6),
+and run 041 did not write the hand-off views, which ``make handoff`` writes
+from the committed files.

@@ -1,11 +1,169 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
+.. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
 ==========================
 Bourgeon-EQ release notes
 ==========================
+
+Release 1.7
+===========
+
+1.7.1 Release
+-------------
+
+Release 1.7 mends the reader partition's delay update (specification,
+sections 4.3, 4.4 and 13.7) and lays out again every level that holds the
+partition: the partition at both grades, the tops of releases 1.2, 1.3 and
+1.4, the 1 GHz grade's top and the two-reader derivative. The tops keep
+their own RTL, scripts and ECO stages.
+
+Run 041 took a clean clone through ``make signoff`` with
+``SIGNOFF_FLAGS=--record``, since the new layouts move the recorded
+figures. Release 1.4's configuration failed its frozen check on the names
+of the instances that its ECO script changes in the rebuilt release 1.3
+top; the configuration was brought to them (commit f742582), and the rest
+of ``make signoff`` ran on the same build. Every configuration gave
+SIGNOFF PASS, and the figures were recorded in ``runs/signoff.csv``;
+``signoff run --release`` then ran on each configuration against the
+record (run record 041). Every project check passed but one: the clock-layer
+check of the four-reader tops at 900 MHz finds one trunk net with 0.13 um
+on M5 past its landing allowance (section 1.7.6), so ``make signoff`` ended
+failed on its project checks and release 1.7 is not clean. ``make handoff``
+was not run.
+
+1.7.2 Changes since 1.6
+-----------------------
+
+- RTL: the partition formed ``D + 2 - shift`` and clamped it to -509 to 511
+  in every cycle, ahead of the carry, so a loaded DELAY of 510 or 511 read
+  back as 509 and a SECTOR behind such a reference shifted every other
+  reader by one sample; a ``D`` of -512 became -511. ``D`` now follows
+  ``D + 2 - carry - shift`` exactly within -512 to 511, and only a result
+  outside that range (a re-centre) is clamped to its nearer end. The next
+  ``D`` is formed for each carry and the carry selects one, so the carry
+  stays off the phase path.
+- Tests: the case ``clamp`` now also loads a reference at DELAY 510 and at
+  511 and reads the DELAYs back after the load and after a SECTOR, in every
+  four-reader bench and at two readers (``dual/clamp``); on the unmended
+  RTL the run fails. The reference model keeps ``D`` in its range as the
+  specification gives it. A bench of the partition's delay update alone
+  (``make phase-check``) reaches both ends of the range, and its planted
+  fault, the old update, fails (verification plan, section 9). CI runs
+  both.
+- Specification and datasheet: ``D``'s width, sign and range ends, the
+  fill count of the read cycle, the re-centre shift in ``P'`` and ``D'``
+  (specification 4.3, 4.4), the command latency bound and the wait of
+  ZONE_LOAD and SECTOR in ARMED (datasheet 4.2, specification 5.4), the fall
+  of ``seq_in_ready`` after ``rst_core_n`` (third to fifth ``clk_seq``
+  edge), the ADC pins that drive the partitions directly, unused top
+  addresses, unlisted bits and ARG bits, a packet completed as
+  ``rst_seq_n`` is asserted, and the order of reads behind a ZONE_LOAD
+  (datasheet 2.2, 3, 4.1, 4.4, 5, 6).
+- Layout and sign-off: release 1.4's frozen exceptions name what its ECO
+  script does to the rebuilt release 1.3 top, and its clock-pin check reads
+  release 1.2's worst clock pin from the same build. ``make signoff`` takes
+  ``SIGNOFF_FLAGS`` for every whole sign-off run.
+
+1.7.3 Figures
+-------------
+
+The figures of every configuration in run 041 are listed in the table
+below against run 040's. Setup is at SS with the grade's derates; hold is
+the worst of every mode and corner. Power and IR drop rest on the macros'
+typical views and are estimates.
+
+=================== ===================== ================= ==================== ===============
+Configuration       Setup (040, 041)      Hold (040, 041)   Power (040, 041)     Placed cells
+=================== ===================== ================= ==================== ===============
+reader              +35.2, +36.7 ps       +11.1, +10.1 ps   31.68, 31.55 mW      21,451, 21,102
+bourgeon_eq         +153.5, +119.9 ps     +7.9, +6.8 ps     148.77, 148.37 mW    18,434, 18,641
+bourgeon_eq_eco     +151.4, +118.2 ps     +7.9, +6.8 ps     148.76, 148.37 mW    18,525, 18,734
+bourgeon_eq_pullin  +151.3, +117.5 ps     +7.9, +6.8 ps     148.79, 148.39 mW    18,538, 18,753
+reader_1ghz         +35.1, +30.0 ps       +11.2, +11.2 ps   35.50, 35.55 mW      22,034, 22,277
+bourgeon_eq_1ghz    +122.3, +97.3 ps      +7.0, +8.3 ps     166.79, 167.09 mW    18,547, 19,603
+bourgeon_eq_dual    +192.8, +181.0 ps     +6.6, +7.3 ps     75.40, 75.22 mW      12,321, 12,026
+=================== ===================== ================= ==================== ===============
+
+The partition's synthesis gives 17,491 cells against 17,679 (18,681
+against 18,484 at 1 GHz). Its routed utilization is 51.9% (53.3% at 1
+GHz). Release 1.4's ECO on the rebuilt release 1.3 top added 96 cells,
+removed 77 and moved none, and routed 244 nets again, against the plan's
+98, 77, 0 and 312. Its top power is 0.02% over release 1.3's in the same
+run.
+
+Flat timing across the hierarchy gives +30.8 ps setup and +22.2 / +8.2 ps
+hold (SS / FF) at each four-reader top of 900 MHz, +25.4 ps and +17.6 /
++8.8 ps at the 1 GHz top, and +30.8 ps and +19.3 / +6.4 ps at the derivative. The worst
+clock pin at SS is 49.0 ps at the four-reader tops (reader 2's clock drop
+buffer, release 1.2's own pin), 45.9 ps at the 1 GHz top and 44.3 ps at
+the derivative. The SLVT share of all cells is 5.35% (11.76% at 1 GHz).
+
+1.7.4 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+041     ``make signoff`` with ``--record`` from a clean clone; release 1.4's
+        configuration brought to the rebuilt top and the sign-off continued
+        on the same build; ``signoff run --release`` on each configuration;
+        the clock-transition row tried again on the partition
+======= ======================================================================
+
+1.7.5 Open items
+----------------
+
+- ``clock_transition_ss`` (tool): the sign-off command's electrical check
+  judges clock pins at SS against the 90 ps data limit; tried again in run
+  041 on the new partition with a 20 ps clock-path limit, it passed every
+  pin. The flat timing check's clock-transition item stands in.
+
+1.7.6 Known weaknesses
+----------------------
+
+- The project's clock-layer check fails at the three four-reader tops of
+  the 900 MHz grade: one trunk net of release 1.2's top,
+  ``clknet_0__05065_``, keeps a jog of 0.152 um on M5 between two of its M6
+  stretches, 1.7 um from its driver and from any pin, of which 0.13 um
+  lies past the landing allowance. The landing stage's six passes of
+  blocks and routes left it, and the router reports the net as missing its
+  layers (DRT-9860). The ECO'd tops of releases 1.3 and 1.4 inherit it.
+  ``make signoff`` therefore ends with its project checks failed, while
+  every configuration gives SIGNOFF PASS. A mend is a routing change of
+  release 1.2's top, which lays out and signs off its two ECOs again.
+- The worst clock pin of the four-reader tops is 49.0 ps at SS, 1.0 ps
+  inside the 50 ps limit, at reader 2's clock drop buffer in release 1.2's
+  top. Release 1.4's clock-pin check is held to it, since its limit is
+  release 1.2's worst in the same build; in runs 026 to 040 that was
+  47.3 ps.
+- The four-reader tops' setup slack at SS fell from +153.5 ps to +119.9 ps
+  (release 1.2) with the new partition views, and the top's hold at FF is
+  +6.8 ps.
+- A read of ZONE, STATUS or a partition's STATUS right behind a ZONE_LOAD
+  in the command FIFO returns the values from before the load (datasheet 6,
+  seen in simulation); the RTL was not changed.
+- The command latency bound of datasheet 4.2 (10 ``clk_core`` cycles) was
+  counted from the RTL and seen in one simulation at each grade (at most
+  8.2 and 8.5 cycles); no bench check holds it. The fall of
+  ``seq_in_ready`` at the third to fifth ``clk_seq`` edge assumes that
+  neither synchronizer misses an edge.
+- The low end of ``D`` (-512) is reached only in the delay update bench of
+  the partition alone; at the top it needs a reference that moves by 127
+  samples in each of four sectors.
+- The frozen exceptions of release 1.4's configuration name instances of
+  the routed release 1.3 top (a buffer and a moved flop), which a new
+  layout renames.
+- Carried over from release 1.6: the derivative's case ``dual/clamp``
+  passes with no margin (10 clamps against the least of 10); two mutant
+  survivors of the derivative's extra draws rest on reading; the shift
+  mode's crossing to the table's staging clock gate in the derivative is
+  listed as ``other`` without analysis; spare cells are dont_touch;
+  ``scripts/bump_points.py`` gives the four-reader top 9 extra points; the
+  router's spacing markers between the M8 straps; repeated code across the
+  derivative's and the four-reader top's settings and scripts; ``make
+  handoff`` merges the GDS again with new time stamps.
 
 Release 1.6
 ===========

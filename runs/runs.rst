@@ -96,6 +96,13 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +35.1 ps  0     +11.2 ps 4         0     7,265
                                        +122.3 ps 0     +7.9 ps  1         0     70,150
                                        +192.8 ps 0     +6.6 ps  1         0     28,512
+041  all          release, clean,      +36.7 ps  0     +10.1 ps 6         0     7,265      041_release
+                  recorded             +119.9 ps 0     +6.8 ps  2         0     70,150
+                                       +118.2 ps 0     +6.8 ps  2         0     70,150
+                                       +117.5 ps 0     +6.8 ps  2         0     70,150
+                                       +30.0 ps  0     +11.2 ps 5         0     7,265
+                                       +97.3 ps  0     +8.3 ps  5         0     70,150
+                                       +181.0 ps 0     +7.3 ps  1         0     28,512
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
