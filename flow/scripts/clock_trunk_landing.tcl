@@ -11,6 +11,14 @@
 # allowance is routed again with the jog's stretch blocked; the blocks go
 # once the nets are routed.
 #
+# A trunk net can also step below its layers away from every pin. Under a
+# power strap pair of a trunk layer there is no free track of that layer,
+# so a trunk run that changes tracks of the crossing trunk layer there can
+# only step on the layer below (the top's M7 pairs, 1.18 um wide, leave a
+# run on M6 only M5 for the step). Such a step is blocked where it lies,
+# across the whole width of the straps over it, so that the router steps
+# outside them on the trunk layer.
+#
 # Environment: MIN_CLK_ROUTING_LAYER (lowest trunk layer), DESIGN_NAME.
 
 set block [ord::get_db_block]
@@ -155,6 +163,83 @@ proc pins_clear {x0 y0 x1 y1} {
     return 1
 }
 
+# Strap spans of the trunk layers: vertical straps close spans of x and
+# horizontal ones spans of y, each {low high from to} in database units,
+# from-to along the strap
+set ::strap_spans [dict create VERTICAL {} HORIZONTAL {}]
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} { continue }
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] < $trunk_low} { continue }
+            set direction [$layer getDirection]
+            if {$direction eq "VERTICAL"} {
+                dict lappend ::strap_spans VERTICAL [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            } elseif {$direction eq "HORIZONTAL"} {
+                dict lappend ::strap_spans HORIZONTAL [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set ::strap_margin [expr {int(round(0.1 * $dbu))}]
+
+# Block of a step away from the pins: the stretch along its length, and
+# across it every strap of a trunk layer in the stretch's direction that
+# lies over it or within the margin of a strap already taken, and the
+# margin beyond
+proc step_block {layer x0 y0 x1 y1} {
+    set direction [$layer getDirection]
+    set vertical [expr {$direction eq "VERTICAL"}]
+    set low  [expr {$vertical ? $x0 : $y0}]
+    set high [expr {$vertical ? $x1 : $y1}]
+    set from [expr {$vertical ? $y0 : $x0}]
+    set to   [expr {$vertical ? $y1 : $x1}]
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach span [dict get $::strap_spans $direction] {
+            lassign $span slow shigh sfrom sto
+            if {$sfrom > $to || $sto < $from} { continue }
+            if {$shigh < $low - $::strap_margin || $slow > $high + $::strap_margin} { continue }
+            if {$slow < $low}   { set low $slow; set grown 1 }
+            if {$shigh > $high} { set high $shigh; set grown 1 }
+        }
+    }
+    set low  [expr {$low - $::strap_margin}]
+    set high [expr {$high + $::strap_margin}]
+    if {$vertical} { return [list $low $y0 $high $y1] }
+    return [list $x0 $low $x1 $high]
+}
+
+# The outline beside which a stretch lies, and the band that holds a
+# landing there: the outline that the stretch leaves, or the nearest one
+# where the stretch touches none; the band runs from the outline's edge
+# along the stretch, across the whole height or width of the cell. A
+# stretch that touches no outline and that the nearest one's band does not
+# reach is a step away from the pins: both come back empty, and its block
+# comes from step_block.
+proc landing_band {name stretch} {
+    lassign $stretch layer x0 y0 x1 y1 box
+    set own [expr {$box ne ""}]
+    if {!$own} {
+        set box [nearest_box [landing_boxes [[ord::get_db_block] findNet $name]] $x0 $y0 $x1 $y1]
+    }
+    if {$box eq ""} { return [list "" ""] }
+    lassign $box bx0 by0 bx1 by1
+    if {$x1 <= $bx0 || $x0 >= $bx1} {
+        set band [list [expr {$x1 <= $bx0 ? $x0 : $bx1}] $by0 [expr {$x1 <= $bx0 ? $bx0 : $x1}] $by1]
+    } else {
+        set band [list $bx0 [expr {$y1 <= $by0 ? $y0 : $by1}] $bx1 [expr {$y1 <= $by0 ? $by0 : $y1}]]
+    }
+    lassign $band nx0 ny0 nx1 ny1
+    if {!$own && ($x1 < $nx0 || $x0 > $nx1 || $y1 < $ny0 || $y0 > $ny1)} {
+        return [list "" ""]
+    }
+    return [list $box $band]
+}
+
 # The outline nearest a stretch that touches none
 proc nearest_box {boxes x0 y0 x1 y1} {
     set best {}
@@ -177,6 +262,7 @@ proc nearest_box {boxes x0 y0 x1 y1} {
 # closed at the fourth, and a later top left one clock gate's net (0.92 um
 # to its first buffer) low after it.
 set blocks {}
+set step_blocks 0
 set first_count 0
 set ::row_pins {}
 set last_pass 6
@@ -191,19 +277,17 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
     global_route -start_incremental
     dict for {name stretches} $low_nets {
         foreach stretch $stretches {
-            lassign $stretch layer x0 y0 x1 y1 box
+            lassign $stretch layer x0 y0 x1 y1
             if {$x1 - $x0 < 2 && $y1 - $y0 < 2} { continue }
 
+            lassign [landing_band $name $stretch] box band
             if {$box eq ""} {
-                set box [nearest_box [landing_boxes [$block findNet $name]] $x0 $y0 $x1 $y1]
-            }
-            if {$box ne ""} {
-                lassign $box bx0 by0 bx1 by1
-                if {$x1 <= $bx0 || $x0 >= $bx1} {
-                    set band [list [expr {$x1 <= $bx0 ? $x0 : $bx1}] $by0 [expr {$x1 <= $bx0 ? $bx0 : $x1}] $by1]
-                } else {
-                    set band [list $bx0 [expr {$y1 <= $by0 ? $y0 : $by1}] $bx1 [expr {$y1 <= $by0 ? $by0 : $y1}]]
-                }
+                lassign [step_block $layer $x0 $y0 $x1 $y1] x0 y0 x1 y1
+                incr step_blocks
+                puts [format "  %s: step on %s away from the pins, blocked over %.3f %.3f %.3f %.3f um" $name \
+                          [$layer getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+                          [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+            } else {
                 lassign $band nx0 ny0 nx1 ny1
                 if {$nx1 > $nx0 && $ny1 > $ny0 && ([$layer getRoutingLevel] == $::trunk_low - 1 || [pins_clear {*}$band])} {
                     lassign $band x0 y0 x1 y1
@@ -287,13 +371,11 @@ proc nets_over {boxes levels skip} {
 
 set cleared 0
 if {[dict size $low_nets] > 0} {
+    # Landings only: a step away from the pins has no outline to clear
     set clear_boxes {}
     dict for {name stretches} $low_nets {
         foreach stretch $stretches {
-            lassign $stretch layer x0 y0 x1 y1 box
-            if {$box eq ""} {
-                set box [nearest_box [landing_boxes [$block findNet $name]] $x0 $y0 $x1 $y1]
-            }
+            set box [lindex [landing_band $name $stretch] 0]
             if {$box ne "" && $box ni $clear_boxes} { lappend clear_boxes $box }
         }
     }
@@ -349,4 +431,4 @@ foreach obstruction $blocks {
 if {![design_is_routed]} {
     error "Clock trunk landings: nets left unrouted"
 }
-puts "Clock trunk landings: $first_count trunk nets below their layers before, [dict size $low_nets] after, [llength $blocks] blocks, $cleared nets routed round pins"
+puts "Clock trunk landings: $first_count trunk nets below their layers before, [dict size $low_nets] after, [llength $blocks] blocks ($step_blocks over steps away from the pins), $cleared nets routed round pins"
