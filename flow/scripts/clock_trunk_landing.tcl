@@ -15,9 +15,10 @@
 # power strap pair of a trunk layer there is no free track of that layer,
 # so a trunk run that changes tracks of the crossing trunk layer there can
 # only step on the layer below (the top's M7 pairs, 1.18 um wide, leave a
-# run on M6 only M5 for the step). Such a step is blocked where it lies,
-# across the whole width of the straps over it, so that the router steps
-# outside them on the trunk layer.
+# run on M6 only M5 for the step). Such a step, a stretch on the layer
+# below the trunk between two vias up to the lowest trunk layer, is blocked
+# where it lies, across the whole width of the straps over it, so that the
+# router steps outside them on the trunk layer.
 #
 # Environment: MIN_CLK_ROUTING_LAYER (lowest trunk layer), DESIGN_NAME.
 
@@ -213,17 +214,40 @@ proc step_block {layer x0 y0 x1 y1} {
     return [list $x0 $low $x1 $high]
 }
 
-# The outline beside which a stretch lies, and the band that holds a
-# landing there: the outline that the stretch leaves, or the nearest one
-# where the stretch touches none; the band runs from the outline's edge
-# along the stretch, across the whole height or width of the cell. A
-# stretch that touches no outline and that the nearest one's band does not
-# reach is a step away from the pins: both come back empty, and its block
-# comes from step_block.
+# A step: a stretch on the layer just below the trunk that two of the
+# net's vias up to the lowest trunk layer reach, apart along the stretch
+proc trunk_step {net layer x0 y0 x1 y1} {
+    if {[$layer getRoutingLevel] != $::trunk_low - 1} { return 0 }
+    set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+    set ends {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {![$shape isVia]} { continue }
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [$via getBottomLayer] ne $layer} { continue }
+            if {[[$via getTopLayer] getRoutingLevel] != $::trunk_low} { continue }
+            if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} { continue }
+            lappend ends [expr {$along_x ? [$shape xMin] + [$shape xMax] : [$shape yMin] + [$shape yMax]}]
+        }
+    }
+    if {[llength $ends] < 2} { return 0 }
+    set ends [lsort -integer $ends]
+    set size [expr {$along_x ? $y1 - $y0 : $x1 - $x0}]
+    return [expr {([lindex $ends end] - [lindex $ends 0]) / 2 > $size}]
+}
+
+# The outline beside which a landing lies, and the band that holds it
+# there: the outline that the stretch leaves, or the nearest one where the
+# stretch touches none; the band runs from the outline's edge along the
+# stretch, across the whole height or width of the cell
 proc landing_band {name stretch} {
     lassign $stretch layer x0 y0 x1 y1 box
-    set own [expr {$box ne ""}]
-    if {!$own} {
+    if {$box eq ""} {
         set box [nearest_box [landing_boxes [[ord::get_db_block] findNet $name]] $x0 $y0 $x1 $y1]
     }
     if {$box eq ""} { return [list "" ""] }
@@ -232,10 +256,6 @@ proc landing_band {name stretch} {
         set band [list [expr {$x1 <= $bx0 ? $x0 : $bx1}] $by0 [expr {$x1 <= $bx0 ? $bx0 : $x1}] $by1]
     } else {
         set band [list $bx0 [expr {$y1 <= $by0 ? $y0 : $by1}] $bx1 [expr {$y1 <= $by0 ? $by0 : $y1}]]
-    }
-    lassign $band nx0 ny0 nx1 ny1
-    if {!$own && ($x1 < $nx0 || $x0 > $nx1 || $y1 < $ny0 || $y0 > $ny1)} {
-        return [list "" ""]
     }
     return [list $box $band]
 }
@@ -280,14 +300,15 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
             lassign $stretch layer x0 y0 x1 y1
             if {$x1 - $x0 < 2 && $y1 - $y0 < 2} { continue }
 
-            lassign [landing_band $name $stretch] box band
-            if {$box eq ""} {
+            if {[trunk_step [$block findNet $name] $layer $x0 $y0 $x1 $y1]} {
                 lassign [step_block $layer $x0 $y0 $x1 $y1] x0 y0 x1 y1
                 incr step_blocks
                 puts [format "  %s: step on %s away from the pins, blocked over %.3f %.3f %.3f %.3f um" $name \
                           [$layer getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
                           [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
             } else {
+                lassign [landing_band $name $stretch] box band
+                if {$box eq ""} { set band [list 0 0 0 0] }
                 lassign $band nx0 ny0 nx1 ny1
                 if {$nx1 > $nx0 && $ny1 > $ny0 && ([$layer getRoutingLevel] == $::trunk_low - 1 || [pins_clear {*}$band])} {
                     lassign $band x0 y0 x1 y1
@@ -375,6 +396,7 @@ if {[dict size $low_nets] > 0} {
     set clear_boxes {}
     dict for {name stretches} $low_nets {
         foreach stretch $stretches {
+            if {[trunk_step [$block findNet $name] {*}[lrange $stretch 0 4]]} { continue }
             set box [lindex [landing_band $name $stretch] 0]
             if {$box ne "" && $box ni $clear_boxes} { lappend clear_boxes $box }
         }
