@@ -1002,7 +1002,12 @@ the layer below them, and pins of different trunk nets stand at least one
 global-route cell (0.57 um) apart in one direction or the other. A few
 clock gates of one bus with their root buffers would otherwise share one
 cell, whose tracks of the lowest trunk layer their via stacks and runs
-take up, so that the last nets must land beside their pins.
+take up, so that the last nets must land beside their pins. Under a strap
+pair of a trunk layer (the top's M7 pairs are 1.18 um wide) that layer has
+no free track, so a trunk run that changes tracks there can step only on
+the layer below; the routed stage blocks such a step where it lies,
+across the straps over it, and routes the net again, so that it steps
+outside them on the trunk layers.
 
 =================== ============ ============================================
 Level, landing      Allowance    Derivation
