@@ -66,7 +66,7 @@ dual-grt: $(DUAL_RESULTS)/1_2_yosys.v $(DUAL_RESULTS)/1_2_yosys.sdc
 
 bourgeon_eq_dual-handoff: $(HANDOFF_DEF_bourgeon_eq_dual) $(DUAL_RESULTS)/6_final.gds
 	mkdir -p $(DUAL_HANDOFF)
-	cp $(DUAL_RESULTS)/6_final.gds $(DUAL_HANDOFF)/bourgeon_eq_dual.gds
+	cp -p $(DUAL_RESULTS)/6_final.gds $(DUAL_HANDOFF)/bourgeon_eq_dual.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
 	DEF=$(HANDOFF_DEF_bourgeon_eq_dual) IMAGE=$(DUAL_HANDOFF)/bourgeon_eq_dual.png \
 	    openroad -exit -no_splash flow/scripts/routed_picture.tcl > $(DUAL_HANDOFF)/picture.log 2>&1 \

@@ -125,7 +125,7 @@ $(ECO_HANDOFF)/bourgeon_eq.def: $(ECO_FINAL).odb
 # The routed picture, and a close-up of the window with the change's cells
 .PHONY: eco-handoff
 eco-handoff: $(ECO_HANDOFF)/bourgeon_eq.def $(ECO_FINAL).gds
-	cp $(ECO_FINAL).gds $(ECO_HANDOFF)/bourgeon_eq.gds
+	cp -p $(ECO_FINAL).gds $(ECO_HANDOFF)/bourgeon_eq.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
 	DEF=$(ECO_HANDOFF)/bourgeon_eq.def IMAGE=$(ECO_HANDOFF)/bourgeon_eq.png \
 	    openroad -exit -no_splash flow/scripts/routed_picture.tcl > $(ECO_HANDOFF)/picture.log 2>&1 \

@@ -158,7 +158,8 @@ ORFS_$(1) = CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints \
         PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
         $(foreach file,$(call step_files,$(1)),-o $(PROJECT_DIR)/$(file)) \
         -o $(call results_of,$(1))/1_2_yosys.v \
-        -o $(call results_of,$(1))/1_2_yosys.sdc
+        -o $(call results_of,$(1))/1_2_yosys.sdc \
+        -o check-klayout
 
 .PHONY: $(addprefix $(1)-,$(STAGES))
 $(addprefix $(1)-,$(STAGES)): $(1)-%: $(call results_of,$(1))/1_2_yosys.v $(call results_of,$(1))/1_2_yosys.sdc
@@ -248,7 +249,7 @@ VIEW_CORNERS   := slow typical fast
 .PHONY: reader-handoff reader-views
 reader-handoff: $(HANDOFF_DEF_reader) $(call results_of,reader)/6_final.gds
 	mkdir -p $(HANDOFF_reader)
-	cp $(call results_of,reader)/6_final.gds $(HANDOFF_reader)/reader.gds
+	cp -p $(call results_of,reader)/6_final.gds $(HANDOFF_reader)/reader.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_RESOLUTION=0.23 \
 	DEF=$(HANDOFF_DEF_reader) IMAGE=$(HANDOFF_reader)/reader.png \
 	    openroad -exit -no_splash flow/scripts/routed_picture.tcl > $(HANDOFF_reader)/picture.log 2>&1 \
@@ -278,7 +279,7 @@ HANDOFF_bourgeon_eq := $(BUILD)/handoff/bourgeon_eq
 .PHONY: bourgeon_eq-handoff
 bourgeon_eq-handoff: $(HANDOFF_DEF_bourgeon_eq) $(call results_of,bourgeon_eq)/6_final.gds
 	mkdir -p $(HANDOFF_bourgeon_eq)
-	cp $(call results_of,bourgeon_eq)/6_final.gds $(HANDOFF_bourgeon_eq)/bourgeon_eq.gds
+	cp -p $(call results_of,bourgeon_eq)/6_final.gds $(HANDOFF_bourgeon_eq)/bourgeon_eq.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
 	DEF=$(HANDOFF_DEF_bourgeon_eq) IMAGE=$(HANDOFF_bourgeon_eq)/bourgeon_eq.png \
 	    openroad -exit -no_splash flow/scripts/routed_picture.tcl > $(HANDOFF_bourgeon_eq)/picture.log 2>&1 \

@@ -121,7 +121,7 @@ $(PULLIN_HANDOFF)/bourgeon_eq.def: $(PULLIN_FINAL).odb
 # The routed picture, and a close-up of the window with the change's cells
 .PHONY: pullin-handoff
 pullin-handoff: $(PULLIN_HANDOFF)/bourgeon_eq.def $(PULLIN_FINAL).gds
-	cp $(PULLIN_FINAL).gds $(PULLIN_HANDOFF)/bourgeon_eq.gds
+	cp -p $(PULLIN_FINAL).gds $(PULLIN_HANDOFF)/bourgeon_eq.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
 	DEF=$(PULLIN_HANDOFF)/bourgeon_eq.def IMAGE=$(PULLIN_HANDOFF)/bourgeon_eq.png \
 	    openroad -exit -no_splash flow/scripts/routed_picture.tcl > $(PULLIN_HANDOFF)/picture.log 2>&1 \
