@@ -103,6 +103,13 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +30.0 ps  0     +11.2 ps 5         0     7,265
                                        +97.3 ps  0     +8.3 ps  5         0     70,150
                                        +181.0 ps 0     +7.3 ps  1         0     28,512
+042  all          release, clean       +36.7 ps  0     +10.1 ps 6         0     7,265      042_trunk_step
+                                       +119.9 ps 0     +6.8 ps  2         0     70,150
+                                       +118.2 ps 0     +6.8 ps  2         0     70,150
+                                       +117.4 ps 0     +6.8 ps  2         0     70,150
+                                       +30.0 ps  0     +11.2 ps 5         0     7,265
+                                       +97.3 ps  0     +8.3 ps  5         0     70,150
+                                       +181.0 ps 0     +7.3 ps  1         0     28,512
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -134,14 +141,14 @@ run 026's partition; its overflow is that of release 1.2's global route,
 which the ECO's incremental route keeps. Run 029 lists the partition,
 release 1.2's top and the ECO'd top in that order; the ECO'd top's
 pictures are ``bourgeon_eq_eco_routed.png`` and the close-up of its cells
-``bourgeon_eq_eco_window.png``, from run 029. Run 031's level ``pullin`` is
+``bourgeon_eq_eco_window.png``. Run 031's level ``pullin`` is
 the configuration ``bourgeon_eq_pullin``, release 1.3's top with the
 pull-in length ECO, on the partition of run 026's build. Run 032 lists the
 partition, release 1.2's top, release 1.3's top and release 1.4's top in
 that order; release 1.4's top's pictures are
 ``bourgeon_eq_pullin_routed.png`` and the close-up of its cells
-``bourgeon_eq_pullin_window.png``, from run 032. The pictures of the routed
-levels of run 026 are
+``bourgeon_eq_pullin_window.png``. The pictures of the routed
+partition and release 1.2's top are
 ``reader_routed.png`` and ``bourgeon_eq_routed.png``, written by the
 hand-off step; ``reader_first_pass.png`` shows the partition of run 001.
 
@@ -153,7 +160,7 @@ timing checks alone; runs 034 and 036 list the partition and the top, run
 last, and detailed routing completed it with no violation. Run 037 lists the partition, release 1.2's,
 1.3's and 1.4's tops, then the grade's partition and top. The grade's
 routed pictures are ``reader_1ghz_routed.png`` and
-``bourgeon_eq_1ghz_routed.png``, from run 037.
+``bourgeon_eq_1ghz_routed.png``.
 
 Run 038 rebuilt every released level with the shared scripts and
 constraints changed and compared their views with run 037's (all equal).
@@ -164,6 +171,13 @@ and recorded. Its detailed router leaves 62 spacing markers between the
 ``VDD`` and ``VSS`` straps on M8, as it leaves 76 on the four-reader top;
 sign-off's DRC and routing checks pass; the one track of its global route
 was completed by detailed routing. The derivative's routed picture is
-``bourgeon_eq_dual_routed.png``, from run 039.
+``bourgeon_eq_dual_routed.png``.
 Run 040 lists the partition, release 1.2's, 1.3's and 1.4's tops, the
 grade's partition and top, then the derivative.
+Runs 041 and 042 list the same seven configurations in the same order.
+Run 042's close-ups ``042_step_run041.png`` and ``042_step_run042.png``
+show the trunk net ``clknet_0__05065_`` of release 1.2's top on M5 to M7
+in run 041's layout and in run 042's; the pictures of the three
+four-reader tops and their ECO windows are run 042's, and those of the
+partition, the 1 GHz grade's levels and the derivative are run 041's,
+which run 042 drew again byte for byte.
