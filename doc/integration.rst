@@ -925,8 +925,9 @@ the load, while the partition's other registers return the loaded ones
 (datasheet 6). Firmware that checks a load should read ZONE after another
 command or a short wait.
 
-The figures of run 041 are in the release notes, section 1.7.3. Two points
-are open: the four-reader tops at 900 MHz keep one clock trunk net with
-0.13 um on M5 past its landing allowance (release notes, section 1.7.6),
-and run 041 did not write the hand-off views, which ``make handoff`` writes
-from the committed files.
+The figures of run 042 are in the release notes, section 1.7.3, and
+``make handoff`` wrote every view of release 1.7 from that run's layout.
+Every top holds each clock trunk segment on its trunk layers, as the
+clock-layer report of each shows; a trunk run that changes M6 tracks
+under an M7 strap pair steps on M7 outside the pair (specification
+10.1).

@@ -17,21 +17,16 @@ Release 1.7 mends the reader partition's delay update (specification,
 sections 4.3, 4.4 and 13.7) and lays out again every level that holds the
 partition: the partition at both grades, the tops of releases 1.2, 1.3 and
 1.4, the 1 GHz grade's top and the two-reader derivative. The tops keep
-their own RTL, scripts and ECO stages.
+their own RTL, scripts and ECO stages. The routed stage also holds a clock
+trunk net's track change under a strap pair on the trunk layers, which
+moved one trunk net of release 1.2's top off M5 (section 1.7.2).
 
-Run 041 took a clean clone through ``make signoff`` with
-``SIGNOFF_FLAGS=--record``, since the new layouts move the recorded
-figures. Release 1.4's configuration failed its frozen check on the names
-of the instances that its ECO script changes in the rebuilt release 1.3
-top; the configuration was brought to them (commit f742582), and the rest
-of ``make signoff`` ran on the same build. Every configuration gave
-SIGNOFF PASS, and the figures were recorded in ``runs/signoff.csv``;
-``signoff run --release`` then ran on each configuration against the
-record (run record 041). Every project check passed but one: the clock-layer
-check of the four-reader tops at 900 MHz finds one trunk net with 0.13 um
-on M5 past its landing allowance (section 1.7.6), so ``make signoff`` ended
-failed on its project checks and release 1.7 is not clean. ``make handoff``
-was not run.
+Release 1.7's layout is run 042's, from a clean clone. ``signoff run
+--release`` gave SIGNOFF PASS at all seven configurations against the
+figures that run 041 recorded in ``runs/signoff.csv``, every project check
+of ``make signoff`` passed, and ``make handoff`` wrote every hand-off view
+of that layout and read back its Liberty views and constraints (run
+records 041 and 042).
 
 1.7.2 Changes since 1.6
 -----------------------
@@ -61,26 +56,40 @@ was not run.
   addresses, unlisted bits and ARG bits, a packet completed as
   ``rst_seq_n`` is asserted, and the order of reads behind a ZONE_LOAD
   (datasheet 2.2, 3, 4.1, 4.4, 5, 6).
-- Layout and sign-off: release 1.4's frozen exceptions name what its ECO
-  script does to the rebuilt release 1.3 top, and its clock-pin check reads
-  release 1.2's worst clock pin from the same build. ``make signoff`` takes
+- Layout: under a strap pair of a trunk layer (the top's M7 pairs, 1.18 um
+  wide) that layer has no free track, so a trunk run that changes tracks
+  there can step only on the layer below. The routed stage's landing step
+  (``flow/scripts/clock_trunk_landing.tcl``) now blocks such a step, a
+  stretch on the layer just below the trunk between two vias up to it,
+  across the straps over it, and routes the net again (specification
+  10.1). At release 1.2's top this moved ``clknet_0__05065_``'s step from
+  M5 to M7; no other level has such a step, and their layouts are
+  unchanged.
+- Build: ``make layout`` and ``make handoff`` leave a GDS whose layout did
+  not change as it is; they merged every level's GDS again with new time
+  stamps before.
+- Sign-off: release 1.4's frozen exceptions name what its ECO script does
+  to the rebuilt release 1.3 top, and its clock-pin check reads release
+  1.2's worst clock pin from the same build. ``make signoff`` takes
   ``SIGNOFF_FLAGS`` for every whole sign-off run.
 
 1.7.3 Figures
 -------------
 
-The figures of every configuration in run 041 are listed in the table
-below against run 040's. Setup is at SS with the grade's derates; hold is
-the worst of every mode and corner. Power and IR drop rest on the macros'
-typical views and are estimates.
+The figures of every configuration in run 042 are listed in the table
+below against run 040's. Run 041's figures are the same but for release
+1.4's top's setup (+117.5 ps) and the tops' wire, 17 um longer. Setup is
+at SS with the grade's derates; hold is the worst of every mode and
+corner. Power and IR drop rest on the macros' typical views and are
+estimates.
 
 =================== ===================== ================= ==================== ===============
-Configuration       Setup (040, 041)      Hold (040, 041)   Power (040, 041)     Placed cells
+Configuration       Setup (040, 042)      Hold (040, 042)   Power (040, 042)     Placed cells
 =================== ===================== ================= ==================== ===============
 reader              +35.2, +36.7 ps       +11.1, +10.1 ps   31.68, 31.55 mW      21,451, 21,102
 bourgeon_eq         +153.5, +119.9 ps     +7.9, +6.8 ps     148.77, 148.37 mW    18,434, 18,641
 bourgeon_eq_eco     +151.4, +118.2 ps     +7.9, +6.8 ps     148.76, 148.37 mW    18,525, 18,734
-bourgeon_eq_pullin  +151.3, +117.5 ps     +7.9, +6.8 ps     148.79, 148.39 mW    18,538, 18,753
+bourgeon_eq_pullin  +151.3, +117.4 ps     +7.9, +6.8 ps     148.79, 148.39 mW    18,538, 18,753
 reader_1ghz         +35.1, +30.0 ps       +11.2, +11.2 ps   35.50, 35.55 mW      22,034, 22,277
 bourgeon_eq_1ghz    +122.3, +97.3 ps      +7.0, +8.3 ps     166.79, 167.09 mW    18,547, 19,603
 bourgeon_eq_dual    +192.8, +181.0 ps     +6.6, +7.3 ps     75.40, 75.22 mW      12,321, 12,026
@@ -98,7 +107,9 @@ hold (SS / FF) at each four-reader top of 900 MHz, +25.4 ps and +17.6 /
 +8.8 ps at the 1 GHz top, and +30.8 ps and +19.3 / +6.4 ps at the derivative. The worst
 clock pin at SS is 49.0 ps at the four-reader tops (reader 2's clock drop
 buffer, release 1.2's own pin), 45.9 ps at the 1 GHz top and 44.3 ps at
-the derivative. The SLVT share of all cells is 5.35% (11.76% at 1 GHz).
+the derivative. The SLVT share of all cells is 5.34% at release 1.4's top
+(5.35% at release 1.2's; 11.76% at 1 GHz). The clock-layer check finds no
+trunk net below its layers at any level.
 
 1.7.4 Runs
 ----------
@@ -108,8 +119,12 @@ Run     Content
 ======= ======================================================================
 041     ``make signoff`` with ``--record`` from a clean clone; release 1.4's
         configuration brought to the rebuilt top and the sign-off continued
-        on the same build; ``signoff run --release`` on each configuration;
-        the clock-transition row tried again on the partition
+        on the same build; ``signoff run --release`` on each configuration
+042     the clock trunk step found and mended in the routed stage, tried on
+        a copy of run 041's build; a clean clone laid out, ``signoff run
+        --release`` on each configuration, the project checks, ``make
+        handoff``; the clock-transition row tried again on release 1.2's
+        top
 ======= ======================================================================
 
 1.7.5 Open items
@@ -117,22 +132,20 @@ Run     Content
 
 - ``clock_transition_ss`` (tool): the sign-off command's electrical check
   judges clock pins at SS against the 90 ps data limit; tried again in run
-  041 on the new partition with a 20 ps clock-path limit, it passed every
+  042 on release 1.2's top with a 20 ps clock-path limit, it passed every
   pin. The flat timing check's clock-transition item stands in.
 
 1.7.6 Known weaknesses
 ----------------------
 
-- The project's clock-layer check fails at the three four-reader tops of
-  the 900 MHz grade: one trunk net of release 1.2's top,
-  ``clknet_0__05065_``, keeps a jog of 0.152 um on M5 between two of its M6
-  stretches, 1.7 um from its driver and from any pin, of which 0.13 um
-  lies past the landing allowance. The landing stage's six passes of
-  blocks and routes left it, and the router reports the net as missing its
-  layers (DRT-9860). The ECO'd tops of releases 1.3 and 1.4 inherit it.
-  ``make signoff`` therefore ends with its project checks failed, while
-  every configuration gives SIGNOFF PASS. A mend is a routing change of
-  release 1.2's top, which lays out and signs off its two ECOs again.
+- The step blocks of the routed stage take only a step on the layer just
+  below the trunk between two vias up to the trunk layer. A low stretch
+  of another shape away from the pins (a run two layers down, say) gets
+  the landing blocks, which were drawn for stretches beside a pin; the
+  clock-layer check would fail on it. No planted layout exercises the step
+  blocks: they were seen to act on the one step of release 1.2's top.
+- ``runs/signoff.csv`` holds run 041's figures. Run 042's lie within the
+  record check's bounds of them and were not recorded again.
 - The worst clock pin of the four-reader tops is 49.0 ps at SS, 1.0 ps
   inside the 50 ps limit, at reader 2's clock drop buffer in release 1.2's
   top. Release 1.4's clock-pin check is held to it, since its limit is
@@ -162,8 +175,7 @@ Run     Content
   listed as ``other`` without analysis; spare cells are dont_touch;
   ``scripts/bump_points.py`` gives the four-reader top 9 extra points; the
   router's spacing markers between the M8 straps; repeated code across the
-  derivative's and the four-reader top's settings and scripts; ``make
-  handoff`` merges the GDS again with new time stamps.
+  derivative's and the four-reader top's settings and scripts.
 
 Release 1.6
 ===========

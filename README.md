@@ -14,33 +14,31 @@ macros. From release 1.6 a two-reader derivative, `bourgeon_eq_dual`,
 places the released partition twice under a top of its own with one table
 macro (7 macros), for a head with two readers.
 
-![Routed top level of release 1.4 with the partition of release 1.7 (run 041)](runs/bourgeon_eq_pullin_routed.png)
+![Routed top level of release 1.4 with the partition of release 1.7 (run 042)](runs/bourgeon_eq_pullin_routed.png)
 
-![Routed top level of the 1 GHz grade, release 1.7 (run 041)](runs/bourgeon_eq_1ghz_routed.png)
+![Routed top level of the 1 GHz grade, release 1.7 (runs 041 and 042, the same layout)](runs/bourgeon_eq_1ghz_routed.png)
 
-![Routed two-reader derivative, release 1.7 (run 041)](runs/bourgeon_eq_dual_routed.png)
+![Routed two-reader derivative, release 1.7 (runs 041 and 042, the same layout)](runs/bourgeon_eq_dual_routed.png)
 
 ## Status
 
-**Release 1.7 gives SIGNOFF PASS at every configuration, with one project
-check open.** It mends the reader partition's delay
+**Release 1.7 gives SIGNOFF PASS at every configuration and passes every
+project check.** It mends the reader partition's delay
 update: a loaded DELAY of 510 or 511 read back as 509, and a SECTOR behind
 such a reference shifted every other reader by one sample (specification,
 sections 4.3, 4.4 and 13.7). The partition was laid out again at both
 grades, and every top that places it was built again from its own RTL and
 scripts: release 1.2's top, the ECOs of releases 1.3 and 1.4 on it, the
-1 GHz grade's top and the two-reader derivative. In run 041, from a clean
-clone, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` at all
-seven configurations (`reader`, `bourgeon_eq`, `bourgeon_eq_eco`,
+1 GHz grade's top and the two-reader derivative. The routed stage holds a
+clock trunk net that changes tracks under a strap pair on its trunk layers
+(specification, section 10.1). In run 042, from a clean clone, `make layout` built every
+level, `signoff run --release` gave `SIGNOFF PASS` at all seven
+configurations (`reader`, `bourgeon_eq`, `bourgeon_eq_eco`,
 `bourgeon_eq_pullin`, `reader_1ghz`, `bourgeon_eq_1ghz`,
-`bourgeon_eq_dual`), once release 1.4's configuration had been brought
-to the rebuilt top (run record 041). The figures are recorded in
-`runs/signoff.csv`, and `signoff run --release` then passed on each
-configuration. Every project check passed but the clock-layer check of the
-three four-reader tops at 900 MHz: one trunk net of release 1.2's top keeps
-0.13 um on M5 past its landing allowance, which the ECO'd tops inherit, so
-`make signoff` ends failed on its project checks (release notes, section
-1.7.6). `make handoff` was not run for release 1.7. The interface datasheet and the
+`bourgeon_eq_dual`) against the figures that run 041 recorded in
+`runs/signoff.csv`, every project check of `make signoff` passed, and `make
+handoff` wrote and read back every hand-off view of that layout (run
+records 041 and 042). The interface datasheet and the
 specification now also state `D`'s width and range ends, the command
 latency and the ARMED wait, the fall of `seq_in_ready` after `rst_core_n`
 and the order of reads behind a ZONE_LOAD, among the points listed in the
@@ -66,8 +64,8 @@ bench are patches in `dual/` on release 1.4's copy.
 
 One item stays open in `signoff/pending`, a fault of the sign-off command:
 its electrical check does not hold clock pins to the grade's 50 ps clock
-limit at SS (tried again in run 041 with a 20 ps limit on the new
-partition), so the flat timing check's clock-transition item stands in
+limit at SS (tried again in run 042 with a 20 ps limit on release 1.2's
+top), so the flat timing check's clock-transition item stands in
 (row `clock_transition_ss`). Release 1.3's own model check (`make
 eco-check-vectors`) fails on its case `eco/window`, which release 1.4's
 rule mends, so `make signoff` runs release 1.4's model check in its place.
@@ -75,7 +73,7 @@ rule mends, so `make signoff` runs release 1.4's model check in its place.
 RTL freeze was declared at commit 6b7b140; the changes after it are listed
 in the specification, section 13. Releases 1.1 (run 023), 1.2 (run 026),
 1.3 (run 029), 1.4 (run 032), 1.5 (run 037), 1.6 (run 040) and 1.7 (run
-041) were signed off; release 1.0 (run 016) was not.
+042) were signed off; release 1.0 (run 016) was not.
 
 ## Releases
 
@@ -94,46 +92,48 @@ scripts that neither the layout nor the sign-off reads.
 | 1.4 | Pull-in length ECO | 9cd1f4b | `v1.4`, ff01677 | run 032 |
 | 1.5 | 1 GHz speed grade | 840168a | `v1.5`, acd644e | run 037 |
 | 1.6 | Two-reader derivative `bourgeon_eq_dual` | 7fcd9fc | `v1.6`, the last commit of release 1.6's documents | run 040 |
-| 1.7 | Partition's delay update mended, every level laid out again | 9503b3b (layout), f742582 (the rest of the sign-off) | `v1.7`, the last commit of release 1.7's documents | run 041 |
+| 1.7 | Partition's delay update mended, every level laid out again | 84155b1 (layout), f3c8faf (sign-off and hand-off) | `v1.7`, the last commit of release 1.7's documents | run 042 (figures recorded in run 041) |
 
 ## Targets and results
 
-Each figure names its run. Run 041 is release 1.7's clean run: every
-level was laid out again around the mended partition, and every
-configuration signed off and recorded. Earlier figures of the same targets
+Each figure names its run. Run 042 is release 1.7's clean run: every
+level was laid out from a clean clone, every configuration signed off with
+the release bars against the figures that run 041 recorded, and every
+project check ran; its figures are run 041's but for release 1.4's top
+setup (+117.4 ps against +117.5 ps) and the tops' wire, 17 um shorter. Earlier figures of the same targets
 are in the release notes and the run records. Figures that involve the SRAM
 macros rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, OCV and aging derate | >= 0 | partition +36.7 ps, top +117.5 ps (release 1.3: +118.2 ps, 1.2: +119.9 ps), flat +30.8 ps | 041 |
-| Hold at SS and FF | >= 0 | partition +32.2 / +10.1 ps, top +22.0 / +6.8 ps, flat +22.2 / +8.2 ps | 041 |
-| Error broadcast and branch sums at SS | >= 0 | worst +355.1 ps (reader 0's error broadcast), flat timing | 041 |
-| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 041 |
-| Scan shift at 100 MHz | >= 0 | setup +8.93 ns (partition), +407 ps (top); every chain shifts, 0 wrong bits | 041 |
-| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 041 |
-| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes | 041 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at every level; clock: worst clock pin 49.0 ps at every four-reader top (flat timing) | 041 |
-| Clock pins of release 1.4's top | <= release 1.2's worst in the same build (47.3 ps in runs 026-040) | 49.0 ps at reader 2's clock drop buffer, release 1.2's own pin (limit 49.0 ps in run 041) | 041 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | partition passes; **fails at the four-reader tops**: one trunk net, `clknet_0__05065_`, keeps 0.13 um on M5 past its landing allowance (open, release notes 1.7.6) | 041 |
-| SLVT share | <= 32% | partition 5.82%, top 3.18%, all 5.35% | 041 |
-| Partition utilization | 52% +- 2 | 51.9% routed | 041 |
-| Channels between partitions | <= 10 um | 9.77 um (outline and places as release 1.2's) | 041 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at every level | 041 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.41% (estimate), 1.19% (estimate) | 041 |
-| Power, sign-off workload | release 1.4 within 0.5% of release 1.3 | top 148.39 mW (+0.02% on 148.37 mW), partition 31.55 mW | 041 |
-| ECO of release 1.4: cells added, moved, removed | at most 98, 0, 77 (ECO plan) | 96, 0, 77 (release 1.3's rule gates) | 041 |
-| ECO of release 1.4: nets rerouted | at most 312 (ECO plan) | 244 | 041 |
-| Placed cells, top | 17,000 planned | 18,753 in release 1.4 (18,734 in 1.3, 18,641 in 1.2); by class in specification, section 11.4 (release 1.2, run 026) | 041 |
-| Placed cells in all | about 125,000 (requirement); 104,500 planned for this design | 103,161 (4 x 21,102 + 18,753) | 041 |
-| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 041 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | partition +36.7 ps, top +117.4 ps (release 1.3: +118.2 ps, 1.2: +119.9 ps), flat +30.8 ps | 042 |
+| Hold at SS and FF | >= 0 | partition +32.2 / +10.1 ps, top +22.0 / +6.8 ps, flat +22.2 / +8.2 ps | 042 |
+| Error broadcast and branch sums at SS | >= 0 | worst +355.1 ps (reader 0's error broadcast), flat timing | 042 |
+| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 042 |
+| Scan shift at 100 MHz | >= 0 | setup +8.93 ns (partition), +407 ps (top); every chain shifts, 0 wrong bits | 042 |
+| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 042 |
+| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes | 042 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at every level; clock: worst clock pin 49.0 ps at every four-reader top (flat timing) | 042 |
+| Clock pins of release 1.4's top | <= release 1.2's worst in the same build (47.3 ps in runs 026-040) | 49.0 ps at reader 2's clock drop buffer, release 1.2's own pin (limit 49.0 ps in runs 041 and 042) | 042 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | pass at both levels and at every four-reader top: no trunk net below its layers | 042 |
+| SLVT share | <= 32% | partition 5.82%, top 3.18%, all 5.35% | 042 |
+| Partition utilization | 52% +- 2 | 51.9% routed | 042 |
+| Channels between partitions | <= 10 um | 9.77 um (outline and places as release 1.2's) | 042 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at every level | 042 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.41% (estimate), 1.19% (estimate) | 042 |
+| Power, sign-off workload | release 1.4 within 0.5% of release 1.3 | top 148.39 mW (+0.02% on 148.37 mW), partition 31.55 mW | 042 |
+| ECO of release 1.4: cells added, moved, removed | at most 98, 0, 77 (ECO plan) | 96, 0, 77 (release 1.3's rule gates) | 042 |
+| ECO of release 1.4: nets rerouted | at most 312 (ECO plan) | 244 | 042 |
+| Placed cells, top | 17,000 planned | 18,753 in release 1.4 (18,734 in 1.3, 18,641 in 1.2); by class in specification, section 11.4 (release 1.2, run 026) | 042 |
+| Placed cells in all | about 125,000 (requirement); 104,500 planned for this design | 103,161 (4 x 21,102 + 18,753) | 042 |
+| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 042 |
 | Elastic-buffer read data to eq_data | <= 14 cycles | 13 cycles (specification, section 9), compared bit for bit with the model | bench |
 | Throughput | 2 samples a clock (1.8 GS/s) | `FIGURE eq_samples_per_cycle 2.0` | bench, workload run |
-| Bench, mutants, coverage | 90% lines and branches | 12 runs pass at each top; release 1.4's top mutants 96.7% / 80%, lines 98.5%, branches 98.0% | 041 |
-| Delay update at the ends of `D`'s range | specification 4.3, 4.4 | `make phase-check`: 40,199 cycles, `D` at 511, 510 and -512, clamped at both ends, no mismatch; the old update fails | 041 |
+| Bench, mutants, coverage | 90% lines and branches | 12 runs pass at each top; release 1.4's top mutants 96.7% / 80%, lines 98.5%, branches 98.0% | 042 |
+| Delay update at the ends of `D`'s range | specification 4.3, 4.4 | `make phase-check`: 40,199 cycles, `D` at 511, 510 and -512, clamped at both ends, no mismatch; the old update fails | 042 |
 | Pull-in of a half-bit step (model) | within 0.05 bits in 2,048 cycles with margin 1.5 | slowest 1,091 cycles (DEC_LATENCY 49), 659 (20); case pullin/step 0.000 bits left | model |
 | Error rms, window's 20,000-cycle sector (model) | < 6.0 | 5.22 (release 1.3: 6.61) | model |
-| DRC, LVS, router violations | none | pass, 0 | 041 |
+| DRC, LVS, router violations | none | pass, 0 | 042 |
 
 ### 1 GHz grade (release 1.5)
 
@@ -144,23 +144,23 @@ power and IR drop rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 1.000 ns, OCV and aging derate | >= 0 | partition +30.0 ps, top +97.3 ps, flat +25.4 ps; TNS 0 | 041 |
-| Hold at SS and FF | >= 0 | partition +31.4 / +11.2 ps, top +23.1 / +8.3 ps, flat +17.6 / +8.8 ps | 041 |
-| Port budgets | ADC 500, eq 400, dec 400, seq 1,125 ps; partition 550 ps | sdc check passes at both levels | 041 |
-| Crossing bound | one core period, 1,000 ps | exceptions check, `max_delays_ns` 1 | 041 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 45.9 ps (flat timing) | 041 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | pass at both levels: no trunk net below its layers | 041 |
-| SLVT share | <= 32% | partition 13.48%, top 3.94%, all 11.76% | 041 |
-| Partition utilization | 52% +- 2 | 53.3% routed | 041 |
-| Static IR drop, scaled macro power | 0.8% partition, 1.7% top | 0.62% (estimate), 1.34% (estimate) | 041 |
-| Power, sign-off workload | about 11% over the 900 MHz top from the clock | 167.09 mW, +12.6% on release 1.4's 148.39 mW (partition 35.55 mW, +12.7%) | 041 |
-| Die areas | 7,266 and 70,150 um2 (same outlines) | 7,265.0 and 70,149.8 um2 | 041 |
-| Throughput | `FIGURE eq_samples_per_cycle` >= 2.0 (2.0 GS/s) | 2.0 from the workload run on the RTL and both netlists | 041 |
-| Equivalence of the routed netlists with the grade's RTL | proved | EQUIVALENT at both levels | 041 |
-| Bench, mutants, coverage | release 1.4's bench, 90% lines and branches | 12 runs pass at each level; top mutants 96.7% / 80%, lines 98.6%, branches 98.2% | 041 |
-| Scan shift | every chain | every chain of both levels shifts, 0 wrong bits | 041 |
-| Pins and outlines | those of the 900 MHz grade | every pin of both levels at its 900 MHz place (443 and 179 pins, `make grade-pins`) | 041 |
-| DRC, LVS, router violations | none | pass, 0 | 041 |
+| clk_core setup at SS, 1.000 ns, OCV and aging derate | >= 0 | partition +30.0 ps, top +97.3 ps, flat +25.4 ps; TNS 0 | 042 |
+| Hold at SS and FF | >= 0 | partition +31.4 / +11.2 ps, top +23.1 / +8.3 ps, flat +17.6 / +8.8 ps | 042 |
+| Port budgets | ADC 500, eq 400, dec 400, seq 1,125 ps; partition 550 ps | sdc check passes at both levels | 042 |
+| Crossing bound | one core period, 1,000 ps | exceptions check, `max_delays_ns` 1 | 042 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 45.9 ps (flat timing) | 042 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | pass at both levels: no trunk net below its layers | 042 |
+| SLVT share | <= 32% | partition 13.48%, top 3.94%, all 11.76% | 042 |
+| Partition utilization | 52% +- 2 | 53.3% routed | 042 |
+| Static IR drop, scaled macro power | 0.8% partition, 1.7% top | 0.62% (estimate), 1.34% (estimate) | 042 |
+| Power, sign-off workload | about 11% over the 900 MHz top from the clock | 167.09 mW, +12.6% on release 1.4's 148.39 mW (partition 35.55 mW, +12.7%) | 042 |
+| Die areas | 7,266 and 70,150 um2 (same outlines) | 7,265.0 and 70,149.8 um2 | 042 |
+| Throughput | `FIGURE eq_samples_per_cycle` >= 2.0 (2.0 GS/s) | 2.0 from the workload run on the RTL and both netlists | 042 |
+| Equivalence of the routed netlists with the grade's RTL | proved | EQUIVALENT at both levels | 042 |
+| Bench, mutants, coverage | release 1.4's bench, 90% lines and branches | 12 runs pass at each level; top mutants 96.7% / 80%, lines 98.6%, branches 98.2% | 042 |
+| Scan shift | every chain | every chain of both levels shifts, 0 wrong bits | 042 |
+| Pins and outlines | those of the 900 MHz grade | every pin of both levels at its 900 MHz place (443 and 179 pins, `make grade-pins`) | 042 |
+| DRC, LVS, router violations | none | pass, 0 | 042 |
 
 ### Two-reader derivative (release 1.6)
 
@@ -171,25 +171,25 @@ drop rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded (30 checks; the record check is not judged in a recording run); release run: SIGNOFF PASS, 31 checks, release bars passed | 041 |
-| clk_core setup at SS, OCV and aging derate | >= 0 | top +181.0 ps, flat +30.8 ps; TNS 0 | 041 |
-| Hold at SS and FF | >= 0 | top +19.8 / +7.3 ps, flat +19.3 / +6.4 ps | 041 |
-| Branch sums and error broadcast across the hierarchy | >= 0 | setup +553.7 ps and more, hold +22.8 ps and more (flat timing items) | 041 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 44.3 ps (flat timing) | 041 |
-| Clock trunk layers | M6-M7 | 145 trunk nets, none below M6 | 041 |
-| SLVT share | <= 32% | top 2.62%, all 5.11% | 041 |
-| Die area | <= 28,800 um2 | 28,512.1 um2 (174.258 x 163.620 um) | 041 |
-| Channel, keep-out, pins, macro | plan, section 4 | 9.77 um; 17.43 um square north-west over reader 0; pins by side; table MY, flush north (floorplan check passes) | 041 |
-| Routing layers | M1-M7, M8-M9 power | routing check passes | 041 |
-| Static IR drop, 6 mW for the table | 1.7% top, 0.8% partition | top 0.96%, partition 0.41% in its own run (estimates) | 041 |
-| Power, sign-off workload | by level | 75.22 mW: top 12.12 mW, each partition 31.55 mW (estimate) | 041 |
-| Cells, top | 26,000 ceiling; 13,000 estimated | 12,026 placed, with the 274 spare cells; 9,065 synthesized | 041 |
-| Throughput | `FIGURE eq_samples_per_cycle` >= 2.0 | 2.0 from the workload run on the RTL and both netlists | 041 |
-| Bench, mutants, coverage | command's limits | 12 runs pass; mutants 100% / 85%; lines 98.5%, branches 97.7% | 041 |
-| Scan shift | every chain | 12 chains, 0 wrong bits | 041 |
-| Four-state reset check | no control output unknown | pass | 041 |
-| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT | 041 |
-| DRC, LVS | none | pass | 041 |
+| Sign-off | SIGNOFF PASS | release run: SIGNOFF PASS, 31 checks, release bars passed, record check against run 041's figures passed | 042 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | top +181.0 ps, flat +30.8 ps; TNS 0 | 042 |
+| Hold at SS and FF | >= 0 | top +19.8 / +7.3 ps, flat +19.3 / +6.4 ps | 042 |
+| Branch sums and error broadcast across the hierarchy | >= 0 | setup +553.7 ps and more, hold +22.8 ps and more (flat timing items) | 042 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 44.3 ps (flat timing) | 042 |
+| Clock trunk layers | M6-M7 | 145 trunk nets, none below M6 | 042 |
+| SLVT share | <= 32% | top 2.62%, all 5.11% | 042 |
+| Die area | <= 28,800 um2 | 28,512.1 um2 (174.258 x 163.620 um) | 042 |
+| Channel, keep-out, pins, macro | plan, section 4 | 9.77 um; 17.43 um square north-west over reader 0; pins by side; table MY, flush north (floorplan check passes) | 042 |
+| Routing layers | M1-M7, M8-M9 power | routing check passes | 042 |
+| Static IR drop, 6 mW for the table | 1.7% top, 0.8% partition | top 0.96%, partition 0.41% in its own run (estimates) | 042 |
+| Power, sign-off workload | by level | 75.22 mW: top 12.12 mW, each partition 31.55 mW (estimate) | 042 |
+| Cells, top | 26,000 ceiling; 13,000 estimated | 12,026 placed, with the 274 spare cells; 9,065 synthesized | 042 |
+| Throughput | `FIGURE eq_samples_per_cycle` >= 2.0 | 2.0 from the workload run on the RTL and both netlists | 042 |
+| Bench, mutants, coverage | command's limits | 12 runs pass; mutants 100% / 85%; lines 98.5%, branches 97.7% | 042 |
+| Scan shift | every chain | 12 chains, 0 wrong bits | 042 |
+| Four-state reset check | no control output unknown | pass | 042 |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT | 042 |
+| DRC, LVS | none | pass | 042 |
 
 ## Hand-off views
 
@@ -213,8 +213,12 @@ excerpts of run 026's views for release 1.2, of run 023's for 1.1
 and of run 015's for 1.0 are in `runs/handoff_excerpts/` (run 020's stand
 beside them). `make sdc-readback` reads the delivered functional
 constraints back into each routed level and compares its timing with the
-level's own. Release 1.7's views have not been written yet: run 041 did
-not run `make handoff`.
+level's own. Release 1.7's views were written by `make handoff` in run 042: every
+built file that a sign-off report of that run lists among its inputs (GDS,
+DEF, netlists, abstract, Liberty) is the same, by SHA-256, in the hand-off
+build, and excerpts are in `runs/handoff_excerpts/042_*.txt`. `make layout`
+and `make handoff` leave a GDS whose layout did not change as it is, so a
+view that sign-off judged is not written again.
 
 ## Documents
 
