@@ -146,10 +146,9 @@ Run     Content
   blocks: they were seen to act on the one step of release 1.2's top.
 - ``runs/signoff.csv`` holds run 041's figures. Run 042's lie within the
   record check's bounds of them and were not recorded again.
-- CI last ran on commit 5d77c50 (passed); the make files' change for an
-  unchanged GDS (f3c8faf) came after it. The comparison of the hand-off
-  views with the sign-off reports' inputs (run record 042) was made by a
-  short script outside the repository, not by a project check.
+- The comparison of the hand-off views with the sign-off reports' inputs
+  (run record 042) was made by a short script outside the repository, not
+  by a project check.
 - The worst clock pin of the four-reader tops is 49.0 ps at SS, 1.0 ps
   inside the 50 ps limit, at reader 2's clock drop buffer in release 1.2's
   top. Release 1.4's clock-pin check is held to it, since its limit is

@@ -254,9 +254,10 @@ CI and other checks
 
 CI (a fresh clone of 5d77c50, an empty ``HOME`` and a bare environment)
 passed in 41 minutes beside the sign-off runs: ``ci: 14 steps passed;
-open items met in them: none``. Later commits change the make files'
-handling of an unchanged GDS (f3c8faf, which CI has not run), documents,
-run records, pictures and ``signoff/pending``.
+open items met in them: none``. CI passed again on commit e4bfa4f, after
+the make files' change for an unchanged GDS (f3c8faf) and the documents,
+in 26 minutes alone: ``ci: 14 steps passed; open items met in them:
+none``.
 
 The open item ``clock_transition_ss`` was tried again on release 1.2's
 top of this run, in a scratch clone whose grade script set the clock-path
