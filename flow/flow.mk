@@ -147,6 +147,9 @@ $(call results_of,$(1))/1_2_yosys.sdc: $(SDC_$(1))
 	mkdir -p $$(@D)
 	cp -p $$< $$@
 
+# check-klayout, a target with no file that the stock flow's GDS merge
+# depends on, is taken as done, so that a call merges a GDS again only
+# when its inputs changed
 ORFS_$(1) = CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints \
     $(MAKE) -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(PROJECT_DIR)/$(CONFIG_$(1)) \
