@@ -35,10 +35,12 @@ export CONSTRAINTS_DIR       ?= $(PROJECT_DIR)/constraints
 # environment is not taken.
 GRADE_BUILD_DIR               = build
 GRADE_PARTITION_LATENCY       = 220.2
+GRADE_CLOCK_DROP              = 30
 ifeq ($(origin SPEED_GRADE) $(SPEED_GRADE),command line 1ghz)
 GRADE_BUILD_DIR               = $(BUILD)
 # The grade's routed partition (flow/scripts/partition_latency.tcl)
 GRADE_PARTITION_LATENCY       = 223.1
+GRADE_CLOCK_DROP              = 1
 endif
 
 # ----------------------------------------------------------------------------
@@ -181,11 +183,16 @@ export CTS_CLUSTER_DIAMETER   = 20
 # The partitions leave the built tree for an H of placed buffers, whose bar
 # stands 30 um above them, under the keep-out, so that each drop to a
 # partition's clock pin keeps its length whatever the partition's height.
+# At 900 MHz each partition's driver sits on the bar: with the driver just
+# above the clock pin, the arm's 29 um run down on top of its 45 um across
+# gave 51.0 ps at the driver's input at SS with sign-off's parasitics,
+# over the 50 ps clock limit. The 1 GHz grade keeps its drivers at the pins.
 # The register tree is then delayed to the partitions' own registers,
 # 220.2 ps from the partition's clock pin at SS in the routed partition of
 # run 021 (219.6 ps in the sign-off run of the frozen outline); one BUFx4
 # step there is about 30 ps.
 export TOP_CLOCK_BAR          = 30
+export TOP_CLOCK_DROP         = $(GRADE_CLOCK_DROP)
 export TOP_CLOCK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 export TOP_BALANCE_STEP       = 30

@@ -138,10 +138,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPT_DIR)/top_clock_trunk.tcl
 export CTS_CLUSTER_DIAMETER   = 20
 
-# A T of placed buffers to the two partitions, its bar 30 um above them;
-# the register tree is delayed to the partitions' own registers, 220.2 ps
-# from the partition's clock pin at SS in the released partition
+# A T of placed buffers to the two partitions, its bar 30 um above them and
+# each partition's driver just above its clock pin; the register tree is
+# delayed to the partitions' own registers, 220.2 ps from the partition's
+# clock pin at SS in the released partition
 export TOP_CLOCK_BAR          = 30
+export TOP_CLOCK_DROP         = 1
 export TOP_CLOCK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 export TOP_BALANCE_STEP       = 30

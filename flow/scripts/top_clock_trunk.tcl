@@ -7,15 +7,16 @@
 # gates, tables and partitions on one tree from clk_core. The partitions'
 # clock pins are taken off that tree and put on an H of placed buffers: the
 # root at the band's centre line, two bar ends one partition pitch to either
-# side, and one driver just above each partition's clock pin, so the four
-# arms are equal. The H's nets reach no register or macro clock pin but the
-# last short drop, so the router's clock range (M6-M7) takes them. The
+# side, and one driver for each partition straight above its clock pin, so
+# the four arms are equal. The H's nets reach no register or macro clock pin
+# but the last drop, so the router's clock range (M6-M7) takes them. The
 # register tree is then delayed at its root until its registers meet the
 # partitions' own registers, whose latency inside the partition the timing
 # views keep in their arcs.
 #
 # Environment: TOP_CLOCK_BAR (height of the H above the band's floor, um),
-# TOP_CLOCK_BUFFER (trunk cell), TOP_BALANCE_BUFFER and TOP_BALANCE_STEP
+# TOP_CLOCK_DROP (height of each partition's driver above its clock pin,
+# um), TOP_CLOCK_BUFFER (trunk cell), TOP_BALANCE_BUFFER and TOP_BALANCE_STEP
 # (delay step at the register tree's root, and its expected delay in ps),
 # PARTITION_CLOCK_LATENCY (ps, the partition's mean register latency from
 # its clock pin at the slow corner).
@@ -89,7 +90,7 @@ set pin_y      [lindex [pin_centre [lindex $pins 0]] 1]
 set bar_y      [expr {$pin_y + $::env(TOP_CLOCK_BAR)}]
 set middle     [expr {[llength $pins] / 2}]
 set root_x     [expr {([lindex $pin_x [expr {$middle - 1}]] + [lindex $pin_x $middle]) / 2}]
-set drop_y     [expr {$pin_y + 1.0}]
+set drop_y     [expr {$pin_y + $::env(TOP_CLOCK_DROP)}]
 
 # Cells on the row grid, centred on their points
 proc cell_origin {x y} {
@@ -199,6 +200,7 @@ if {[llength $pins] == 4} {
 }
 puts [format "  %-28s %8.3f um across, %.3f um down" "each arm" \
           [expr {$root_x - [lindex $pin_x 0]}] [expr {$bar_y - $drop_y}]]
+puts [format "  %-28s %8.3f um down" "each drop" [expr {$drop_y - $pin_y}]]
 
 # ----------------------------------------------------------------------------
 # Register tree balance
