@@ -100,8 +100,9 @@ bourgeon_eq_dual-images: $(DUAL_RESULTS)/2_floorplan.def $(DUAL_RESULTS)/3_place
 # chains and the names come from here.
 DUAL_CHECKS_DIR   := $(DUAL_DIR)/checks
 DUAL_FINAL         = $(DUAL_RESULTS)/6_final
-DUAL_FLAT_INPUTS   = FLAT_DESIGN=bourgeon_eq_dual FLAT_TOP_NETLIST=$(DUAL_FINAL).v FLAT_TOP_SPEF=$(DUAL_FINAL).spef \
-    FLAT_PARTITION_NETLIST=$(READER_FINAL_V) FLAT_PARTITION_SPEF=$(READER_FINAL_SPEF) \
+DUAL_CHECK_SPEF    = $(DUAL_CHECKS_DIR)/parasitics/bourgeon_eq_dual.spef
+DUAL_FLAT_INPUTS   = FLAT_DESIGN=bourgeon_eq_dual FLAT_TOP_NETLIST=$(DUAL_FINAL).v FLAT_TOP_SPEF=$(DUAL_CHECK_SPEF) \
+    FLAT_PARTITION_NETLIST=$(READER_FINAL_V) FLAT_PARTITION_SPEF=$(READER_CHECK_SPEF) \
     FLAT_INSTANCES="u_reader0 u_reader1"
 DUAL_FLOORPLAN_CHECK = CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq_dual) CHECK_LIMITS=$(LIMITS_bourgeon_eq_dual) \
     CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF) FLOW_HOME=$(FLOW_HOME) CHECK_PENDING=
@@ -109,7 +110,10 @@ DUAL_FLOORPLAN_CHECK = CHECK_LEVEL=bourgeon_eq CHECK_CONFIG=$(CONFIG_bourgeon_eq
 .PHONY: dual-checks dual-flat-timing dual-clock-layers dual-slvt-share dual-scan-shift dual-floorplan-routed
 dual-checks: dual-flat-timing dual-clock-layers dual-slvt-share dual-scan-shift bourgeon_eq_dual-check dual-floorplan-routed
 
-dual-flat-timing:
+$(DUAL_CHECK_SPEF): $(HANDOFF_DEF_bourgeon_eq_dual) $(CHECK_PARTITION_LEF) scripts/check_parasitics.tcl
+	$(call check_parasitics,$<,$@,$(CHECK_PARTITION_LEF))
+
+dual-flat-timing: $(DUAL_CHECK_SPEF) $(READER_CHECK_SPEF)
 	$(call flat_sessions,derivative,$(DUAL_CHECKS_DIR)/flat_timing,$(DUAL_FLAT_INPUTS),bourgeon_eq)
 
 dual-clock-layers: $(HANDOFF_DEF_bourgeon_eq_dual)

@@ -22,6 +22,9 @@ READER_FINAL_SPEF ?= $(CHECK_READER)/6_final.spef
 TOP_FINAL_V       ?= $(CHECK_TOP)/6_final.v
 TOP_FINAL_DEF     ?= $(HANDOFF_DEF_bourgeon_eq)
 TOP_FINAL_SPEF    ?= $(CHECK_TOP)/6_final.spef
+CHECK_PARASITICS  ?= $(CHECKS_DIR)/parasitics
+READER_CHECK_SPEF ?= $(CHECK_PARASITICS)/reader.spef
+TOP_CHECK_SPEF    ?= $(CHECK_PARASITICS)/bourgeon_eq.spef
 CHECK_PARTITION_LEF ?= $(PARTITION_LEF)
 
 # Prints the verdict lines of a log and keeps the check's exit status
@@ -59,17 +62,33 @@ define flat_sessions
 	done; exit $$failed
 endef
 
-FLAT_TOP_INPUTS = FLAT_DESIGN=bourgeon_eq FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
-    FLAT_PARTITION_NETLIST=$(READER_FINAL_V) FLAT_PARTITION_SPEF=$(READER_FINAL_SPEF) \
+# The flow's extraction counts no via resistance, which at the top's clock
+# pins read up to 10% under sign-off's parasitics (run 043). Flat timing
+# reads the routed DEFs extracted again with it.
+define check_parasitics
+	@mkdir -p $(dir $(2))
+	PARASITICS_DEF=$(1) PARASITICS_SPEF=$(2) PARASITICS_PARTITION_LEF=$(3) FLOW_HOME=$(CHECK_FLOW_HOME) \
+	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/check_parasitics.tcl > $(2).log 2>&1 \
+	    || { rm -f $(2); tail -n 3 $(2).log; exit 1; }
+endef
+
+$(READER_CHECK_SPEF): $(READER_FINAL_DEF) scripts/check_parasitics.tcl
+	$(call check_parasitics,$<,$@,)
+
+$(TOP_CHECK_SPEF): $(TOP_FINAL_DEF) $(CHECK_PARTITION_LEF) scripts/check_parasitics.tcl
+	$(call check_parasitics,$<,$@,$(CHECK_PARTITION_LEF))
+
+FLAT_TOP_INPUTS = FLAT_DESIGN=bourgeon_eq FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) \
+    FLAT_PARTITION_NETLIST=$(READER_FINAL_V) FLAT_PARTITION_SPEF=$(READER_CHECK_SPEF) \
     FLAT_INSTANCES="$(FLAT_INSTANCES)"
-FLAT_READER_INPUTS = FLAT_DESIGN=reader FLAT_TOP_NETLIST=$(READER_FINAL_V) FLAT_TOP_SPEF=$(READER_FINAL_SPEF) \
+FLAT_READER_INPUTS = FLAT_DESIGN=reader FLAT_TOP_NETLIST=$(READER_FINAL_V) FLAT_TOP_SPEF=$(READER_CHECK_SPEF) \
     FLAT_INSTANCES=none
 
 .PHONY: flat-timing flat-timing-reader flat-timing-placed flat-timing-bad
-flat-timing:
+flat-timing: $(TOP_CHECK_SPEF) $(READER_CHECK_SPEF)
 	$(call flat_sessions,top,$(CHECKS_DIR)/flat_timing/top,$(FLAT_TOP_INPUTS),bourgeon_eq)
 
-flat-timing-reader:
+flat-timing-reader: $(READER_CHECK_SPEF)
 	$(call flat_sessions,reader,$(CHECKS_DIR)/flat_timing/reader,$(FLAT_READER_INPUTS),reader)
 
 # Until the top is routed: its placed netlist, without parasitics, with the
@@ -80,14 +99,14 @@ $(CHECKS_DIR)/netlist/bourgeon_eq_placed.v: $(TOP_PLACED_DEF)
 	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_PARTITION_LEF=$(CHECK_PARTITION_LEF) FLOW_HOME=$(CHECK_FLOW_HOME) \
 	    openroad -exit -no_splash scripts/def_netlist.tcl > $@.log 2>&1 || { tail -n 3 $@.log; exit 1; }
 
-flat-timing-placed: $(CHECKS_DIR)/netlist/bourgeon_eq_placed.v
+flat-timing-placed: $(CHECKS_DIR)/netlist/bourgeon_eq_placed.v $(READER_CHECK_SPEF)
 	$(call flat_sessions,placed top,$(CHECKS_DIR)/flat_timing/placed,$(FLAT_TOP_INPUTS) \
 	    FLAT_TOP_NETLIST=$< FLAT_TOP_SPEF=,bourgeon_eq)
 
 # Bad input: the partition's functional constraints with the core clock at
 # 800 ps in place of 1111
 FLAT_BAD_DIR = $(CHECKS_DIR)/flat_timing/bad
-flat-timing-bad:
+flat-timing-bad: $(READER_CHECK_SPEF)
 	@mkdir -p $(FLAT_BAD_DIR)
 	sed 's/^set core_period .*/set core_period      800/' constraints/reader.func.sdc > $(FLAT_BAD_DIR)/reader.func.sdc
 	@$(call expect_failure,$(FLAT_ENV) CONSTRAINTS_DIR=$(CURDIR)/constraints FLAT_MODE=func FLAT_CORNER=slow \
@@ -98,7 +117,7 @@ flat-timing-bad:
 # the core clock at 400 ps, shorter than every path of the error broadcast
 # and the branch sums, each of which must then fail at setup
 .PHONY: flat-timing-interfaces-bad
-flat-timing-interfaces-bad:
+flat-timing-interfaces-bad: $(TOP_CHECK_SPEF) $(READER_CHECK_SPEF)
 	@mkdir -p $(FLAT_BAD_DIR)/top
 	sed 's/^set core_period .*/set core_period      400/' constraints/bourgeon_eq.func.sdc > $(FLAT_BAD_DIR)/top/bourgeon_eq.func.sdc
 	@$(call expect_failure,$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(FLAT_BAD_DIR)/top \
