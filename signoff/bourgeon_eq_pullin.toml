@@ -39,8 +39,8 @@ gds   = "build/handoff/bourgeon_eq_pullin/bourgeon_eq.gds"
 # - release 1.3's flops that the change's script moves by their clock pins
 #   alone, from a leaf over its limit to one with room, with the tree's
 #   cells and places unchanged. Which flops and which buffer behind the
-#   gates these are follows release 1.3's routed top: in release 1.7's
-#   layout, load_unacquired (from a leaf at 48.6 ps) and load_slew43547.
+#   gates these are follows release 1.3's routed top: in release 1.8's
+#   layout, load_unacquired (from a leaf at 48.2 ps) and load_slew43644.
 [frozen]
 start  = "build/handoff/bourgeon_eq_eco/bourgeon_eq.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -71,7 +71,7 @@ except = [
     "eco_acquisition_cell_142", "eco_acquisition_cell_143", "eco_acquisition_cell_144",
     "eco_acquisition_cell_145", "eco_acquisition_cell_146", "eco_acquisition_cell_147",
     "eco_acquisition_cell_148", "eco_acquisition_cell_149", "eco_acquisition_cell_150",
-    "eco_acquisition_cell_151", "load_slew43547",
+    "eco_acquisition_cell_151", "load_slew43644",
     "u_sequencer.u_acquisition_rule.row_saved*",
     "u_sequencer.u_acquisition_rule.load_unacquired*",
 ]
