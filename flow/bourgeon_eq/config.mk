@@ -183,10 +183,10 @@ export CTS_CLUSTER_DIAMETER   = 20
 # The partitions leave the built tree for an H of placed buffers, whose bar
 # stands 30 um above them, under the keep-out, so that each drop to a
 # partition's clock pin keeps its length whatever the partition's height.
-# At 900 MHz each partition's driver sits on the bar: with the driver just
-# above the clock pin, the arm's 29 um run down on top of its 45 um across
-# gave 51.0 ps at the driver's input at SS with sign-off's parasitics,
-# over the 50 ps clock limit. The 1 GHz grade keeps its drivers at the pins.
+# At 900 MHz each partition's driver sits on the bar, so that an arm is
+# only its 45 um run across; with the 29 um run down to drivers at the pins
+# as well, their inputs lie over the 50 ps clock limit at SS once the vias'
+# resistance is counted. The 1 GHz grade keeps its drivers at the pins.
 # The register tree is then delayed to the partitions' own registers,
 # 220.2 ps from the partition's clock pin at SS in the routed partition of
 # run 021 (219.6 ps in the sign-off run of the frozen outline); one BUFx4
