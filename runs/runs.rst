@@ -110,6 +110,10 @@ Run  Level        Stage reached        WNS       TNS   Hold     Overflow  DRC   
                                        +30.0 ps  0     +11.2 ps 5         0     7,265
                                        +97.3 ps  0     +8.3 ps  5         0     70,150
                                        +181.0 ps 0     +7.3 ps  1         0     28,512
+043  900 MHz      release, clean       +36.7 ps  0     +10.1 ps 6         0     7,265      043_clock_drops
+                                       +134.4 ps 0     +7.6 ps  2         0     70,150
+                                       +134.5 ps 0     +7.6 ps  2         0     70,150
+                                       +105.6 ps 0     +7.5 ps  2         0     70,150
 ==== ============ ==================== ========= ===== ======== ========= ===== ========== =====================
 
 A figure that a run did not reach reads n/a. Overflow is the global route's
@@ -181,3 +185,8 @@ in run 041's layout and in run 042's; the pictures of the three
 four-reader tops and their ECO windows are run 042's, and those of the
 partition, the 1 GHz grade's levels and the derivative are run 041's,
 which run 042 drew again byte for byte.
+Run 043 lists the partition and release 1.2's, 1.3's and 1.4's tops, the
+configurations that it signed off; its 1 GHz grade's levels and derivative
+have run 042's DEF and netlists. The pictures of the three four-reader
+tops and their ECO windows are run 043's; those of the partition, the
+1 GHz grade's levels and the derivative came out byte for byte as before.
