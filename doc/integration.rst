@@ -156,11 +156,18 @@ side. The rest is within 1.5 ps. The partition's rows equal those of run
 The kit's extraction rules hold one corner, which sign-off reads as SS, TT
 and FF alike, so the three files of a level are links to one extraction.
 It is the layout tool's extraction with the kit's rules, which the level
-and flat reports read. Sign-off extracts the same layout with OpenROAD's
-extractor and finds less wire capacitance, as the table below shows, so the
-delivered parasitics are the more pessimistic. The level reports show the
-effect (section 11). The table gives the sum of the total capacitance of
-every net in each file.
+reports read. Sign-off extracts the same layout with OpenROAD's extractor
+and finds less wire capacitance in all, as the table below shows. The
+delivered files count no via resistance, though, since the technology LEF
+gives the cut layers none, while sign-off sets the platform's via
+resistances on them. A net with many vias is then slower in sign-off's
+extraction: at the top's clock pins the transition at SS reads up to 10%
+higher (run 043). The flat timing reports are therefore read from the
+delivered DEFs extracted again with those via resistances, as sign-off
+does (``scripts/check_parasitics.tcl``), and the chip team should count
+via resistance when it extracts the block again. The level reports show
+the effect of the capacitance (section 11). The table gives the sum of the
+total capacitance of every net in each file.
 
 =========== ======================= ======================== =====
 Level       Delivered SPEF          Sign-off extraction      Run
@@ -322,10 +329,11 @@ bourgeon_eq 385 / 275 / 220 ps      36.4 ps   17.9 ps    30.7 ps    026
 
 At the top ``clk_seq`` arrives at 120, 87 and 71 ps at SS, TT and FF, with a
 port skew of 2.0 ps at SS (run 026). The grade's clock transition limit of
-50 ps at SS is checked by the flat timing check over the 15,880 clock pins
-of the whole block, because the sign-off command's electrical check holds
-clock pins to the data limit (``signoff/pending``). The worst is 47.3 ps at
-the top's ``clkbuf_leaf_7_clk_core/A`` (run 026).
+50 ps at SS is checked by the flat timing check over every clock pin of the
+whole block (15,800 at release 1.2's top), because the sign-off command's
+electrical check holds clock pins to the data limit (``signoff/pending``).
+The worst is 49.1 ps at the top's ``clkbuf_leaf_33_clk_core/A`` (run 043,
+with every via's resistance counted).
 
 The chip sees the block's insertion delay as the clock-tree-path arcs of the
 graded views, which are listed in the table below at a clock slew of 20 ps.
@@ -931,3 +939,22 @@ Every top holds each clock trunk segment on its trunk layers, as the
 clock-layer report of each shows; a trunk run that changes M6 tracks
 under an M7 strap pair steps on M7 outside the pair (specification
 10.1).
+
+18. Release 1.8
+===============
+
+Release 1.8 moves the clock drop buffers of the 900 MHz four-reader tops
+(releases 1.2, 1.3 and 1.4) from just above each partition's clock pin
+onto the clock H's bar, 30 um above the partitions (specification, section
+10.1). Every clock pin of those tops now meets the grade's 50 ps limit at
+SS with the vias' resistance counted, the worst being 49.1 ps at
+``clkbuf_leaf_33_clk_core/A`` (run 043). The block's ports, register map,
+outlines, pin places, constraints and grade script are those of release
+1.7, and so are the partition's views at both grades and every view of the
+1 GHz grade's top and of the derivative. The views of the three 900 MHz
+tops are new.
+
+The delivered SPEF files count no via resistance (section 2.3). A chip
+team that times the block with its own extraction should count the kit's
+via resistances, with which the top's clock pins read up to 10% slower
+than in the delivered files.

@@ -1,11 +1,124 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
+.. Releases 1.8, 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of Bourgeon-EQ
 .. ===========================================================================
 
 ==========================
 Bourgeon-EQ release notes
 ==========================
+
+Release 1.8
+===========
+
+1.8.1 Release
+-------------
+
+Release 1.8 moves the clock drop buffers of the 900 MHz four-reader tops,
+release 1.2's top and the ECO tops of releases 1.3 and 1.4 built on it,
+onto the clock H's bar (specification, section 10.1). With the buffers
+just above the partitions' clock pins, the inputs of reader 2's and reader
+3's reached 51.0 and 50.4 ps at SS with sign-off's parasitics, over the
+grade's 50 ps clock limit; they now read 29.5 and 29.4 ps. The flat timing
+check, which stands in for that limit, now reads every level's layout
+extracted with the vias' resistance, as sign-off extracts it.
+
+Release 1.8's layout is run 043's, from a clean clone. Release 1.2's top
+was laid out again and the ECOs of releases 1.3 and 1.4 ran on it, and
+``signoff run --release`` gave SIGNOFF PASS at the partition and those
+three tops against the figures of ``runs/signoff.csv``. The partition at
+the 1 GHz grade, the 1 GHz grade's top and the two-reader derivative came
+out with release 1.7's DEF and netlists, and their release runs of run 042
+stand. Every project check of ``make signoff`` passed, and ``make
+handoff`` wrote every hand-off view of that layout (run record 043).
+
+1.8.2 Changes since 1.7
+-----------------------
+
+- Layout: ``TOP_CLOCK_DROP`` sets the height of the clock H's drop buffers
+  above the partitions' clock pins. At 900 MHz it is 30 um, on the bar, so
+  that each arm is its 45 um run across and each buffer drives the 30 um
+  drop to its pin; at the 1 GHz grade and at the derivative it is 1 um, as
+  before.
+- Checks: flat timing reads the delivered DEF of each level extracted again
+  with the platform's via resistances on the cut layers
+  (``scripts/check_parasitics.tcl``). The flow's extraction counts no via
+  resistance, and read the top's clock pins up to 10% faster than sign-off.
+  On release 1.7's top the check now fails at reader 2's and reader 3's
+  drop buffers (51.0 ps), as it must.
+- Sign-off: release 1.4's frozen exceptions name the buffer that its ECO
+  script removes from the rebuilt release 1.3 top, ``load_slew43644``.
+
+1.8.3 Figures
+-------------
+
+The figures of the configurations signed off in run 043 are listed in the
+table below against run 042's. Setup is at SS with the grade's derates;
+hold is the worst of every mode and corner. Power rests on the macros'
+typical views and is an estimate. The worst clock pin at SS is the flat
+timing check's, with the vias' resistance; in run 042 the check read the
+flow's extraction, which gave 49.0 ps at reader 2's drop buffer where
+sign-off's parasitics give 51.0 ps.
+
+=================== ===================== ================= ==================== =================
+Configuration       Setup (042, 043)      Hold (042, 043)   Power (042, 043)     Worst clock pin
+=================== ===================== ================= ==================== =================
+reader              +36.7, +36.7 ps       +10.1, +10.1 ps   31.55, 31.55 mW      42.0 ps (043)
+bourgeon_eq         +119.9, +134.4 ps     +6.8, +7.6 ps     148.37, 148.38 mW    49.1 ps (043)
+bourgeon_eq_eco     +118.2, +134.5 ps     +6.8, +7.6 ps     148.37, 148.37 mW    49.1 ps (043)
+bourgeon_eq_pullin  +117.4, +105.6 ps     +6.8, +7.5 ps     148.39, 148.40 mW    49.1 ps (043)
+=================== ===================== ================= ==================== =================
+
+Release 1.4's worst setup path at SS is the ECO's own, from
+``u_command.state[2]`` to ``u_sequencer.sector_acq_length[11]`` (the OR
+of bit 11, with ``pull_in`` on its B pin). The three tops place 18,767,
+18,860 and 18,878 cells (18,641, 18,734 and 18,753 in run 042). Release
+1.4's ECO added 95 cells, removed 77 and moved none, and routed 240 nets
+again, against the plan's 98, 77, 0 and 312. Flat timing across the
+hierarchy, now with the vias' resistance, gives +36.7 ps setup and +21.9 /
++7.5 ps hold (SS / FF) at release 1.4's top. The SLVT share of all cells
+is 5.43% at release 1.4's top (5.42% at release 1.2's). Every figure of
+``runs/signoff.csv`` was met within the record check's bounds, so none was
+recorded again.
+
+1.8.4 Runs
+----------
+
+======= ======================================================================
+Run     Content
+======= ======================================================================
+043     the drop buffers' transitions found with sign-off's parasitics and
+        the flow's; the drop buffers moved; flat timing with the vias'
+        resistance; a clean clone laid out, ``signoff run --release`` on the
+        partition and the three 900 MHz tops; the project checks; ``make
+        handoff``; the clock-transition row tried again on release 1.2's top
+======= ======================================================================
+
+1.8.5 Open items
+----------------
+
+- ``clock_transition_ss`` (tool): the sign-off command's electrical check
+  judges clock pins at SS against the 90 ps data limit; tried again in run
+  043 on release 1.2's top with a 20 ps clock-path limit, it passed every
+  pin. The flat timing check's clock-transition item stands in.
+
+1.8.6 Known weaknesses
+----------------------
+
+- The worst clock pin of the 900 MHz four-reader tops is 49.1 ps at SS,
+  0.9 ps inside the limit, at ``clkbuf_leaf_33_clk_core/A``, and the
+  bar ends' inputs read 46.4 ps. The 1 GHz grade's top keeps its drop
+  buffers at the pins and reaches 48.8 ps at reader 2's, 1.2 ps inside.
+- The routed stage sizes clock drivers on the flow's own extraction, which
+  counts no via resistance and reads the top's clock pins up to 10% low
+  (``clkbuf_leaf_33_clk_core/A``: 44.6 ps against 49.1 ps), so it does not
+  see a clock pin that lies over the limit by sign-off's parasitics only.
+  The flat timing check sees it.
+- The hand-off SPEF is still the flow's extraction, without via
+  resistance (integration notes, section 2.3).
+- The other weaknesses of release 1.7 (section 1.7.6) stand, but for the
+  clock pin at reader 2's drop buffer at the four-reader tops, which is
+  mended; release 1.4's clock-pin check is now held to release 1.2's
+  49.1 ps.
 
 Release 1.7
 ===========

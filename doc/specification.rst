@@ -982,6 +982,15 @@ a partition the trunk runs on M5 and M6 to the cluster buffers, and only the
 leaf nets, buffer to register or macro, use M4 and below. Each macro clock
 pin has a leaf buffer of its own.
 
+Each arm of the H ends in one buffer for each of its two partitions, which
+drives the partition's clock pin. At 900 MHz these buffers stand on the H's
+bar, 30 um above the partitions, so that an arm is the 45 um run across to
+two buffer inputs and each buffer drives the 30 um drop to its pin. The
+1 GHz grade and the two-reader derivative place them 1 um above the clock
+pins, at the foot of the drop. Clock transitions are judged with every
+via's resistance counted, as sign-off extracts them; the flow's own
+extraction counts none, and reads the top's clock pins up to 10% faster.
+
 A trunk net still reaches a pin through a via stack, and its lowest vias
 land on the layers below the trunk. The clock-layer report counts a
 segment below the trunk layers as pin access when the outlines of the cells

@@ -14,36 +14,32 @@ macros. From release 1.6 a two-reader derivative, `bourgeon_eq_dual`,
 places the released partition twice under a top of its own with one table
 macro (7 macros), for a head with two readers.
 
-![Routed top level of release 1.4 with the partition of release 1.7 (run 042)](runs/bourgeon_eq_pullin_routed.png)
+![Routed top level of release 1.4, release 1.8 (run 043)](runs/bourgeon_eq_pullin_routed.png)
 
-![Routed top level of the 1 GHz grade, release 1.7 (runs 041 and 042, the same layout)](runs/bourgeon_eq_1ghz_routed.png)
+![Routed top level of the 1 GHz grade, releases 1.7 and 1.8 (runs 041 to 043, the same layout)](runs/bourgeon_eq_1ghz_routed.png)
 
-![Routed two-reader derivative, release 1.7 (runs 041 and 042, the same layout)](runs/bourgeon_eq_dual_routed.png)
+![Routed two-reader derivative, releases 1.7 and 1.8 (runs 041 to 043, the same layout)](runs/bourgeon_eq_dual_routed.png)
 
 ## Status
 
-**Release 1.7 gives SIGNOFF PASS at every configuration and passes every
-project check.** It mends the reader partition's delay
-update: a loaded DELAY of 510 or 511 read back as 509, and a SECTOR behind
-such a reference shifted every other reader by one sample (specification,
-sections 4.3, 4.4 and 13.7). The partition was laid out again at both
-grades, and every top that places it was built again from its own RTL and
-scripts: release 1.2's top, the ECOs of releases 1.3 and 1.4 on it, the
-1 GHz grade's top and the two-reader derivative. The routed stage holds a
-clock trunk net that changes tracks under a strap pair on its trunk layers
-(specification, section 10.1). In run 042, from a clean clone, `make layout` built every
-level, `signoff run --release` gave `SIGNOFF PASS` at all seven
-configurations (`reader`, `bourgeon_eq`, `bourgeon_eq_eco`,
-`bourgeon_eq_pullin`, `reader_1ghz`, `bourgeon_eq_1ghz`,
-`bourgeon_eq_dual`) against the figures that run 041 recorded in
-`runs/signoff.csv`, every project check of `make signoff` passed, and `make
-handoff` wrote and read back every hand-off view of that layout (run
-records 041 and 042). The interface datasheet and the
-specification now also state `D`'s width and range ends, the command
-latency and the ARMED wait, the fall of `seq_in_ready` after `rst_core_n`
-and the order of reads behind a ZONE_LOAD, among the points listed in the
-release notes ([doc/release_notes.rst](doc/release_notes.rst), section
-1.7.2).
+**Release 1.8 gives SIGNOFF PASS at every configuration and passes every
+project check.** It moves the clock drop buffers of the 900 MHz
+four-reader tops, release 1.2's top and the ECO tops of releases 1.3 and
+1.4, from just above each partition's clock pin onto the clock H's bar
+(specification, section 10.1). With the buffers at the pins, the inputs of
+reader 2's and reader 3's reached 51.0 and 50.4 ps at SS with sign-off's
+parasitics, over the grade's 50 ps clock limit; they now read 29.5 ps at
+most, and the worst clock pin of those tops is 49.1 ps. The flat timing
+check, which stands in for the clock limit, now reads every layout
+extracted with the vias' resistance, as sign-off extracts it. In run 043,
+from a clean clone, `make layout` built every level, and `signoff run
+--release` gave `SIGNOFF PASS` at the partition and the three 900 MHz
+four-reader tops (`reader`, `bourgeon_eq`, `bourgeon_eq_eco`,
+`bourgeon_eq_pullin`) against the figures of `runs/signoff.csv`. The 1 GHz
+grade's two levels and the derivative came out with the DEF and netlists
+of release 1.7, so their release runs of run 042 stand. Every project check
+of `make signoff` passed, and `make handoff` wrote and read back every
+hand-off view of that layout (run record 043).
 
 The block's releases build on each other. Release 1.2 is the four-reader
 top with the table faces 40 um apart. Release 1.3 adds the acquisition rule
@@ -60,11 +56,14 @@ out anew in the same outlines with every pin at its 900 MHz place. Release
 ([doc/dual.rst](doc/dual.rst), specification section 15): the 900 MHz
 partition placed twice under a top of its own with one 64x256 table macro
 and 274 spare cells, in a die of 174.258 x 163.620 um; its RTL, model and
-bench are patches in `dual/` on release 1.4's copy.
+bench are patches in `dual/` on release 1.4's copy. Release 1.7 mends the
+partition's delay update (specification, sections 4.3, 4.4 and 13.7) and
+lays out every level again; release 1.8 moves the 900 MHz tops' clock drop
+buffers.
 
 One item stays open in `signoff/pending`, a fault of the sign-off command:
 its electrical check does not hold clock pins to the grade's 50 ps clock
-limit at SS (tried again in run 042 with a 20 ps limit on release 1.2's
+limit at SS (tried again in run 043 with a 20 ps limit on release 1.2's
 top), so the flat timing check's clock-transition item stands in
 (row `clock_transition_ss`). Release 1.3's own model check (`make
 eco-check-vectors`) fails on its case `eco/window`, which release 1.4's
@@ -72,8 +71,8 @@ rule mends, so `make signoff` runs release 1.4's model check in its place.
 
 RTL freeze was declared at commit 6b7b140; the changes after it are listed
 in the specification, section 13. Releases 1.1 (run 023), 1.2 (run 026),
-1.3 (run 029), 1.4 (run 032), 1.5 (run 037), 1.6 (run 040) and 1.7 (run
-042) were signed off; release 1.0 (run 016) was not.
+1.3 (run 029), 1.4 (run 032), 1.5 (run 037), 1.6 (run 040), 1.7 (run
+042) and 1.8 (run 043) were signed off; release 1.0 (run 016) was not.
 
 ## Releases
 
@@ -93,47 +92,49 @@ scripts that neither the layout nor the sign-off reads.
 | 1.5 | 1 GHz speed grade | 840168a | `v1.5`, acd644e | run 037 |
 | 1.6 | Two-reader derivative `bourgeon_eq_dual` | 7fcd9fc | `v1.6`, the last commit of release 1.6's documents | run 040 |
 | 1.7 | Partition's delay update mended, every level laid out again | 84155b1 (layout), f3c8faf (sign-off and hand-off) | `v1.7`, the last commit of release 1.7's documents | run 042 (figures recorded in run 041) |
+| 1.8 | 900 MHz tops' clock drop buffers on the H's bar | 5a02f75 | `v1.8`, the last commit of release 1.8's documents (its top settings differ from 5a02f75 in a comment, with equal DEFs and netlists in run 043) | run 043 (partition and 900 MHz tops; the 1 GHz grade and the derivative by run 042) |
 
 ## Targets and results
 
-Each figure names its run. Run 042 is release 1.7's clean run: every
-level was laid out from a clean clone, every configuration signed off with
-the release bars against the figures that run 041 recorded, and every
-project check ran; its figures are run 041's but for release 1.4's top
-setup (+117.4 ps against +117.5 ps) and the tops' wire, 17 um shorter. Earlier figures of the same targets
-are in the release notes and the run records. Figures that involve the SRAM
+Each figure names its run. Run 043 is release 1.8's clean run: every
+level was laid out from a clean clone, the partition and the three
+four-reader tops signed off with the release bars against the figures of
+`runs/signoff.csv`, and every project check ran. Flat timing figures from
+run 043 on are read with the vias' resistance, as sign-off extracts the
+layout. Earlier figures of the same targets are in the release notes and
+the run records. Figures that involve the SRAM
 macros rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, OCV and aging derate | >= 0 | partition +36.7 ps, top +117.4 ps (release 1.3: +118.2 ps, 1.2: +119.9 ps), flat +30.8 ps | 042 |
-| Hold at SS and FF | >= 0 | partition +32.2 / +10.1 ps, top +22.0 / +6.8 ps, flat +22.2 / +8.2 ps | 042 |
-| Error broadcast and branch sums at SS | >= 0 | worst +355.1 ps (reader 0's error broadcast), flat timing | 042 |
-| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 042 |
-| Scan shift at 100 MHz | >= 0 | setup +8.93 ns (partition), +407 ps (top); every chain shifts, 0 wrong bits | 042 |
-| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 042 |
-| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes | 042 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at every level; clock: worst clock pin 49.0 ps at every four-reader top (flat timing) | 042 |
-| Clock pins of release 1.4's top | <= release 1.2's worst in the same build (47.3 ps in runs 026-040) | 49.0 ps at reader 2's clock drop buffer, release 1.2's own pin (limit 49.0 ps in runs 041 and 042) | 042 |
-| Clock trunk layers | M6-M7 top, M5-M6 partition | pass at both levels and at every four-reader top: no trunk net below its layers | 042 |
-| SLVT share | <= 32% | partition 5.82%, top 3.18%, all 5.35% | 042 |
-| Partition utilization | 52% +- 2 | 51.9% routed | 042 |
-| Channels between partitions | <= 10 um | 9.77 um (outline and places as release 1.2's) | 042 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at every level | 042 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.41% (estimate), 1.19% (estimate) | 042 |
-| Power, sign-off workload | release 1.4 within 0.5% of release 1.3 | top 148.39 mW (+0.02% on 148.37 mW), partition 31.55 mW | 042 |
-| ECO of release 1.4: cells added, moved, removed | at most 98, 0, 77 (ECO plan) | 96, 0, 77 (release 1.3's rule gates) | 042 |
-| ECO of release 1.4: nets rerouted | at most 312 (ECO plan) | 244 | 042 |
-| Placed cells, top | 17,000 planned | 18,753 in release 1.4 (18,734 in 1.3, 18,641 in 1.2); by class in specification, section 11.4 (release 1.2, run 026) | 042 |
-| Placed cells in all | about 125,000 (requirement); 104,500 planned for this design | 103,161 (4 x 21,102 + 18,753) | 042 |
-| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 042 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | partition +36.7 ps, top +105.6 ps (release 1.3: +134.5 ps, 1.2: +134.4 ps), flat +36.7 ps | 043 |
+| Hold at SS and FF | >= 0 | partition +32.2 / +10.1 ps, top +21.9 / +7.5 ps (releases 1.2 and 1.3: +7.6 ps at FF), flat +21.9 / +7.5 ps | 043 |
+| Error broadcast and branch sums at SS | >= 0 | worst +366.3 ps (reader 0's error broadcast), flat timing | 043 |
+| clk_seq, 400 MHz | >= 0 | included in the top's func slack, crossings bounded | 043 |
+| Scan shift at 100 MHz | >= 0 | setup +8.93 ns (partition), +362 ps (top); every chain shifts, 0 wrong bits | 043 |
+| Uncertainty | 33 ps setup, 8 ps hold | in the constraints, sdc check passes | 043 |
+| Port budgets | ADC 555, eq 445, dec 445, seq 1,125 ps | sdc check passes | 043 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes at every level; clock: worst clock pin 49.1 ps at every four-reader top (`clkbuf_leaf_33_clk_core/A`, flat timing with the vias' resistance); the clock drop buffers' inputs 29.5 ps at most | 043 |
+| Clock pins of release 1.4's top | <= release 1.2's worst in the same build (47.3 ps in runs 026-040, 49.0 ps in runs 041 and 042) | 49.1 ps at `clkbuf_leaf_33_clk_core/A`, release 1.2's own pin (limit 49.1 ps) | 043 |
+| Clock trunk layers | M6-M7 top, M5-M6 partition | pass at both levels and at every four-reader top: no trunk net below its layers | 043 |
+| SLVT share | <= 32% | partition 5.82%, top 3.62%, all 5.42% (release 1.4: all 5.43%) | 043 |
+| Partition utilization | 52% +- 2 | 51.9% routed | 043 |
+| Channels between partitions | <= 10 um | 9.77 um (outline and places as release 1.2's) | 043 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | routing check passes at every level | 043 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.41% (estimate), 1.19% (estimate) | 043 |
+| Power, sign-off workload | release 1.4 within 0.5% of release 1.3 | top 148.40 mW (+0.02% on 148.37 mW), partition 31.55 mW | 043 |
+| ECO of release 1.4: cells added, moved, removed | at most 98, 0, 77 (ECO plan) | 95, 0, 77 (release 1.3's rule gates) | 043 |
+| ECO of release 1.4: nets rerouted | at most 312 (ECO plan) | 240 | 043 |
+| Placed cells, top | 17,000 planned | 18,878 in release 1.4 (18,860 in 1.3, 18,767 in 1.2); by class in specification, section 11.4 (release 1.2, run 026) | 043 |
+| Placed cells in all | about 125,000 (requirement); 104,500 planned for this design | 103,286 (4 x 21,102 + 18,878) | 043 |
+| SRAM macros | 14 | 14 (8 x 32x46, 4 x 64x64, 2 x 64x256) | 043 |
 | Elastic-buffer read data to eq_data | <= 14 cycles | 13 cycles (specification, section 9), compared bit for bit with the model | bench |
 | Throughput | 2 samples a clock (1.8 GS/s) | `FIGURE eq_samples_per_cycle 2.0` | bench, workload run |
-| Bench, mutants, coverage | 90% lines and branches | 12 runs pass at each top; release 1.4's top mutants 96.7% / 80%, lines 98.5%, branches 98.0% | 042 |
-| Delay update at the ends of `D`'s range | specification 4.3, 4.4 | `make phase-check`: 40,199 cycles, `D` at 511, 510 and -512, clamped at both ends, no mismatch; the old update fails | 042 |
+| Bench, mutants, coverage | 90% lines and branches | 12 runs pass at each top; release 1.4's top mutants 96.7% / 80%, lines 98.5%, branches 98.0% | 043 |
+| Delay update at the ends of `D`'s range | specification 4.3, 4.4 | `make phase-check`: 40,199 cycles, `D` at 511, 510 and -512, clamped at both ends, no mismatch; the old update fails || 043 |
 | Pull-in of a half-bit step (model) | within 0.05 bits in 2,048 cycles with margin 1.5 | slowest 1,091 cycles (DEC_LATENCY 49), 659 (20); case pullin/step 0.000 bits left | model |
 | Error rms, window's 20,000-cycle sector (model) | < 6.0 | 5.22 (release 1.3: 6.61) | model |
-| DRC, LVS, router violations | none | pass, 0 | 042 |
+| DRC, LVS, router violations | none | pass, 0 | 043 |
 
 ### 1 GHz grade (release 1.5)
 
@@ -144,11 +145,11 @@ power and IR drop rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 1.000 ns, OCV and aging derate | >= 0 | partition +30.0 ps, top +97.3 ps, flat +25.4 ps; TNS 0 | 042 |
-| Hold at SS and FF | >= 0 | partition +31.4 / +11.2 ps, top +23.1 / +8.3 ps, flat +17.6 / +8.8 ps | 042 |
+| clk_core setup at SS, 1.000 ns, OCV and aging derate | >= 0 | partition +30.0 ps, top +97.3 ps (042), flat +30.0 ps (043); TNS 0 | 042, 043 |
+| Hold at SS and FF | >= 0 | partition +31.4 / +11.2 ps, top +23.1 / +8.3 ps (042), flat +17.2 / +8.3 ps (043) | 042, 043 |
 | Port budgets | ADC 500, eq 400, dec 400, seq 1,125 ps; partition 550 ps | sdc check passes at both levels | 042 |
 | Crossing bound | one core period, 1,000 ps | exceptions check, `max_delays_ns` 1 | 042 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 45.9 ps (flat timing) | 042 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes (042); clock: worst clock pin 48.8 ps at reader 2's clock drop buffer (flat timing with the vias' resistance, 043) | 042, 043 |
 | Clock trunk layers | M6-M7 top, M5-M6 partition | pass at both levels: no trunk net below its layers | 042 |
 | SLVT share | <= 32% | partition 13.48%, top 3.94%, all 11.76% | 042 |
 | Partition utilization | 52% +- 2 | 53.3% routed | 042 |
@@ -172,10 +173,10 @@ drop rest on its typical-only view and are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | release run: SIGNOFF PASS, 31 checks, release bars passed, record check against run 041's figures passed | 042 |
-| clk_core setup at SS, OCV and aging derate | >= 0 | top +181.0 ps, flat +30.8 ps; TNS 0 | 042 |
-| Hold at SS and FF | >= 0 | top +19.8 / +7.3 ps, flat +19.3 / +6.4 ps | 042 |
-| Branch sums and error broadcast across the hierarchy | >= 0 | setup +553.7 ps and more, hold +22.8 ps and more (flat timing items) | 042 |
-| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes; clock: worst clock pin 44.3 ps (flat timing) | 042 |
+| clk_core setup at SS, OCV and aging derate | >= 0 | top +181.0 ps (042), flat +36.7 ps (043); TNS 0 | 042, 043 |
+| Hold at SS and FF | >= 0 | top +19.8 / +7.3 ps (042), flat +19.8 / +6.8 ps (043) | 042, 043 |
+| Branch sums and error broadcast across the hierarchy | >= 0 | setup +561.7 ps and more, hold +21.9 ps and more (flat timing items) | 043 |
+| Transition, SS | 90 ps data, 50 ps clock | data: electrical passes (042); clock: worst clock pin 45.0 ps at reader 0's clock drop buffer (flat timing with the vias' resistance, 043) | 042, 043 |
 | Clock trunk layers | M6-M7 | 145 trunk nets, none below M6 | 042 |
 | SLVT share | <= 32% | top 2.62%, all 5.11% | 042 |
 | Die area | <= 28,800 um2 | 28,512.1 um2 (174.258 x 163.620 um) | 042 |
@@ -213,10 +214,12 @@ excerpts of run 026's views for release 1.2, of run 023's for 1.1
 and of run 015's for 1.0 are in `runs/handoff_excerpts/` (run 020's stand
 beside them). `make sdc-readback` reads the delivered functional
 constraints back into each routed level and compares its timing with the
-level's own. Release 1.7's views were written by `make handoff` in run 042: every
-built file that a sign-off report of that run lists among its inputs (GDS,
-DEF, netlists, abstract, Liberty) is the same, by SHA-256, in the hand-off
-build, and excerpts are in `runs/handoff_excerpts/042_*.txt`. `make layout`
+level's own. Release 1.8's views were written by `make handoff` in run 043,
+in the build that the release runs signed off: every built file that their
+reports list among their inputs (GDS, DEF, netlists, abstract, Liberty) was
+the same afterwards, by SHA-256, and excerpts are in
+`runs/handoff_excerpts/043_*.txt`. The views of the 1 GHz grade and the
+derivative have release 1.7's DEF and netlists (run 042's excerpts). `make layout`
 and `make handoff` leave a GDS whose layout did not change as it is, so a
 view that sign-off judged is not written again.
 
