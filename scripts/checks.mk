@@ -20,9 +20,10 @@ READER_FINAL_V    ?= $(CHECK_READER)/6_final.v
 READER_FINAL_DEF  ?= $(HANDOFF_DEF_reader)
 TOP_FINAL_V       ?= $(CHECK_TOP)/6_final.v
 TOP_FINAL_DEF     ?= $(HANDOFF_DEF_bourgeon_eq)
-CHECK_PARASITICS  ?= $(CHECKS_DIR)/parasitics
-READER_CHECK_SPEF ?= $(CHECK_PARASITICS)/reader.spef
-TOP_CHECK_SPEF    ?= $(CHECK_PARASITICS)/bourgeon_eq.spef
+# Flat timing's parasitics (scripts/check_parasitics.tcl); one extraction
+# of the partition serves every top of a build
+READER_CHECK_SPEF ?= $(BUILD)/checks/parasitics/reader.spef
+TOP_CHECK_SPEF    ?= $(CHECKS_DIR)/parasitics/bourgeon_eq.spef
 CHECK_PARTITION_LEF ?= $(PARTITION_LEF)
 
 # Prints the verdict lines of a log and keeps the check's exit status
