@@ -28,8 +28,9 @@ was laid out again and the ECOs of releases 1.3 and 1.4 ran on it, and
 three tops against the figures of ``runs/signoff.csv``. The partition at
 the 1 GHz grade, the 1 GHz grade's top and the two-reader derivative came
 out with release 1.7's DEF and netlists, and their release runs of run 042
-stand. Every project check of ``make signoff`` passed, and ``make
-handoff`` wrote every hand-off view of that layout (run record 043).
+stand. Every project check of ``make signoff`` passed, on a second build
+with the same DEFs, and ``make handoff`` wrote every hand-off view of the
+signed-off build (run record 043).
 
 1.8.2 Changes since 1.7
 -----------------------
@@ -69,8 +70,8 @@ bourgeon_eq_pullin  +117.4, +105.6 ps     +6.8, +7.5 ps     148.39, 148.40 mW   
 =================== ===================== ================= ==================== =================
 
 Release 1.4's worst setup path at SS is the ECO's own, from
-``u_command.state[2]`` to ``u_sequencer.sector_acq_length[11]`` (the OR
-of bit 11, with ``pull_in`` on its B pin). The three tops place 18,767,
+``u_command.state[2]`` to ``u_sequencer.sector_acq_length[11]``. The
+three tops place 18,767,
 18,860 and 18,878 cells (18,641, 18,734 and 18,753 in run 042). Release
 1.4's ECO added 95 cells, removed 77 and moved none, and routed 240 nets
 again, against the plan's 98, 77, 0 and 312. Flat timing across the

@@ -172,8 +172,9 @@ top and the 1 GHz grade's top again from the first stage, and both came
 out with the same DEF and netlist as the clone's.
 
 CI passed on commit 5a02f75 in a fresh clone with an empty HOME and a bare
-environment, beside the sign-off runs (31 minutes): ``ci: 14 steps
-passed; open items met in them: none``.
+environment, beside the sign-off runs (31 minutes), and again on commit
+56eeeb6, the last change to the make files and scripts (23 minutes): ``ci:
+14 steps passed; open items met in them: none``.
 
 The open item ``clock_transition_ss`` was tried again on the new top, in a
 scratch clone whose grade script set the clock-path limit to 20 ps:

@@ -38,8 +38,9 @@ four-reader tops (`reader`, `bourgeon_eq`, `bourgeon_eq_eco`,
 `bourgeon_eq_pullin`) against the figures of `runs/signoff.csv`. The 1 GHz
 grade's two levels and the derivative came out with the DEF and netlists
 of release 1.7, so their release runs of run 042 stand. Every project check
-of `make signoff` passed, and `make handoff` wrote and read back every
-hand-off view of that layout (run record 043).
+of `make signoff` passed, on a second build with the same DEFs, and `make
+handoff` wrote and read back every hand-off view of the signed-off build
+(run record 043).
 
 The block's releases build on each other. Release 1.2 is the four-reader
 top with the table faces 40 um apart. Release 1.3 adds the acquisition rule
